@@ -1,0 +1,438 @@
+Giske-TAS specification
+=======================
+
+Giske-TAS is the trade-at-settlement (TAS) implied book of one product complex. It takes book
+deltas from the market-data decoder, keeps the outright, TAS and calendar-spread ladders of 16
+contract months in ten 64 x 256 SRAMs, and publishes two derived books: the synthetic outright
+book of each month (outright plus TAS liquidity at each price) and the implied book of each of
+the 15 adjacent calendar spreads. Every change to a published level goes to the trigger block as
+an update word. The chip holds four copies of the block, one per product complex.
+
+The block is one flat level, ``giske_tas``, on ASAP7. The core clock clk runs at 900 MHz and the
+AHB-Lite register port at 250 MHz on HCLK, asynchronous to clk. The ports, words and registers
+are given in the interface guide. This document gives the rules behind them and the
+implementation that you build and sign off.
+
+Books and levels
+----------------
+
+A level is 32 bits: quantity [19:0], order count [29:20] and flags [31:30]. A level with zero
+quantity is empty and reads as all zeros. Prices are signed 16-bit ticks, and a level's price
+follows from its slot.
+
+============================ ============ ======== =========================================
+Ladder                       Count        Slots    Slot of a price
+============================ ============ ======== =========================================
+Outright                     16 x 2 sides 64 ticks tick mod 64, window base to base + 63
+TAS                          16 x 2 sides 32       slot s has price REF[m] + TICK[m] + s
+Calendar                     15 x 2 sides 32 ticks tick mod 32, window base to base + 31
+============================ ============ ======== =========================================
+
+Spread s joins months s and s + 1 (s = 0 to 14). Each outright and calendar ladder has a base
+tick, reset to 0. Each ladder has an occupancy bitmap with one bit per slot, set while the slot
+holds a level. The SRAM rows are addressed by slot, so a window shift changes only the base and
+the bitmap. A level is read only when its occupancy bit is set and its tick lies inside the
+window (0 <= tick - base < length, computed in 17 bits), so a read past a window edge never
+aliases to another tick.
+
+The best tick of a bid ladder is its highest occupied tick, and of an ask ladder its lowest. The
+best TAS price is the price of the highest (bid) or lowest (ask) occupied slot. A ladder's window
+for a book is the D ticks (or slots) from its best outward: best, best - 1, ... for a bid and best,
+best + 1, ... for an ask. D is the parameter IMPLIED_DEPTH, 6 to 8 (8 by default).
+
+Applying deltas
+---------------
+
+Deltas are applied one at a time in arrival order. Each sees every earlier delta.
+
+================== ===============================================================================
+Op                 Effect
+================== ===============================================================================
+Level add          quantity += qty, count += count (both signed), flags = flags. A result above
+                   2^20 - 1 or 2^10 - 1 saturates and counts in SATURATIONS. A result below zero is
+                   clamped to zero and counts in UNDERFLOWS.
+Level set          quantity = qty, count = count, flags = flags, all unsigned.
+Window shift       base += price (signed). Ticks in both the old and the new window keep their
+                   levels, and the slots of ticks that enter are cleared. A shift of the length or
+                   more clears the ladder.
+Reference estimate REF[m] = price.
+================== ===============================================================================
+
+A level whose quantity becomes zero is removed: its occupancy bit is cleared, and its slot is
+written with zeros. A level add to an empty slot starts from zero.
+
+Range checks keep every price inside 16 bits. A shift is rejected when base + length - 1 would
+pass 32,767 or base would fall below -32,768. A reference estimate or TICK write is rejected when
+REF + TICK + 31 would pass 32,767 or REF + TICK would fall below -32,768. Rejected changes count in
+PRICE_REJECTS and change nothing.
+
+Synthetic outright book
+-----------------------
+
+The synthetic book of month m and one side combines the outright ladder with the TAS ladder of
+that month and side. Its best price Bs is the better of the best outright tick and the best TAS
+price (higher for a bid, lower for an ask). Level i (0 to D - 1) has price Bs - i for a bid and
+Bs + i for an ask, and holds the outright level at that price plus the TAS level at that price.
+Quantities and counts add with saturation at 2^20 - 1 and 2^10 - 1, and flags are ORed. A price
+outside the 16-bit range gives an empty level.
+
+Every outright level inside the synthetic window lies within D ticks of the best outright tick,
+because none lies beyond it and the window starts at or beyond it. The same holds for TAS levels
+and the best TAS price. Each ladder's own window of D slots from its best therefore covers every
+level that the book needs, and at most two SRAM rows hold it.
+
+Implied spread book
+-------------------
+
+The implied bid of spread s pairs TAS bid level i of month s (price Bb(s) - i) with TAS ask level
+j of month s + 1 (price Ba(s+1) + j). The pair's price is P0 - (i + j), where P0 = Bb(s) - Ba(s+1).
+The implied ask of spread s pairs TAS ask level i of month s with TAS bid level j of month s + 1,
+at P0 + (i + j), where P0 = Ba(s) - Bb(s+1). Spread prices are formed in 17 bits.
+
+A pair exists when both legs hold a level. Its quantity and count are the smaller of the two
+legs' quantities and counts, and its flags are the OR of the legs' flags. The pairs on one
+anti-diagonal (i + j = k, k < D) share a price and use disjoint legs, so their quantities and
+counts are summed, with saturation, and their flags ORed. The grid holds D(D+1)/2 pairs per side.
+
+The published implied book of spread s and one side starts at its best price Bp, the better of
+P0 (when both months have a TAS level on the paired sides) and the best calendar tick. Level i
+has price Bp - i (bid) or Bp + i (ask). It holds the anti-diagonal at that price, when one exists
+and its 17-bit price lies inside the 16-bit range, plus the calendar level at that price, added
+with saturation and ORed flags.
+
+A disabled month (ENABLE bit clear) has its outright and TAS ladders read as empty by every
+rebuild. Its synthetic books are then empty, and the implied books that use it hold calendar
+levels only.
+
+Publishing
+----------
+
+Each published book is one SRAM row of D levels (lane i at bits [32i+31:32i], the rest zero). The
+book SRAMs hold two copies of every row. A rebuild reads the current copy, writes the new row to
+the other copy and then flips the row's copy bit, so a published row is never half written.
+
+For each of the 62 books (32 synthetic, 30 implied) the block keeps a copy bit, a valid bit, the
+published best price, a D-bit changed mask and the sequence number of the latest delta included.
+rst_n clears the valid bits and best prices, and a row with a clear valid bit reads as empty, so
+no SRAM content is trusted after reset.
+
+A rebuild compares the new row with the published one. Level i counts as changed when its
+contents differ, or when the new book is not empty and its best price differs from the published
+best price. An empty book keeps its published best price. The changed levels are ORed into the
+changed mask, and the new best price, copy bit and sequence number are stored.
+
+The delta emitter sends the changed levels of one book at a time, in ascending level order. It
+takes a book's mask and its values in one cycle and clears the mask in that cycle, so a rebuild
+write after that sets the bits again and the newer value goes out next. New rows enter a two-entry
+row queue from the rebuild's write data. A row rebuilt while it waits in the queue has its queued
+values, best price and sequence number replaced. When the queue is full, a new row stays only in
+the SRAM and in its mask. The emitter reads such a book from its SRAM in a free port cycle,
+taking and clearing the mask in the cycle that issues the read. An update's price is the stored
+best price minus (bid) or plus (ask) the level index.
+
+Sequence numbers
+----------------
+
+Each rebuild task keeps the sequence number of the latest delta that marked it, or FFFF_FFFFh
+when a register write marked it last. The task's number is taken with its ladder state, stored
+with each row that it writes, and sent in every update of that row. A dropped delta marks nothing.
+
+Rebuild
+-------
+
+A rebuild task is one half-step (m, X) for month m and side X. It builds the synthetic book of
+(m, X) and, for m > 0, the implied book of spread m - 1 on side not-X, since both use TAS(m, X).
+It reads two rows from each of four ladder SRAMs: outright(m, X), TAS(m, X), TAS(m - 1, not X)
+and calendar(m - 1, not X). Each ladder's two rows are the row of its best tick and the next row
+outward. Nothing is kept from one task to the next.
+
+Every task has a dirty flag and a sequence number.
+
+================================== =============================================================
+Event                              Tasks marked
+================================== =============================================================
+Outright level or shift (m, X)     (m, X)
+TAS level (m, X)                   (m, X) and (m + 1, not X)
+Calendar level or shift (s, Y)     (s + 1, not Y)
+Reference estimate or TICK write m (m, 0), (m, 1), (m + 1, 0), (m + 1, 1)
+ENABLE or MONTH_MAP write          all 32
+================================== =============================================================
+
+Tasks for month 16 do not exist and are not marked. A task's flag is cleared in the cycle that
+captures its best ticks, bases, estimates and bitmaps, before any of its rows is read. A mark in
+that same cycle wins over the clear, so a change that lands after the capture always causes
+another run.
+
+The sequencer starts at most one task every two cycles. It takes the next dirty task after the
+last one started, in the order (0, bid), (0, ask), (1, bid), ... (15, ask), whose four ladder SRAMs
+are free of deltas in both of its read cycles, and skips a task whose SRAMs are busy. A task is
+not started while an earlier run of the same task is still in the pipeline. A full rebuild of all
+32 tasks takes 64 cycles of starts plus the pipeline, about 76 cycles against a limit of 96.
+
+The rebuild time is the number of cycles from the first cycle with a dirty task, after a cycle
+with none, to the cycle in which the last book write completes with no task dirty or in flight.
+REBUILD holds the last such figure and REBUILD_MAX the longest.
+
+Rebuild under load
+------------------
+
+Deltas have priority at the ladder SRAMs. When a dirty task has found no free read slot for 64
+cycles, the sequencer asks the ingress to refuse two accept slots. That frees one read cycle and
+the following write cycle on every ladder SRAM, and the waiting task starts in them. Each refusal
+counts in GUARDS. Under a flood of deltas to one SRAM, the tasks that do not read it proceed, and
+a task that does waits at most 64 + 6 cycles per start. A month under a flood to its own SRAM is
+therefore rebuilt within about 140 cycles per task. Deltas to a TAS SRAM block every task of months
+1 to 15, since each of them reads both TAS SRAMs, so a TAS flood rebuilds one task per guard.
+
+Memories
+--------
+
+======================== ====================================================== ============================
+Instances                Contents                                               Row address
+======================== ====================================================== ============================
+u_outright_bank[0:3]     Outright ladders of months with m mod 4 = bank         (m / 4) x 16 + side x 8 + slot[5:3]
+u_tas_bank[0:1]          TAS ladders of months with m mod 2 = bank              (m / 2) x 8 + side x 4 + slot[4:3]
+u_calendar_bank[0:1]     Calendar ladders of spreads with s mod 2 = bank        (s / 2) x 8 + side x 4 + slot[4:3]
+u_synthetic_book         Published synthetic books, two copies                  copy x 32 + m x 2 + side
+u_implied_book           Published implied books, two copies                    copy x 32 + s x 2 + side
+======================== ====================================================== ============================
+
+The lane of a slot is slot[2:0]. Each macro is a fakeram7_64x256 behind ``tas_sram``, which holds
+chip enable low while scan_en is high. The macro has no write mask, so every write carries the
+whole row. Read data is valid only in the cycle after a read.
+
+Pipeline
+--------
+
+The ingress accepts a delta at an edge that ends an accept slot, so delta_ready can be high only
+in every second cycle. Count cycles from c, the first cycle in which the accepted delta sits in
+the ingress input register.
+
+===== ============================================================================================
+Cycle Ingress
+===== ============================================================================================
+c     Decode op, book, ladder, bank, row and lane
+c+1   Range and validity checks
+c+2   Drive the read address
+c+3   SRAM read (sampled at the end of c+3)
+c+4   Select the lane into the read register
+c+5   Modify: forward the previous delta's row when it hit the same bank and row, mask the old
+      level by occupancy, add or set with saturation, test the tick against the window as it now
+      stands. Bitmap, base, estimate, dirty flags and counters update at the end of c+5.
+c+6   SRAM write of the whole row
+===== ============================================================================================
+
+Reads fall in cycles of one parity and writes in the other. The next delta reads its row in
+c+5, one cycle before this one's write, which is why its modify stage takes the row from this
+delta's result register when the bank and row match. That loop (row compare, 20-bit add, lane
+merge) is one cycle and has no timing exception.
+
+A rebuild task starts in a decision cycle n, which has the parity of c. In n the sequencer knows
+from the ingress which SRAMs it reads in n+3 and writes in n+4, which are the task's read cycles.
+
+===== ============================================================================================
+Cycle Rebuild
+===== ============================================================================================
+n     Choose the task
+n+1   Capture the four ladders' bitmaps, bases, REF and TICK; clear the dirty flag
+n+2   Encode best ticks and best TAS prices
+n+3   Read the first row of each ladder
+n+4   Read the second row; compute Bs, P0, Bp and the lane masks
+n+5   Register the second rows
+n+6   Merger and grid, first stage
+n+7   Merger result; grid second stage
+n+8   Grid result; read the published rows (current copy)
+n+9   Write the new rows (other copy); compare; update masks, best prices and the queue
+n+10  Emitter selects the book and registers the first update
+n+11  upd_valid is high
+===== ============================================================================================
+
+Book SRAM reads fall in even cycles after n and writes in odd ones, so back-to-back tasks share the
+book SRAMs without conflict.
+
+================================================= ======
+One TAS delta to its first implied update          Cycles
+================================================= ======
+Accept cycle to input register                     1
+Ingress decode to modify (c to c+5)                6
+Decision and capture (n = c+6, n+1)                2
+Encode and row reads (n+2 to n+5)                  4
+Merger or grid (n+6 to n+8)                        3
+Published read, write and compare (n+8, n+9)       1
+Emitter select and output register (n+10, n+11)    1
+Total                                              18
+================================================= ======
+
+A delta whose only effect is in the second task that it marks takes two cycles more, 20 against
+the limit of 22. Contention adds the wait for free SRAM cycles, and output backpressure adds the
+time that upd_ready is low.
+
+Units
+-----
+
+=================== ========== ===========================================================================
+Unit                Clock      Job
+=================== ========== ===========================================================================
+tas_ingress         clk        Accept slots, decode, read-modify-write with row forwarding, ladder SRAM
+                               requests, dirty marks and counter events
+tas_window          clk        Bitmaps, bases and reference estimates; best ticks for a task
+tas_rebuild         clk        Dirty flags and sequence numbers, task choice, ladder and book SRAM ports,
+                               lane masks, compare, masks and copy bits, rebuild time, guard
+tas_merger          clk        Synthetic rows from the outright and TAS windows
+tas_grid            clk        Implied rows from the TAS legs and the calendar window
+tas_emitter         clk        Row queue, changed-mask scan and update words
+tas_regs            clk        Registers and counters, clk half of the AHB handshake
+tas_ahb             HCLK       AHB-Lite front end, HCLK half of the handshake
+tas_sram            clk        fakeram7_64x256 wrapper
+tas_clock_gate      either     ICG wrapper, test enable from scan_en
+tas_sync            either     Two-flop synchronizer
+=================== ========== ===========================================================================
+
+The top ``giske_tas`` only connects units and instantiates the ten SRAM wrappers. The window
+extract that turns two rows into D lanes is shared by the merger and the grid and lives in
+``tas_pkg``. For a bid, window lane k of a ladder whose best lane is b is lane b - k of the first
+row when b >= k, else lane b - k + 8 of the second row. For an ask it is lane b + k of the first
+row when b + k < 8, else lane b + k - 8 of the second.
+
+Unit ports
+----------
+
+The ports between units are fixed as follows, and the top is wired from them.
+
+::
+
+   UNIT INTERFACES (fixed; the top giske_tas is wired from these lists by the integrator, so keep every name and width exactly). D = IMPLIED_DEPTH parameter (default 8). Task index h = 2*m + side (m = month 0..15, side 0 bid / 1 ask). Ladder bank index b: 0..3 = u_outright_bank[0..3], 4..5 = u_tas_bank[0..1], 6..7 = u_calendar_bank[0..1]. Book SRAM index: 0 = u_synthetic_book, 1 = u_implied_book. Every unit takes clk and rst_n and registers rst_n once locally (reset_q) before using it; all resets synchronous. Cycle names c, n, n+k are those of the "Pipeline" section of doc/specification.rst.
+
+   rtl/tas_pkg.sv (package tas_pkg, written by the integrator, read-only for you): MONTHS=16, SPREADS=15, TASKS=32, LADDER_BANKS=8, op codes OP_LEVEL_ADD=0, OP_LEVEL_SET=1, OP_WINDOW_SHIFT=2, OP_REFERENCE=3, book codes BOOK_OUTRIGHT=0, BOOK_TAS=1, BOOK_CALENDAR=2, QUANTITY_MAX, COUNT_MAX, functions level_add_saturating(a,b) (32-bit levels: qty and count saturating sums, flags ORed), level_min(a,b) (min qty, min count, ORed flags) and window_lane(rows[511:0], best_lane[2:0], side, k) (the window extract of the spec's Units section; returns 32'b0 when k > 7).
+
+   tas_ingress (front)
+     in  clk, rst_n, delta_valid, delta_data[127:0], guard_pause (one-cycle pulse: refuse the next two accept slots)
+     out delta_ready
+     out entry_phase                 high in cycles with the parity of c (a delta accepted at the previous edge sits in the input register)
+     out plan_read[7:0]              banks the ingress reads in cycle now+3 (known from the input register)
+     out plan_write[7:0]             banks the ingress writes in cycle now+4
+     out ingress_bank_enable[7:0]    at most one bit set: the bank the ingress drives this cycle
+     out ingress_bank_write          1 = write, 0 = read
+     out ingress_address[5:0]
+     out ingress_write_data[255:0]   goes straight to every ladder SRAM's write data
+     in  ladder_read_data[2047:0]    bank b at [256b+255:256b], valid the cycle after a read
+     out ingress_dirty[31:0]         task marks, one cycle, registered at the end of c+5 (bit h)
+     out ingress_sequence[31:0]      sequence number that goes with ingress_dirty
+     plus internal wiring to tas_window and counter event pulses to tas_regs (front's own choice)
+   tas_window (front)
+     in  capture_valid, capture_task[4:0]   from tas_rebuild, cycle n+1
+     out (valid from cycle n+3 until the next capture's results replace them, i.e. registered at the end of n+2):
+         outright_best_tick[15:0], outright_empty, outright_base[15:0], outright_bitmap[63:0]        ladder outright(m,X), bitmap by slot (tick mod 64)
+         tas_best_slot[4:0], tas_best_price[15:0], tas_empty, tas_bitmap[31:0], tas_price_base[15:0]  TAS(m,X); price_base = REF[m]+TICK[m]
+         leg_best_slot[4:0], leg_best_price[15:0], leg_empty, leg_bitmap[31:0], leg_price_base[15:0] TAS(m-1, not X); empty when m = 0
+         calendar_best_tick[15:0], calendar_empty, calendar_base[15:0], calendar_bitmap[31:0]       calendar(m-1, not X), bitmap by tick mod 32; empty when m = 0
+         Ladders of a disabled month (ENABLE bit clear) are reported empty with a zero bitmap.
+     plus its front-internal interfaces (ingress updates, regs readback of REF and bases, TICK and ENABLE from regs)
+   tas_rebuild (back)
+     in  clk, rst_n, entry_phase, plan_read[7:0], plan_write[7:0]
+     in  ingress_bank_enable[7:0], ingress_bank_write, ingress_address[5:0]   ingress requests; they always win the port
+     in  ingress_dirty[31:0], ingress_sequence[31:0], config_dirty[31:0] (from tas_regs, one-cycle, sequence FFFF_FFFFh)
+     out guard_pause
+     out ladder_enable[7:0], ladder_write[7:0], ladder_address[47:0] (bank b at [6b+5:6b])   the ladder SRAM ports after the mux
+     in  ladder_read_data[2047:0]
+     out capture_valid, capture_task[4:0]
+     in  all tas_window outputs listed above
+     out book_enable[1:0], book_write[1:0], book_address[11:0] (book k at [6k+5:6k]), book_write_data[511:0] (book k at [256k+255:256k])
+     in  book_read_data[511:0]
+     out merger and grid inputs (below), in merger and grid outputs
+     out rebuild_busy, rebuild_done (one-cycle pulse when a rebuild period ends), rebuild_cycles[15:0] (valid with rebuild_done), guard_event (pulse)
+     plus back-internal wiring to tas_emitter (back's own choice; report it)
+   tas_merger (back)  #(DEPTH)
+     in  clk, start (cycle n+6), side
+     in  outright_rows[511:0] ({second row, first row}), outright_best_lane[2:0], outright_distance[3:0], outright_valid[DEPTH-1:0]
+     in  tas_rows[511:0], tas_best_lane[2:0], tas_distance[3:0], tas_valid[DEPTH-1:0]
+     out synthetic_row[DEPTH*32-1:0]   valid (registered) in cycle start+3; lane i = window_lane(outright, i - outright_distance) masked by outright_valid[i], plus window_lane(tas, i - tas_distance) masked by tas_valid[i], saturating
+   tas_grid (back)  #(DEPTH)
+     in  clk, start (cycle n+6), side (side Y of the implied book)
+     in  leg_a_rows[511:0], leg_a_best_lane[2:0], leg_a_valid[DEPTH-1:0]      TAS(s, Y), window lanes i in direction Y
+     in  leg_b_rows[511:0], leg_b_best_lane[2:0], leg_b_valid[DEPTH-1:0]      TAS(s+1, not Y), window lanes j in direction not Y
+     in  calendar_rows[511:0], calendar_best_lane[2:0], calendar_distance[3:0], calendar_valid[DEPTH-1:0] (per published lane)
+     in  implied_distance[3:0], diagonal_valid[DEPTH-1:0]   published lane i holds anti-diagonal k = i - implied_distance when 0 <= k and diagonal_valid[k]
+     out implied_row[DEPTH*32-1:0]     valid (registered) in cycle start+3
+   tas_emitter (back)
+     in  clk, rst_n, upd_ready, month_code[127:0] (month m at [8m+7:8m], from tas_regs)
+     out upd_valid, upd_data[127:0], update_sent (pulse per transfer), emitter_busy
+     plus back-internal wiring to tas_rebuild
+   tas_regs (front)
+     in  clk, rst_n, counter events, REF and base readback from tas_window, rebuild_busy, rebuild_done, rebuild_cycles[15:0], guard_event, update_sent, emitter_busy
+     out month_enable[15:0], tick_offset[255:0] (month m at [16m+15:16m]), month_code[127:0], config_dirty[31:0]
+     in/out the clk half of the AHB handshake with tas_ahb: request (from HCLK, synchronized here by tas_sync), request_write, request_address[11:0], request_size[2:0], request_write_data[31:0]; acknowledge, acknowledge_error, acknowledge_read_data[31:0] (held stable while acknowledge is high); HRESETn synchronized here by tas_sync for the clk half
+   tas_ahb (front)
+     in  HCLK, HRESETn, HSEL, HADDR, HTRANS, HWRITE, HSIZE, HWDATA, HREADY, acknowledge (synchronized here by tas_sync), acknowledge_error, acknowledge_read_data
+     out HRDATA, HREADYOUT, HRESP, request, request_write, request_address, request_size, request_write_data
+   SRAM wrappers (already written, rtl/tas_sram.sv): ports clk, scan_en, enable, write, address[5:0], write_data[255:0], read_data[255:0]. Clock gates: rtl/tas_clock_gate.sv #(DRIVE) ports clk, enable, scan_en, gated_clk (scan_en reaches each unit as an input port `scan_en` where it has clock gates). Synchronizer: rtl/tas_sync.sv ports clk, data_in, data_out. Ladder write data = ingress_write_data to all eight ladder SRAMs; book write data from tas_rebuild.
+
+Clocks and resets
+-----------------
+
+========= ========== ============== =========================
+Clock     func       shift          Setup / hold uncertainty
+========= ========== ============== =========================
+clk       1.111 ns   10 ns          30 / 8 ps
+HCLK      4 ns       10 ns          100 / 8 ps
+========= ========== ============== =========================
+
+The modes are func and shift (constraints/func.sdc and constraints/shift.sdc). Setup and hold are
+signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
+
+The register file lives in the clk domain. An AHB transfer crosses by a four-phase handshake:
+the HCLK half raises a request with the address, write flag and write data held stable, the clk
+half synchronizes it, performs the access and raises an acknowledge with the read data and an
+error bit held stable, and the HCLK half synchronizes that, ends the transfer and drops the
+request. The clk half drops the acknowledge once it sees the request low. The held words are a
+qualified crossing, selected by the synchronized request or acknowledge. Both bounds are set by
+set_max_delay of one clk period.
+
+The clk half of the handshake is reset by HRESETn through a synchronizer, not by rst_n. While
+rst_n is low it answers each request with an acknowledge and the error bit and touches no
+register. After HRESETn alone the HCLK half raises no request until the synchronized acknowledge
+reads low. rst_n is registered once before it fans out, and its minimum of 4 cycles covers that
+register, the one-cycle pipeline clear and the output registers. HRESETn's minimum of 4 HCLK
+cycles (16 ns) holds the synchronized reset in the clk half low for at least 12 clk cycles, which
+clears an acknowledge in flight.
+
+Clock gating is by leaf gates next to their registers. Each ``tas_clock_gate`` covers one register
+group with one enable (a ladder's bitmap, a base, a configuration word, a pipeline stage), ICGx1 up
+to about 16 flops and ICGx2 or ICGx4 above that. No gate sits on the trunk. Of the 350 ps insertion
+limit at SS, the trunk to the gates gets about 260 ps and the gate with its leaf net about 90 ps.
+Clock wires run on M5 and M6. The macro clock pins may be clocked up to 40 ps early to save hold
+buffers on their 50 ps hold time, and that offset counts inside the 80 ps skew limit.
+
+In idle both clocks run, so almost every flop sits behind a gate. At SS and 100 C leakage dominates
+idle power, so flops and quiet register banks (bitmaps, bases, configuration) use RVT, the datapath
+LVT, and SLVT stays near 5% of cells, on critical paths only.
+
+Scan
+----
+
+Scan uses mux-D flops (SDFH), swapped for the functional flops and stitched into 16 chains by the
+project's own scripts: 15 chains on clk and chain 15 on HCLK, balanced by location. No chain ends
+on the first stage of a synchronizer. ASAP7's SDFH has only an inverted output, so a chain inverts
+at each flop. Shift runs at 100 MHz on both clocks with scan_en high, which also opens every clock
+gate and holds every SRAM's chip enable low.
+
+Floorplan
+---------
+
+The outline follows from a starting utilization of 52%, counted as synthesized standard-cell area
+plus macro area over the core area, at an aspect ratio of 1.7 to 1. The plan's estimate of 7,500
+um2 of cells and 15,561 um2 of macros gives a core of about 44,000 um2, 274 x 161 um. The outline
+is fixed at RTL freeze from the synthesized area.
+
+The macros (33.25 x 46.8 um, pins on one side edge on M4) sit flush with the north and south core
+edges, ordered by the data flow from west to east: OB0, OB1, TB0, CB0 and SYN in the north row,
+OB2, OB3, TB1, CB1 and IMP in the south row. The outright banks lie near the ingress at the west
+edge, the TAS and calendar banks beside the merger and grid, and the book SRAMs beside the emitter
+at the east edge. Read-data pins lie at the low end of the pin edge, so the north row uses R0 or
+MY and the south row MX or R180, which turns read data toward the logic band in both rows. Pin
+edges face channels at least 20 um wide.
+
+Deltas enter on the west edge and updates leave on the east edge. The AHB, scan, clk and rst_n
+pins are on the south edge, clk at its centre. Signals use M1 to M7, and M8 and M9 carry power
+only. The grid has M1/M2 rails, M5 and M6 straps over the core and macros, and M8 and M9 straps,
+with the block's supply pins on M9. The static IR drop limit is 2.5% per rail, with 3 mW per macro.
