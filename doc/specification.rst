@@ -38,7 +38,8 @@ aliases to another tick.
 The best tick of a bid ladder is its highest occupied tick, and of an ask ladder its lowest. The
 best TAS price is the price of the highest (bid) or lowest (ask) occupied slot. A ladder's window
 for a book is the D ticks (or slots) from its best outward: best, best - 1, ... for a bid and best,
-best + 1, ... for an ask. D is the parameter IMPLIED_DEPTH, 6 to 8 (8 by default).
+best + 1, ... for an ask. D is the parameter IMPLIED_DEPTH, 6 to 8. It is 6, the size that comes
+nearest the planned instance count (see "Size").
 
 Applying deltas
 ---------------
@@ -118,7 +119,9 @@ no SRAM content is trusted after reset.
 
 A rebuild compares the new row with the published one. Level i counts as changed when its
 contents differ, or when the new book is not empty and its best price differs from the published
-best price. An empty book keeps its published best price. The changed levels are ORed into the
+best price. A book is empty when its new row holds no level, and it then keeps its published best
+price. The copy bit, the valid bit and the sequence number are kept per task, since both books of
+a task are written together. The best prices are kept per book. The changed levels are ORed into the
 changed mask, and the new best price, copy bit and sequence number are stored.
 
 The delta emitter sends the changed levels of one book at a time, in ascending level order. It
@@ -134,7 +137,9 @@ Sequence numbers
 ----------------
 
 Each rebuild task keeps the sequence number of the latest delta that marked it, or FFFF_FFFFh
-when a register write marked it last. The task's number is taken with its ladder state, stored
+when a register write marked it last. When a register write and a delta mark a task in the same
+cycle, FFFF_FFFFh is kept. The task's number is taken with its ladder state (a mark in the capture
+cycle supplies the number taken), stored
 with each row that it writes, and sent in every update of that row. A dropped delta marks nothing.
 
 Rebuild
@@ -170,7 +175,8 @@ not started while an earlier run of the same task is still in the pipeline. A fu
 32 tasks takes 64 cycles of starts plus the pipeline, about 76 cycles against a limit of 96.
 
 The rebuild time is the number of cycles from the first cycle with a dirty task, after a cycle
-with none, to the cycle in which the last book write completes with no task dirty or in flight.
+with none, to the cycle of the last book write with no task dirty or in flight, both counted. It
+saturates at FFFFh.
 REBUILD holds the last such figure and REBUILD_MAX the longest.
 
 Rebuild under load
@@ -178,7 +184,8 @@ Rebuild under load
 
 Deltas have priority at the ladder SRAMs. When a dirty task has found no free read slot for 64
 cycles, the sequencer asks the ingress to refuse two accept slots. That frees one read cycle and
-the following write cycle on every ladder SRAM, and the waiting task starts in them. Each refusal
+the following write cycle on every ladder SRAM. The first dirty task passed over is watched and
+goes first whenever its SRAMs are free, so it starts in the freed slot. Each refusal
 counts in GUARDS. Under a flood of deltas to one SRAM, the tasks that do not read it proceed, and
 a task that does waits at most 64 + 6 cycles per start. A month under a flood to its own SRAM is
 therefore rebuilt within about 140 cycles per task. Deltas to a TAS SRAM block every task of months
@@ -212,15 +219,22 @@ the ingress input register.
 Cycle Ingress
 ===== ============================================================================================
 c     Decode op, book, ladder, bank, row and lane
-c+1   Range and validity checks
+c+1   Validity checks (op, book, spread 15, TAS shift, TAS slot)
 c+2   Drive the read address
 c+3   SRAM read (sampled at the end of c+3)
-c+4   Select the lane into the read register
+c+4   Select the row and lane into the read registers. Look up the target slot's occupancy and
+      the ladder's base, test the window and the shift range, and compare bank and row with the
+      previous delta's.
 c+5   Modify: forward the previous delta's row when it hit the same bank and row, mask the old
-      level by occupancy, add or set with saturation, test the tick against the window as it now
-      stands. Bitmap, base, estimate, dirty flags and counters update at the end of c+5.
+      level by occupancy, add or set with saturation, check a reference estimate against TICK.
+      Bitmap, base, estimate, dirty flags and counters update at the end of c+5.
 c+6   SRAM write of the whole row
 ===== ============================================================================================
+
+Every earlier delta has updated the window by the end of c+3, so the lookup in c+4 sees the
+state as it stands after all of them. tas_regs performs TICK writes only in cycles with the
+parity of c, so a reference check in c+5 and a TICK check never pass against each other's old
+value. A TICK write waits at most one cycle.
 
 Reads fall in cycles of one parity and writes in the other. The next delta reads its row in
 c+5, one cycle before this one's write, which is why its modify stage takes the row from this
@@ -297,75 +311,46 @@ row when b + k < 8, else lane b + k - 8 of the second.
 Unit ports
 ----------
 
-The ports between units are fixed as follows, and the top is wired from them.
+The top connects the units by these signal groups. Task h is 2m + side, ladder bank b is 0 to 3
+for the outright SRAMs, 4 and 5 for TAS and 6 and 7 for calendar, and book k is 0 (synthetic) or
+1 (implied). Every unit registers rst_n once and resets synchronously from that register.
 
-::
-
-   UNIT INTERFACES (fixed; the top giske_tas is wired from these lists by the integrator, so keep every name and width exactly). D = IMPLIED_DEPTH parameter (default 8). Task index h = 2*m + side (m = month 0..15, side 0 bid / 1 ask). Ladder bank index b: 0..3 = u_outright_bank[0..3], 4..5 = u_tas_bank[0..1], 6..7 = u_calendar_bank[0..1]. Book SRAM index: 0 = u_synthetic_book, 1 = u_implied_book. Every unit takes clk and rst_n and registers rst_n once locally (reset_q) before using it; all resets synchronous. Cycle names c, n, n+k are those of the "Pipeline" section of doc/specification.rst.
-
-   rtl/tas_pkg.sv (package tas_pkg, written by the integrator, read-only for you): MONTHS=16, SPREADS=15, TASKS=32, LADDER_BANKS=8, op codes OP_LEVEL_ADD=0, OP_LEVEL_SET=1, OP_WINDOW_SHIFT=2, OP_REFERENCE=3, book codes BOOK_OUTRIGHT=0, BOOK_TAS=1, BOOK_CALENDAR=2, QUANTITY_MAX, COUNT_MAX, functions level_add_saturating(a,b) (32-bit levels: qty and count saturating sums, flags ORed), level_min(a,b) (min qty, min count, ORed flags) and window_lane(rows[511:0], best_lane[2:0], side, k) (the window extract of the spec's Units section; returns 32'b0 when k > 7).
-
-   tas_ingress (front)
-     in  clk, rst_n, delta_valid, delta_data[127:0], guard_pause (one-cycle pulse: refuse the next two accept slots)
-     out delta_ready
-     out entry_phase                 high in cycles with the parity of c (a delta accepted at the previous edge sits in the input register)
-     out plan_read[7:0]              banks the ingress reads in cycle now+3 (known from the input register)
-     out plan_write[7:0]             banks the ingress writes in cycle now+4
-     out ingress_bank_enable[7:0]    at most one bit set: the bank the ingress drives this cycle
-     out ingress_bank_write          1 = write, 0 = read
-     out ingress_address[5:0]
-     out ingress_write_data[255:0]   goes straight to every ladder SRAM's write data
-     in  ladder_read_data[2047:0]    bank b at [256b+255:256b], valid the cycle after a read
-     out ingress_dirty[31:0]         task marks, one cycle, registered at the end of c+5 (bit h)
-     out ingress_sequence[31:0]      sequence number that goes with ingress_dirty
-     plus internal wiring to tas_window and counter event pulses to tas_regs (front's own choice)
-   tas_window (front)
-     in  capture_valid, capture_task[4:0]   from tas_rebuild, cycle n+1
-     out (valid from cycle n+3 until the next capture's results replace them, i.e. registered at the end of n+2):
-         outright_best_tick[15:0], outright_empty, outright_base[15:0], outright_bitmap[63:0]        ladder outright(m,X), bitmap by slot (tick mod 64)
-         tas_best_slot[4:0], tas_best_price[15:0], tas_empty, tas_bitmap[31:0], tas_price_base[15:0]  TAS(m,X); price_base = REF[m]+TICK[m]
-         leg_best_slot[4:0], leg_best_price[15:0], leg_empty, leg_bitmap[31:0], leg_price_base[15:0] TAS(m-1, not X); empty when m = 0
-         calendar_best_tick[15:0], calendar_empty, calendar_base[15:0], calendar_bitmap[31:0]       calendar(m-1, not X), bitmap by tick mod 32; empty when m = 0
-         Ladders of a disabled month (ENABLE bit clear) are reported empty with a zero bitmap.
-     plus its front-internal interfaces (ingress updates, regs readback of REF and bases, TICK and ENABLE from regs)
-   tas_rebuild (back)
-     in  clk, rst_n, entry_phase, plan_read[7:0], plan_write[7:0]
-     in  ingress_bank_enable[7:0], ingress_bank_write, ingress_address[5:0]   ingress requests; they always win the port
-     in  ingress_dirty[31:0], ingress_sequence[31:0], config_dirty[31:0] (from tas_regs, one-cycle, sequence FFFF_FFFFh)
-     out guard_pause
-     out ladder_enable[7:0], ladder_write[7:0], ladder_address[47:0] (bank b at [6b+5:6b])   the ladder SRAM ports after the mux
-     in  ladder_read_data[2047:0]
-     out capture_valid, capture_task[4:0]
-     in  all tas_window outputs listed above
-     out book_enable[1:0], book_write[1:0], book_address[11:0] (book k at [6k+5:6k]), book_write_data[511:0] (book k at [256k+255:256k])
-     in  book_read_data[511:0]
-     out merger and grid inputs (below), in merger and grid outputs
-     out rebuild_busy, rebuild_done (one-cycle pulse when a rebuild period ends), rebuild_cycles[15:0] (valid with rebuild_done), guard_event (pulse)
-     plus back-internal wiring to tas_emitter (back's own choice; report it)
-   tas_merger (back)  #(DEPTH)
-     in  clk, start (cycle n+6), side
-     in  outright_rows[511:0] ({second row, first row}), outright_best_lane[2:0], outright_distance[3:0], outright_valid[DEPTH-1:0]
-     in  tas_rows[511:0], tas_best_lane[2:0], tas_distance[3:0], tas_valid[DEPTH-1:0]
-     out synthetic_row[DEPTH*32-1:0]   valid (registered) in cycle start+3; lane i = window_lane(outright, i - outright_distance) masked by outright_valid[i], plus window_lane(tas, i - tas_distance) masked by tas_valid[i], saturating
-   tas_grid (back)  #(DEPTH)
-     in  clk, start (cycle n+6), side (side Y of the implied book)
-     in  leg_a_rows[511:0], leg_a_best_lane[2:0], leg_a_valid[DEPTH-1:0]      TAS(s, Y), window lanes i in direction Y
-     in  leg_b_rows[511:0], leg_b_best_lane[2:0], leg_b_valid[DEPTH-1:0]      TAS(s+1, not Y), window lanes j in direction not Y
-     in  calendar_rows[511:0], calendar_best_lane[2:0], calendar_distance[3:0], calendar_valid[DEPTH-1:0] (per published lane)
-     in  implied_distance[3:0], diagonal_valid[DEPTH-1:0]   published lane i holds anti-diagonal k = i - implied_distance when 0 <= k and diagonal_valid[k]
-     out implied_row[DEPTH*32-1:0]     valid (registered) in cycle start+3
-   tas_emitter (back)
-     in  clk, rst_n, upd_ready, month_code[127:0] (month m at [8m+7:8m], from tas_regs)
-     out upd_valid, upd_data[127:0], update_sent (pulse per transfer), emitter_busy
-     plus back-internal wiring to tas_rebuild
-   tas_regs (front)
-     in  clk, rst_n, counter events, REF and base readback from tas_window, rebuild_busy, rebuild_done, rebuild_cycles[15:0], guard_event, update_sent, emitter_busy
-     out month_enable[15:0], tick_offset[255:0] (month m at [16m+15:16m]), month_code[127:0], config_dirty[31:0]
-     in/out the clk half of the AHB handshake with tas_ahb: request (from HCLK, synchronized here by tas_sync), request_write, request_address[11:0], request_size[2:0], request_write_data[31:0]; acknowledge, acknowledge_error, acknowledge_read_data[31:0] (held stable while acknowledge is high); HRESETn synchronized here by tas_sync for the clk half
-   tas_ahb (front)
-     in  HCLK, HRESETn, HSEL, HADDR, HTRANS, HWRITE, HSIZE, HWDATA, HREADY, acknowledge (synchronized here by tas_sync), acknowledge_error, acknowledge_read_data
-     out HRDATA, HREADYOUT, HRESP, request, request_write, request_address, request_size, request_write_data
-   SRAM wrappers (already written, rtl/tas_sram.sv): ports clk, scan_en, enable, write, address[5:0], write_data[255:0], read_data[255:0]. Clock gates: rtl/tas_clock_gate.sv #(DRIVE) ports clk, enable, scan_en, gated_clk (scan_en reaches each unit as an input port `scan_en` where it has clock gates). Synchronizer: rtl/tas_sync.sv ports clk, data_in, data_out. Ladder write data = ingress_write_data to all eight ladder SRAMs; book write data from tas_rebuild.
+================================ ==================== =====================================================
+Signals                          From, to             Meaning
+================================ ==================== =====================================================
+entry_phase                      ingress, rebuild     High in cycles with the parity of c, the only
+                                                      cycles in which a task may start
+plan_read, plan_write [7:0]      ingress, rebuild     Banks that the ingress reads in cycle now+3 and
+                                                      writes in now+4 (a superset)
+ingress_bank_enable [7:0],       ingress, rebuild     The ingress request this cycle, which always wins
+ingress_bank_write,                                   the ladder port mux
+ingress_address [5:0]
+ingress_write_data [255:0]       ingress, SRAMs       Write data of every ladder SRAM
+ingress_dirty, ingress_sequence  ingress, rebuild     Task marks of one delta and its sequence number,
+[31:0]                                                for one cycle, registered at the end of c+5
+config_dirty [31:0]              regs, rebuild        Task marks of a register write
+guard_pause                      rebuild, ingress     Refuse the next two accept slots
+lookup_*, update_*               ingress, window      Base and occupancy of the target slot (c+4), and
+                                                      the bitmap, base or REF change (end of c+5)
+capture_valid, capture_task      rebuild, window      Task to capture in n+1
+outright_*, tas_*, leg_*,        window, rebuild      Best tick or slot, best TAS price, empty flag,
+calendar_*                                            base and bitmap of the task's four ladders,
+                                                      registered at the end of n+2
+merger and grid inputs           rebuild, merger,     Two rows per ladder, the best lane, the distance
+                                 grid                 from the book's best and the lane masks, in n+6
+synthetic_row, implied_row       merger, grid,        New rows, valid in n+9
+                                 rebuild
+row_write, row_task,             rebuild, emitter     Rows written in n+9 with their changed levels,
+\*_changes, \*_best,                                   best prices and sequence number
+row_sequence
+emitter_read, book_free,         emitter, rebuild     Book SRAM reads for books that are not queued, in
+published_*                                           free cycles
+month_enable, tick_offset,       regs, window,        Configuration
+month_code                       ingress, emitter
+event_*, rebuild_*, guard_event, units, regs          Counter events and status
+update_sent, emitter_busy
+request*, acknowledge*           ahb, regs            The four-phase handshake
+================================ ==================== =====================================================
 
 Clocks and resets
 -----------------

@@ -1,7 +1,7 @@
 // Giske-TAS implied book
 
 module giske_tas #(
-  parameter int IMPLIED_DEPTH = 8
+  parameter int IMPLIED_DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -36,7 +36,515 @@ module giske_tas #(
   output logic [15:0]  scan_out
 );
 
-  // Stitched in the flow
+  localparam int DEPTH = IMPLIED_DEPTH;
+
+  // Ingress plan and ladder port
+  logic          entry_phase;
+  logic [7:0]    plan_read;
+  logic [7:0]    plan_write;
+  logic [7:0]    ingress_bank_enable;
+  logic          ingress_bank_write;
+  logic [5:0]    ingress_address;
+  logic [255:0]  ingress_write_data;
+  logic          guard_pause;
+  logic [31:0]   ingress_dirty;
+  logic [31:0]   ingress_sequence;
+
+  // Ladder memories
+  logic [7:0]    ladder_enable;
+  logic [7:0]    ladder_write;
+  logic [47:0]   ladder_address;
+  logic [2047:0] ladder_read_data;
+
+  // Window lookup and update
+  logic [1:0]    lookup_book;
+  logic [4:0]    lookup_ladder;
+  logic [5:0]    lookup_slot;
+  logic [15:0]   lookup_base;
+  logic          lookup_occupied;
+  logic          update_bitmap;
+  logic          update_base;
+  logic          update_reference;
+  logic [1:0]    update_book;
+  logic [4:0]    update_ladder;
+  logic [63:0]   update_clear;
+  logic [63:0]   update_set;
+  logic [15:0]   update_value;
+
+  // Counter events
+  logic          event_accepted;
+  logic          event_window_drop;
+  logic          event_invalid_drop;
+  logic          event_underflow;
+  logic          event_saturation;
+  logic          event_price_reject;
+
+  // Configuration and readback
+  logic [15:0]   month_enable;
+  logic [255:0]  tick_offset;
+  logic [127:0]  month_code;
+  logic [31:0]   config_dirty;
+  logic [255:0]  reference_estimate;
+  logic [511:0]  outright_base_table;
+  logic [479:0]  calendar_base_table;
+
+  // Window capture
+  logic          capture_valid;
+  logic [4:0]    capture_task;
+  logic [15:0]   outright_best_tick;
+  logic          outright_empty;
+  logic [15:0]   outright_base;
+  logic [63:0]   outright_bitmap;
+  logic [4:0]    tas_best_slot;
+  logic [15:0]   tas_best_price;
+  logic          tas_empty;
+  logic [31:0]   tas_bitmap;
+  logic [15:0]   tas_price_base;
+  logic [4:0]    leg_best_slot;
+  logic [15:0]   leg_best_price;
+  logic          leg_empty;
+  logic [31:0]   leg_bitmap;
+  logic [15:0]   leg_price_base;
+  logic [15:0]   calendar_best_tick;
+  logic          calendar_empty;
+  logic [15:0]   calendar_base;
+  logic [31:0]   calendar_bitmap;
+
+  // Book memories
+  logic [1:0]    book_enable;
+  logic [1:0]    book_write;
+  logic [11:0]   book_address;
+  logic [511:0]  book_write_data;
+  logic [511:0]  book_read_data;
+
+  // Merger
+  logic                merger_start;
+  logic                merger_side;
+  logic [511:0]        outright_rows;
+  logic [2:0]          outright_best_lane;
+  logic [3:0]          outright_distance;
+  logic [DEPTH-1:0]    outright_valid;
+  logic [511:0]        tas_rows;
+  logic [2:0]          tas_best_lane;
+  logic [3:0]          tas_distance;
+  logic [DEPTH-1:0]    tas_valid;
+  logic [DEPTH*32-1:0] synthetic_row;
+
+  // Grid
+  logic                grid_start;
+  logic                grid_side;
+  logic [511:0]        leg_a_rows;
+  logic [2:0]          leg_a_best_lane;
+  logic [DEPTH-1:0]    leg_a_valid;
+  logic [511:0]        leg_b_rows;
+  logic [2:0]          leg_b_best_lane;
+  logic [DEPTH-1:0]    leg_b_valid;
+  logic [511:0]        calendar_rows;
+  logic [2:0]          calendar_best_lane;
+  logic [3:0]          calendar_distance;
+  logic [DEPTH-1:0]    calendar_valid;
+  logic [3:0]          implied_distance;
+  logic [DEPTH-1:0]    diagonal_valid;
+  logic [DEPTH*32-1:0] implied_row;
+
+  // Rebuild to emitter
+  logic                row_write;
+  logic [4:0]          row_task;
+  logic [DEPTH-1:0]    synthetic_changes;
+  logic [DEPTH-1:0]    implied_changes;
+  logic [15:0]         synthetic_best;
+  logic [15:0]         implied_best;
+  logic [31:0]         row_sequence;
+  logic [1:0]          book_free;
+  logic                emitter_read;
+  logic                emitter_read_kind;
+  logic [4:0]          emitter_read_task;
+  logic [15:0]         published_best;
+  logic [31:0]         published_sequence;
+
+  // Status
+  logic          rebuild_busy;
+  logic          rebuild_done;
+  logic [15:0]   rebuild_cycles;
+  logic          guard_event;
+  logic          update_sent;
+  logic          emitter_busy;
+
+  // AHB handshake
+  logic          request;
+  logic          request_write;
+  logic [11:0]   request_address;
+  logic [2:0]    request_size;
+  logic [31:0]   request_write_data;
+  logic          acknowledge;
+  logic          acknowledge_error;
+  logic [31:0]   acknowledge_read_data;
+
+  // Scan chains are stitched in the flow
   assign scan_out = '0;
+
+  tas_ingress u_ingress (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .delta_valid         (delta_valid),
+    .delta_ready         (delta_ready),
+    .delta_data          (delta_data),
+    .guard_pause         (guard_pause),
+    .entry_phase         (entry_phase),
+    .plan_read           (plan_read),
+    .plan_write          (plan_write),
+    .ingress_bank_enable (ingress_bank_enable),
+    .ingress_bank_write  (ingress_bank_write),
+    .ingress_address     (ingress_address),
+    .ingress_write_data  (ingress_write_data),
+    .ladder_read_data    (ladder_read_data),
+    .ingress_dirty       (ingress_dirty),
+    .ingress_sequence    (ingress_sequence),
+    .tick_offset         (tick_offset),
+    .lookup_book         (lookup_book),
+    .lookup_ladder       (lookup_ladder),
+    .lookup_slot         (lookup_slot),
+    .lookup_base         (lookup_base),
+    .lookup_occupied     (lookup_occupied),
+    .update_bitmap       (update_bitmap),
+    .update_base         (update_base),
+    .update_reference    (update_reference),
+    .update_book         (update_book),
+    .update_ladder       (update_ladder),
+    .update_clear        (update_clear),
+    .update_set          (update_set),
+    .update_value        (update_value),
+    .event_accepted      (event_accepted),
+    .event_window_drop   (event_window_drop),
+    .event_invalid_drop  (event_invalid_drop),
+    .event_underflow     (event_underflow),
+    .event_saturation    (event_saturation),
+    .event_price_reject  (event_price_reject)
+  );
+
+  tas_window u_window (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .month_enable        (month_enable),
+    .tick_offset         (tick_offset),
+    .lookup_book         (lookup_book),
+    .lookup_ladder       (lookup_ladder),
+    .lookup_slot         (lookup_slot),
+    .lookup_base         (lookup_base),
+    .lookup_occupied     (lookup_occupied),
+    .update_bitmap       (update_bitmap),
+    .update_base         (update_base),
+    .update_reference    (update_reference),
+    .update_book         (update_book),
+    .update_ladder       (update_ladder),
+    .update_clear        (update_clear),
+    .update_set          (update_set),
+    .update_value        (update_value),
+    .reference_estimate  (reference_estimate),
+    .outright_base_table (outright_base_table),
+    .calendar_base_table (calendar_base_table),
+    .capture_valid       (capture_valid),
+    .capture_task        (capture_task),
+    .outright_best_tick  (outright_best_tick),
+    .outright_empty      (outright_empty),
+    .outright_base       (outright_base),
+    .outright_bitmap     (outright_bitmap),
+    .tas_best_slot       (tas_best_slot),
+    .tas_best_price      (tas_best_price),
+    .tas_empty           (tas_empty),
+    .tas_bitmap          (tas_bitmap),
+    .tas_price_base      (tas_price_base),
+    .leg_best_slot       (leg_best_slot),
+    .leg_best_price      (leg_best_price),
+    .leg_empty           (leg_empty),
+    .leg_bitmap          (leg_bitmap),
+    .leg_price_base      (leg_price_base),
+    .calendar_best_tick  (calendar_best_tick),
+    .calendar_empty      (calendar_empty),
+    .calendar_base       (calendar_base),
+    .calendar_bitmap     (calendar_bitmap)
+  );
+
+  tas_rebuild #(
+    .DEPTH (DEPTH)
+  ) u_rebuild (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .entry_phase         (entry_phase),
+    .plan_read           (plan_read),
+    .plan_write          (plan_write),
+    .ingress_bank_enable (ingress_bank_enable),
+    .ingress_bank_write  (ingress_bank_write),
+    .ingress_address     (ingress_address),
+    .guard_pause         (guard_pause),
+    .ingress_dirty       (ingress_dirty),
+    .ingress_sequence    (ingress_sequence),
+    .config_dirty        (config_dirty),
+    .ladder_enable       (ladder_enable),
+    .ladder_write        (ladder_write),
+    .ladder_address      (ladder_address),
+    .ladder_read_data    (ladder_read_data),
+    .capture_valid       (capture_valid),
+    .capture_task        (capture_task),
+    .outright_best_tick  (outright_best_tick),
+    .outright_empty      (outright_empty),
+    .outright_base       (outright_base),
+    .outright_bitmap     (outright_bitmap),
+    .tas_best_slot       (tas_best_slot),
+    .tas_best_price      (tas_best_price),
+    .tas_empty           (tas_empty),
+    .tas_bitmap          (tas_bitmap),
+    .tas_price_base      (tas_price_base),
+    .leg_best_slot       (leg_best_slot),
+    .leg_best_price      (leg_best_price),
+    .leg_empty           (leg_empty),
+    .leg_bitmap          (leg_bitmap),
+    .leg_price_base      (leg_price_base),
+    .calendar_best_tick  (calendar_best_tick),
+    .calendar_empty      (calendar_empty),
+    .calendar_base       (calendar_base),
+    .calendar_bitmap     (calendar_bitmap),
+    .book_enable         (book_enable),
+    .book_write          (book_write),
+    .book_address        (book_address),
+    .book_write_data     (book_write_data),
+    .book_read_data      (book_read_data),
+    .merger_start        (merger_start),
+    .merger_side         (merger_side),
+    .outright_rows       (outright_rows),
+    .outright_best_lane  (outright_best_lane),
+    .outright_distance   (outright_distance),
+    .outright_valid      (outright_valid),
+    .tas_rows            (tas_rows),
+    .tas_best_lane       (tas_best_lane),
+    .tas_distance        (tas_distance),
+    .tas_valid           (tas_valid),
+    .synthetic_row       (synthetic_row),
+    .grid_start          (grid_start),
+    .grid_side           (grid_side),
+    .leg_a_rows          (leg_a_rows),
+    .leg_a_best_lane     (leg_a_best_lane),
+    .leg_a_valid         (leg_a_valid),
+    .leg_b_rows          (leg_b_rows),
+    .leg_b_best_lane     (leg_b_best_lane),
+    .leg_b_valid         (leg_b_valid),
+    .calendar_rows       (calendar_rows),
+    .calendar_best_lane  (calendar_best_lane),
+    .calendar_distance   (calendar_distance),
+    .calendar_valid      (calendar_valid),
+    .implied_distance    (implied_distance),
+    .diagonal_valid      (diagonal_valid),
+    .implied_row         (implied_row),
+    .row_write           (row_write),
+    .row_task            (row_task),
+    .synthetic_changes   (synthetic_changes),
+    .implied_changes     (implied_changes),
+    .synthetic_best      (synthetic_best),
+    .implied_best        (implied_best),
+    .row_sequence        (row_sequence),
+    .book_free           (book_free),
+    .emitter_read        (emitter_read),
+    .emitter_read_kind   (emitter_read_kind),
+    .emitter_read_task   (emitter_read_task),
+    .published_best      (published_best),
+    .published_sequence  (published_sequence),
+    .rebuild_busy        (rebuild_busy),
+    .rebuild_done        (rebuild_done),
+    .rebuild_cycles      (rebuild_cycles),
+    .guard_event         (guard_event)
+  );
+
+  tas_merger #(
+    .DEPTH (DEPTH)
+  ) u_merger (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .start              (merger_start),
+    .side               (merger_side),
+    .outright_rows      (outright_rows),
+    .outright_best_lane (outright_best_lane),
+    .outright_distance  (outright_distance),
+    .outright_valid     (outright_valid),
+    .tas_rows           (tas_rows),
+    .tas_best_lane      (tas_best_lane),
+    .tas_distance       (tas_distance),
+    .tas_valid          (tas_valid),
+    .synthetic_row      (synthetic_row)
+  );
+
+  tas_grid #(
+    .DEPTH (DEPTH)
+  ) u_grid (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .start              (grid_start),
+    .side               (grid_side),
+    .leg_a_rows         (leg_a_rows),
+    .leg_a_best_lane    (leg_a_best_lane),
+    .leg_a_valid        (leg_a_valid),
+    .leg_b_rows         (leg_b_rows),
+    .leg_b_best_lane    (leg_b_best_lane),
+    .leg_b_valid        (leg_b_valid),
+    .calendar_rows      (calendar_rows),
+    .calendar_best_lane (calendar_best_lane),
+    .calendar_distance  (calendar_distance),
+    .calendar_valid     (calendar_valid),
+    .implied_distance   (implied_distance),
+    .diagonal_valid     (diagonal_valid),
+    .implied_row        (implied_row)
+  );
+
+  tas_emitter #(
+    .DEPTH (DEPTH)
+  ) u_emitter (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .upd_valid          (upd_valid),
+    .upd_ready          (upd_ready),
+    .upd_data           (upd_data),
+    .month_code         (month_code),
+    .update_sent        (update_sent),
+    .emitter_busy       (emitter_busy),
+    .row_write          (row_write),
+    .row_task           (row_task),
+    .synthetic_changes  (synthetic_changes),
+    .implied_changes    (implied_changes),
+    .synthetic_best     (synthetic_best),
+    .implied_best       (implied_best),
+    .row_sequence       (row_sequence),
+    .book_write_data    (book_write_data),
+    .book_free          (book_free),
+    .emitter_read       (emitter_read),
+    .emitter_read_kind  (emitter_read_kind),
+    .emitter_read_task  (emitter_read_task),
+    .published_best     (published_best),
+    .published_sequence (published_sequence),
+    .book_read_data     (book_read_data)
+  );
+
+  tas_regs #(
+    .DEPTH (DEPTH)
+  ) u_regs (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .HRESETn               (HRESETn),
+    .request               (request),
+    .request_write         (request_write),
+    .request_address       (request_address),
+    .request_size          (request_size),
+    .request_write_data    (request_write_data),
+    .acknowledge           (acknowledge),
+    .acknowledge_error     (acknowledge_error),
+    .acknowledge_read_data (acknowledge_read_data),
+    .month_enable          (month_enable),
+    .tick_offset           (tick_offset),
+    .month_code            (month_code),
+    .config_dirty          (config_dirty),
+    .reference_estimate    (reference_estimate),
+    .outright_base_table   (outright_base_table),
+    .calendar_base_table   (calendar_base_table),
+    .entry_phase           (entry_phase),
+    .event_accepted        (event_accepted),
+    .event_window_drop     (event_window_drop),
+    .event_invalid_drop    (event_invalid_drop),
+    .event_underflow       (event_underflow),
+    .event_saturation      (event_saturation),
+    .event_price_reject    (event_price_reject),
+    .rebuild_busy          (rebuild_busy),
+    .rebuild_done          (rebuild_done),
+    .rebuild_cycles        (rebuild_cycles),
+    .guard_event           (guard_event),
+    .update_sent           (update_sent),
+    .emitter_busy          (emitter_busy)
+  );
+
+  tas_ahb u_ahb (
+    .HCLK                  (HCLK),
+    .HRESETn               (HRESETn),
+    .scan_en               (scan_en),
+    .HSEL                  (HSEL),
+    .HADDR                 (HADDR),
+    .HTRANS                (HTRANS),
+    .HWRITE                (HWRITE),
+    .HSIZE                 (HSIZE),
+    .HWDATA                (HWDATA),
+    .HREADY                (HREADY),
+    .HRDATA                (HRDATA),
+    .HREADYOUT             (HREADYOUT),
+    .HRESP                 (HRESP),
+    .request               (request),
+    .request_write         (request_write),
+    .request_address       (request_address),
+    .request_size          (request_size),
+    .request_write_data    (request_write_data),
+    .acknowledge           (acknowledge),
+    .acknowledge_error     (acknowledge_error),
+    .acknowledge_read_data (acknowledge_read_data)
+  );
+
+  // Outright ladder memories
+  for (genvar bank = 0; bank < 4; bank++) begin : u_outright_bank
+    tas_sram u_sram (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (ladder_enable[bank]),
+      .write      (ladder_write[bank]),
+      .address    (ladder_address[6*bank +: 6]),
+      .write_data (ingress_write_data),
+      .read_data  (ladder_read_data[256*bank +: 256])
+    );
+  end
+
+  // TAS ladder memories
+  for (genvar bank = 0; bank < 2; bank++) begin : u_tas_bank
+    tas_sram u_sram (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (ladder_enable[4+bank]),
+      .write      (ladder_write[4+bank]),
+      .address    (ladder_address[6*(4+bank) +: 6]),
+      .write_data (ingress_write_data),
+      .read_data  (ladder_read_data[256*(4+bank) +: 256])
+    );
+  end
+
+  // Calendar ladder memories
+  for (genvar bank = 0; bank < 2; bank++) begin : u_calendar_bank
+    tas_sram u_sram (
+      .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (ladder_enable[6+bank]),
+      .write      (ladder_write[6+bank]),
+      .address    (ladder_address[6*(6+bank) +: 6]),
+      .write_data (ingress_write_data),
+      .read_data  (ladder_read_data[256*(6+bank) +: 256])
+    );
+  end
+
+  // Published book memories
+  tas_sram u_synthetic_book (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (book_enable[0]),
+    .write      (book_write[0]),
+    .address    (book_address[5:0]),
+    .write_data (book_write_data[255:0]),
+    .read_data  (book_read_data[255:0])
+  );
+
+  tas_sram u_implied_book (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .enable     (book_enable[1]),
+    .write      (book_write[1]),
+    .address    (book_address[11:6]),
+    .write_data (book_write_data[511:256]),
+    .read_data  (book_read_data[511:256])
+  );
 
 endmodule

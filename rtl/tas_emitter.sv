@@ -1,0 +1,474 @@
+// Delta emitter
+
+module tas_emitter
+  import tas_pkg::*;
+#(
+  parameter int DEPTH = 8
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // Update port
+  output logic                upd_valid,
+  input  logic                upd_ready,
+  output logic [127:0]        upd_data,
+  input  logic [127:0]        month_code,
+  output logic                update_sent,
+  output logic                emitter_busy,
+
+  // Rows written by the rebuild
+  input  logic                row_write,
+  input  logic [4:0]          row_task,
+  input  logic [DEPTH-1:0]    synthetic_changes,
+  input  logic [DEPTH-1:0]    implied_changes,
+  input  logic [15:0]         synthetic_best,
+  input  logic [15:0]         implied_best,
+  input  logic [31:0]         row_sequence,
+  input  logic [511:0]        book_write_data,
+
+  // Book reads in free port cycles
+  input  logic [1:0]          book_free,
+  output logic                emitter_read,
+  output logic                emitter_read_kind,
+  output logic [4:0]          emitter_read_task,
+  input  logic [15:0]         published_best,
+  input  logic [31:0]         published_sequence,
+  input  logic [511:0]        book_read_data
+);
+
+  // A book is named by {kind, task}: kind 0 is the synthetic book of the task, kind 1 its implied book
+  localparam int ROW_BITS = DEPTH * 32;
+  localparam int ENTRY_BITS = 6 + 16 + 32 + ROW_BITS;
+
+  // Pick the first request after the last one served, wrapping around
+  function automatic logic [5:0] round_robin(input logic [63:0] request, input logic [5:0] last);
+    logic [127:0] doubled;
+    logic [127:0] lowest;
+    logic [5:0]   index;
+    doubled = {request, request & ~((64'd2 << last) - 64'd1)};
+    lowest = doubled & (~doubled + 128'd1);
+    index = 6'd0;
+    for (int position = 0; position < 128; position++) begin
+      index = index | ({6{lowest[position]}} & 6'(position));
+    end
+    return index;
+  endfunction
+
+  logic reset_q;
+
+  // Register the reset
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
+
+  logic                take;
+  logic [5:0]          take_book;
+  logic [DEPTH-1:0]    take_mask;
+  logic                take_head;
+  logic                issue;
+  logic                send;
+  logic [DEPTH-1:0]    source_mask;
+  logic [DEPTH-1:0]    lowest;
+
+  // Changed masks
+
+  logic [DEPTH-1:0] synthetic_mask [TASKS];
+  logic [DEPTH-1:0] implied_mask [TASKS];
+  logic [63:0]      mask_filled;
+
+  for (genvar index = 0; index < TASKS; index++) begin : g_mask
+    logic             gated_clock;
+    logic             written;
+    logic             synthetic_taken;
+    logic             implied_taken;
+    logic [DEPTH-1:0] synthetic_q;
+
+    assign written = row_write && row_task == 5'(index);
+    assign synthetic_taken = take && take_book == {1'b0, 5'(index)};
+    assign implied_taken = take && take_book == {1'b1, 5'(index)};
+
+    tas_clock_gate #(
+      .DRIVE (1)
+    ) u_gate (
+      .clk       (clk),
+      .enable    (!reset_q || written || synthetic_taken || implied_taken),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clock)
+    );
+
+    // Clear the bits that are taken; a write in the same cycle sets its bits again
+    always_ff @(posedge gated_clock) begin
+      if (!reset_q) begin
+        synthetic_q <= '0;
+      end else begin
+        synthetic_q <= (synthetic_taken ? '0 : synthetic_q) | (written ? synthetic_changes : '0);
+      end
+    end
+
+    assign synthetic_mask[index] = synthetic_q;
+
+    // Month 0 has no implied book
+    if (index >= 2) begin : g_implied
+      logic [DEPTH-1:0] implied_q;
+
+      always_ff @(posedge gated_clock) begin
+        if (!reset_q) begin
+          implied_q <= '0;
+        end else begin
+          implied_q <= (implied_taken ? '0 : implied_q) | (written ? implied_changes : '0);
+        end
+      end
+
+      assign implied_mask[index] = implied_q;
+    end else begin : g_no_implied
+      assign implied_mask[index] = '0;
+    end
+
+    assign mask_filled[index] = synthetic_q != '0;
+    assign mask_filled[32 + index] = implied_mask[index] != '0;
+  end
+
+  // Row queue
+
+  logic [1:0]            queue_valid_q;
+  wire  [ENTRY_BITS-1:0] entry_q [2];
+  logic [ENTRY_BITS-1:0] entry_d [2];
+  logic [ENTRY_BITS-1:0] synthetic_entry;
+  logic [ENTRY_BITS-1:0] implied_entry;
+  logic [ENTRY_BITS-1:0] base_entry;
+  logic                  base_valid;
+  logic                  tail_valid;
+  logic [DEPTH-1:0]      synthetic_written;
+  logic [DEPTH-1:0]      implied_written;
+  logic                  synthetic_first;
+  logic                  synthetic_second;
+  logic                  implied_first;
+  logic                  implied_second;
+  logic                  synthetic_new;
+  logic                  implied_new;
+  logic                  queue_clock;
+
+  assign synthetic_entry = {1'b0, row_task, synthetic_best, row_sequence, book_write_data[ROW_BITS-1:0]};
+  assign implied_entry = {1'b1, row_task, implied_best, row_sequence, book_write_data[256 +: ROW_BITS]};
+
+  // Close the gap left by the head
+  assign base_valid = take_head ? queue_valid_q[1] : queue_valid_q[0];
+  assign base_entry = take_head ? entry_q[1] : entry_q[0];
+  assign tail_valid = !take_head && queue_valid_q[1];
+
+  // Find the masks of the written books after this cycle's take
+  assign synthetic_written = ((take && take_book == {1'b0, row_task}) ? '0 : synthetic_mask[row_task]) |
+                             synthetic_changes;
+  assign implied_written = ((take && take_book == {1'b1, row_task}) ? '0 : implied_mask[row_task]) |
+                           implied_changes;
+
+  // Replace a queued row of the same book, otherwise append a row with changes
+  assign synthetic_first = row_write && base_valid && base_entry[ENTRY_BITS-1 -: 6] == {1'b0, row_task};
+  assign synthetic_second = row_write && tail_valid && entry_q[1][ENTRY_BITS-1 -: 6] == {1'b0, row_task};
+  assign implied_first = row_write && base_valid && base_entry[ENTRY_BITS-1 -: 6] == {1'b1, row_task};
+  assign implied_second = row_write && tail_valid && entry_q[1][ENTRY_BITS-1 -: 6] == {1'b1, row_task};
+  assign synthetic_new = row_write && !synthetic_first && !synthetic_second && synthetic_written != '0;
+  assign implied_new = row_write && !implied_first && !implied_second && implied_written != '0;
+
+  // Fill both slots; with the queue full a new row stays only in its mask
+  always_comb begin
+    if (base_valid) begin
+      entry_d[0] = synthetic_first ? synthetic_entry : implied_first ? implied_entry : base_entry;
+    end else begin
+      entry_d[0] = synthetic_new ? synthetic_entry : implied_entry;
+    end
+    if (tail_valid) begin
+      entry_d[1] = synthetic_second ? synthetic_entry : implied_second ? implied_entry : entry_q[1];
+    end else begin
+      entry_d[1] = (base_valid && synthetic_new) ? synthetic_entry : implied_entry;
+    end
+  end
+
+  tas_clock_gate #(
+    .DRIVE (1)
+  ) u_gate_queue (
+    .clk       (clk),
+    .enable    (!reset_q || take_head || row_write),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
+    if (!reset_q) begin
+      queue_valid_q <= 2'b00;
+    end else begin
+      queue_valid_q[0] <= base_valid || synthetic_new || implied_new;
+      queue_valid_q[1] <= tail_valid || (base_valid && (synthetic_new || implied_new)) || (synthetic_new && implied_new);
+    end
+  end
+
+  // Register each slot in groups of up to 64 flops
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    wire [ENTRY_BITS-1:0] slot_q;
+
+    for (genvar slice = 0; slice < (ENTRY_BITS + 63) / 64; slice++) begin : g_slice
+      localparam int WIDTH = (ENTRY_BITS - 64 * slice < 64) ? ENTRY_BITS - 64 * slice : 64;
+      localparam int DRIVE = (WIDTH > 48) ? 4 : (WIDTH > 16) ? 2 : 1;
+      logic             gated_clock;
+      logic [WIDTH-1:0] slice_q;
+
+      tas_clock_gate #(
+        .DRIVE (DRIVE)
+      ) u_gate (
+        .clk       (clk),
+        .enable    (take_head || row_write),
+        .scan_en   (scan_en),
+        .gated_clk (gated_clock)
+      );
+
+      always_ff @(posedge gated_clock) begin
+        slice_q <= entry_d[slot][64 * slice +: WIDTH];
+      end
+
+      assign slot_q[64 * slice +: WIDTH] = slice_q;
+    end
+
+    assign entry_q[slot] = slot_q;
+  end
+
+  // Book reads for rows that missed the queue
+
+  logic [63:0] pending;
+  logic        candidate_valid_q;
+  logic [5:0]  candidate_q;
+  logic [5:0]  last_read_q;
+  logic        candidate_clock;
+
+  // Leave out books that wait in the queue
+  always_comb begin
+    for (int book = 0; book < 64; book++) begin
+      pending[book] = mask_filled[book] &&
+                      !(queue_valid_q[0] && entry_q[0][ENTRY_BITS-1 -: 6] == 6'(book)) &&
+                      !(queue_valid_q[1] && entry_q[1][ENTRY_BITS-1 -: 6] == 6'(book));
+    end
+  end
+
+  tas_clock_gate #(
+    .DRIVE (1)
+  ) u_gate_candidate (
+    .clk       (clk),
+    .enable    (!reset_q || candidate_valid_q || pending != 64'd0),
+    .scan_en   (scan_en),
+    .gated_clk (candidate_clock)
+  );
+
+  // Choose the next book a cycle ahead; a stale choice only reads a row that was already sent or queued
+  always_ff @(posedge candidate_clock) begin
+    if (!reset_q) begin
+      candidate_valid_q <= 1'b0;
+      last_read_q <= 6'd63;
+    end else begin
+      candidate_valid_q <= pending != 64'd0;
+      if (issue) begin
+        last_read_q <= candidate_q;
+      end
+    end
+  end
+
+  always_ff @(posedge candidate_clock) begin
+    candidate_q <= round_robin(pending, last_read_q);
+  end
+
+  // Current book
+
+  logic [DEPTH-1:0]    current_mask_q;
+  logic                loading_q;
+  logic [5:0]          current_book_q;
+  logic [15:0]         current_best_q;
+  logic [31:0]         current_sequence_q;
+  wire  [ROW_BITS-1:0] current_values_q;
+  logic [ROW_BITS-1:0] current_values_d;
+  logic                output_free;
+  logic                upd_valid_q;
+  logic                control_clock;
+  logic                book_clock;
+
+  assign output_free = !upd_valid_q || upd_ready;
+  assign send = output_free && !loading_q && current_mask_q != '0;
+  assign take_head = output_free && current_mask_q == '0 && queue_valid_q[0];
+  assign issue = current_mask_q == '0 && !queue_valid_q[0] && candidate_valid_q && book_free[candidate_q[5]];
+  assign take = take_head || issue;
+  assign take_book = take_head ? entry_q[0][ENTRY_BITS-1 -: 6] : candidate_q;
+  assign take_mask = take_book[5] ? implied_mask[take_book[4:0]] : synthetic_mask[take_book[4:0]];
+
+  assign emitter_read = issue;
+  assign emitter_read_kind = candidate_q[5];
+  assign emitter_read_task = candidate_q[4:0];
+
+  tas_clock_gate #(
+    .DRIVE (1)
+  ) u_gate_control (
+    .clk       (clk),
+    .enable    (!reset_q || send || take || loading_q),
+    .scan_en   (scan_en),
+    .gated_clk (control_clock)
+  );
+
+  // Take a whole mask, then clear one bit per update
+  always_ff @(posedge control_clock) begin
+    if (!reset_q) begin
+      current_mask_q <= '0;
+      loading_q <= 1'b0;
+    end else begin
+      loading_q <= issue;
+      if (issue) begin
+        current_mask_q <= take_mask;
+      end else if (send || take_head) begin
+        current_mask_q <= source_mask & ~lowest;
+      end
+    end
+  end
+
+  tas_clock_gate #(
+    .DRIVE (4)
+  ) u_gate_book (
+    .clk       (clk),
+    .enable    (take),
+    .scan_en   (scan_en),
+    .gated_clk (book_clock)
+  );
+
+  always_ff @(posedge book_clock) begin
+    if (take_head) begin
+      {current_book_q, current_best_q, current_sequence_q} <= entry_q[0][ENTRY_BITS-1 -: 54];
+    end else begin
+      current_book_q <= candidate_q;
+      current_best_q <= published_best;
+      current_sequence_q <= published_sequence;
+    end
+  end
+
+  // Load the row from the queue head or, a cycle after the read, from its book memory
+  assign current_values_d = take_head ? entry_q[0][ROW_BITS-1:0] : book_read_data[256 * current_book_q[5] +: ROW_BITS];
+
+  for (genvar slice = 0; slice < (ROW_BITS + 63) / 64; slice++) begin : g_values
+    localparam int WIDTH = (ROW_BITS - 64 * slice < 64) ? ROW_BITS - 64 * slice : 64;
+    localparam int DRIVE = (WIDTH > 48) ? 4 : (WIDTH > 16) ? 2 : 1;
+    logic             gated_clock;
+    logic [WIDTH-1:0] slice_q;
+
+    tas_clock_gate #(
+      .DRIVE (DRIVE)
+    ) u_gate (
+      .clk       (clk),
+      .enable    (take_head || loading_q),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      slice_q <= current_values_d[64 * slice +: WIDTH];
+    end
+
+    assign current_values_q[64 * slice +: WIDTH] = slice_q;
+  end
+
+  // Update word
+
+  logic [5:0]          source_book;
+  logic [15:0]         source_best;
+  logic [31:0]         source_sequence;
+  logic [ROW_BITS-1:0] source_values;
+  logic                source_side;
+  logic [3:0]          source_index;
+  logic [31:0]         level;
+  logic [2:0]          level_index;
+  logic [15:0]         price;
+  logic                emit;
+  logic                transfer;
+  logic                word_clock;
+  logic                payload_clock;
+  logic                book_kind_q;
+  logic [3:0]          book_index_q;
+  logic                book_side_q;
+  logic [2:0]          level_index_q;
+  logic [15:0]         price_q;
+  logic [7:0]          code_q;
+  logic [7:0]          second_code_q;
+  logic [31:0]         level_q;
+  logic [31:0]         sequence_q;
+
+  // Send from the current book, or start on the queue head
+  assign source_mask = send ? current_mask_q : take_mask;
+  assign source_book = send ? current_book_q : entry_q[0][ENTRY_BITS-1 -: 6];
+  assign {source_best, source_sequence} = send ? {current_best_q, current_sequence_q} :
+                                                 entry_q[0][ROW_BITS +: 48];
+  assign source_values = send ? current_values_q : entry_q[0][ROW_BITS-1:0];
+  assign lowest = source_mask & (~source_mask + 1'b1);
+
+  // Bid books step down from the best price and ask books step up
+  assign source_side = source_book[0] ^ source_book[5];
+  assign source_index = source_book[4:1] - 4'(source_book[5]);
+
+  // Select the lowest changed level with its price
+  always_comb begin
+    level = 32'd0;
+    level_index = 3'd0;
+    price = 16'd0;
+    for (int lane = 0; lane < DEPTH; lane++) begin
+      level = level | (source_values[32 * lane +: 32] & {32{lowest[lane]}});
+      level_index = level_index | (3'(lane) & {3{lowest[lane]}});
+      price = price | ((source_side ? source_best + 16'(lane) : source_best - 16'(lane)) & {16{lowest[lane]}});
+    end
+  end
+
+  assign emit = send || (take_head && take_mask != '0);
+  assign transfer = upd_valid_q && upd_ready;
+
+  tas_clock_gate #(
+    .DRIVE (2)
+  ) u_gate_word (
+    .clk       (clk),
+    .enable    (!reset_q || emit || transfer),
+    .scan_en   (scan_en),
+    .gated_clk (word_clock)
+  );
+
+  // Hold the word until it is taken
+  always_ff @(posedge word_clock) begin
+    if (!reset_q) begin
+      upd_valid_q <= 1'b0;
+    end else begin
+      upd_valid_q <= emit;
+    end
+  end
+
+  always_ff @(posedge word_clock) begin
+    book_kind_q <= source_book[5];
+    book_index_q <= source_index;
+    book_side_q <= source_side;
+    level_index_q <= level_index;
+    price_q <= price;
+    code_q <= month_code[8 * source_index +: 8];
+    second_code_q <= source_book[5] ? month_code[8 * source_book[4:1] +: 8] : 8'd0;
+  end
+
+  tas_clock_gate #(
+    .DRIVE (4)
+  ) u_gate_payload (
+    .clk       (clk),
+    .enable    (emit),
+    .scan_en   (scan_en),
+    .gated_clk (payload_clock)
+  );
+
+  always_ff @(posedge payload_clock) begin
+    level_q <= level;
+    sequence_q <= source_sequence;
+  end
+
+  // Drop the offer in the cycle after reset is first sampled
+  assign upd_valid = upd_valid_q && reset_q;
+  assign upd_data = {16'd0, second_code_q, code_q, sequence_q, level_q, price_q, 5'd0, level_index_q, 1'b0,
+                     book_side_q, book_index_q, 1'b0, book_kind_q};
+  assign update_sent = upd_valid && upd_ready;
+
+  assign emitter_busy = current_mask_q != '0 || upd_valid_q || mask_filled != 64'd0;
+
+endmodule

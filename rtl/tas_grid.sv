@@ -1,0 +1,263 @@
+// Implied spread grid
+
+module tas_grid
+  import tas_pkg::*;
+#(
+  parameter int DEPTH = 8
+) (
+  input  logic                clk,
+  input  logic                scan_en,
+  input  logic                start,
+  input  logic                side,
+
+  // First leg, TAS of month s on side Y
+  input  logic [511:0]        leg_a_rows,
+  input  logic [2:0]          leg_a_best_lane,
+  input  logic [DEPTH-1:0]    leg_a_valid,
+
+  // Second leg, TAS of month s + 1 on the other side
+  input  logic [511:0]        leg_b_rows,
+  input  logic [2:0]          leg_b_best_lane,
+  input  logic [DEPTH-1:0]    leg_b_valid,
+
+  // Calendar spread ladder
+  input  logic [511:0]        calendar_rows,
+  input  logic [2:0]          calendar_best_lane,
+  input  logic [3:0]          calendar_distance,
+  input  logic [DEPTH-1:0]    calendar_valid,
+
+  // Anti-diagonal placement
+  input  logic [3:0]          implied_distance,
+  input  logic [DEPTH-1:0]    diagonal_valid,
+
+  output logic [DEPTH*32-1:0] implied_row
+);
+
+  localparam int PAIRS = DEPTH * (DEPTH + 1) / 2;
+  localparam int HIGH_DIAGONALS = DEPTH - 4;
+  localparam int STAGE_ONE_BITS = PAIRS * 32 + DEPTH * 32 + 4 + DEPTH;
+  localparam int STAGE_TWO_BITS = DEPTH * 32 + HIGH_DIAGONALS * 32 + DEPTH * 32 + PAIRS;
+  localparam int STAGE_THREE_BITS = DEPTH * 32;
+
+  // Pairs and lane choices are kept by anti-diagonal: entry (i, k) sits at k(k+1)/2 + i
+  function automatic int triangle_index(input int first, input int diagonal);
+    return diagonal * (diagonal + 1) / 2 + first;
+  endfunction
+
+  // Sum four levels with saturation
+  function automatic logic [31:0] level_sum(input logic [31:0] first, input logic [31:0] second,
+                                            input logic [31:0] third, input logic [31:0] fourth);
+    logic [21:0] quantity;
+    logic [11:0] count;
+    logic [31:0] result;
+    quantity = 22'(first[19:0]) + 22'(second[19:0]) + 22'(third[19:0]) + 22'(fourth[19:0]);
+    count = 12'(first[29:20]) + 12'(second[29:20]) + 12'(third[29:20]) + 12'(fourth[29:20]);
+    result[19:0] = (quantity[21:20] != 2'b00) ? QUANTITY_MAX : quantity[19:0];
+    result[29:20] = (count[11:10] != 2'b00) ? COUNT_MAX : count[9:0];
+    result[31:30] = first[31:30] | second[31:30] | third[31:30] | fourth[31:30];
+    return result;
+  endfunction
+
+  logic start_q;
+  logic start_qq;
+
+  // Follow the task through the stages
+  always_ff @(posedge clk) begin
+    start_q <= start;
+    start_qq <= start_q;
+  end
+
+  // Stage one: legs, pair minima and the calendar lanes
+
+  logic [31:0]             leg_a_level [DEPTH];
+  logic [31:0]             leg_b_level [DEPTH];
+  logic [31:0]             calendar_level [DEPTH];
+  logic [PAIRS*32-1:0]     pair_d;
+  logic [DEPTH*32-1:0]     calendar_d;
+  logic [STAGE_ONE_BITS-1:0] stage_one_d;
+  wire  [STAGE_ONE_BITS-1:0] stage_one_q;
+  logic [PAIRS*32-1:0]     pair_q;
+  logic [DEPTH*32-1:0]     calendar_q;
+  logic [3:0]              implied_distance_q;
+  logic [DEPTH-1:0]        diagonal_valid_q;
+
+  // Extract the window lanes of each ladder
+  always_comb begin
+    for (int lane = 0; lane < DEPTH; lane++) begin
+      leg_a_level[lane] = window_lane(leg_a_rows, leg_a_best_lane, side, lane);
+      leg_b_level[lane] = window_lane(leg_b_rows, leg_b_best_lane, ~side, lane);
+      calendar_level[lane] = window_lane(calendar_rows, calendar_best_lane, side, lane);
+    end
+  end
+
+  // Pair the legs on every anti-diagonal
+  always_comb begin
+    for (int diagonal = 0; diagonal < DEPTH; diagonal++) begin
+      for (int first = 0; first <= diagonal; first++) begin
+        pair_d[32 * triangle_index(first, diagonal) +: 32] =
+          (leg_a_valid[first] && leg_b_valid[diagonal - first]) ?
+          level_min(leg_a_level[first], leg_b_level[diagonal - first]) : 32'd0;
+      end
+    end
+  end
+
+  // Move the calendar window to the published lanes
+  always_comb begin
+    for (int lane = 0; lane < DEPTH; lane++) begin
+      calendar_d[32 * lane +: 32] = 32'd0;
+      for (int offset = 0; offset <= lane; offset++) begin
+        calendar_d[32 * lane +: 32] = calendar_d[32 * lane +: 32] |
+                                      (calendar_level[lane - offset] & {32{calendar_distance == 4'(offset)}});
+      end
+      calendar_d[32 * lane +: 32] = calendar_d[32 * lane +: 32] & {32{calendar_valid[lane]}};
+    end
+  end
+
+  assign stage_one_d = {diagonal_valid, implied_distance, calendar_d, pair_d};
+  assign {diagonal_valid_q, implied_distance_q, calendar_q, pair_q} = stage_one_q;
+
+  // Register stage one in groups of up to 64 flops
+  for (genvar slice = 0; slice < (STAGE_ONE_BITS + 63) / 64; slice++) begin : g_stage_one
+    localparam int WIDTH = (STAGE_ONE_BITS - 64 * slice < 64) ? STAGE_ONE_BITS - 64 * slice : 64;
+    localparam int DRIVE = (WIDTH > 48) ? 4 : (WIDTH > 16) ? 2 : 1;
+    logic             gated_clock;
+    logic [WIDTH-1:0] slice_q;
+
+    tas_clock_gate #(
+      .DRIVE (DRIVE)
+    ) u_gate (
+      .clk       (clk),
+      .enable    (start),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      slice_q <= stage_one_d[64 * slice +: WIDTH];
+    end
+
+    assign stage_one_q[64 * slice +: WIDTH] = slice_q;
+  end
+
+  // Stage two: anti-diagonal sums and lane choices
+
+  logic [31:0]               low_term [4];
+  logic [31:0]               high_term [4];
+  logic [DEPTH*32-1:0]       low_sum_d;
+  logic [HIGH_DIAGONALS*32-1:0] high_sum_d;
+  logic [PAIRS-1:0]          choice_d;
+  logic [STAGE_TWO_BITS-1:0] stage_two_d;
+  wire  [STAGE_TWO_BITS-1:0] stage_two_q;
+  logic [DEPTH*32-1:0]       low_sum_q;
+  logic [HIGH_DIAGONALS*32-1:0] high_sum_q;
+  logic [DEPTH*32-1:0]       calendar_late_q;
+  logic [PAIRS-1:0]          choice_q;
+
+  // Add up to four pairs per group; pairs 0 to 3 of a diagonal form the low group, 4 to 7 the high
+  always_comb begin
+    low_sum_d = '0;
+    high_sum_d = '0;
+    for (int diagonal = 0; diagonal < DEPTH; diagonal++) begin
+      for (int term = 0; term < 4; term++) begin
+        low_term[term] = 32'd0;
+        high_term[term] = 32'd0;
+        if (term <= diagonal) begin
+          low_term[term] = pair_q[32 * triangle_index(term, diagonal) +: 32];
+        end
+        if (term + 4 <= diagonal) begin
+          high_term[term] = pair_q[32 * triangle_index(term + 4, diagonal) +: 32];
+        end
+      end
+      low_sum_d[32 * diagonal +: 32] = level_sum(low_term[0], low_term[1], low_term[2], low_term[3]);
+      if (diagonal >= 4) begin
+        high_sum_d[32 * (diagonal - 4) +: 32] = level_sum(high_term[0], high_term[1], high_term[2], high_term[3]);
+      end
+    end
+  end
+
+  // Decode which diagonal each published lane takes
+  always_comb begin
+    for (int lane = 0; lane < DEPTH; lane++) begin
+      for (int diagonal = 0; diagonal <= lane; diagonal++) begin
+        choice_d[triangle_index(diagonal, lane)] = diagonal_valid_q[diagonal] &&
+                                                   (implied_distance_q == 4'(lane - diagonal));
+      end
+    end
+  end
+
+  assign stage_two_d = {choice_d, calendar_q, high_sum_d, low_sum_d};
+  assign {choice_q, calendar_late_q, high_sum_q, low_sum_q} = stage_two_q;
+
+  // Register stage two in groups of up to 64 flops
+  for (genvar slice = 0; slice < (STAGE_TWO_BITS + 63) / 64; slice++) begin : g_stage_two
+    localparam int WIDTH = (STAGE_TWO_BITS - 64 * slice < 64) ? STAGE_TWO_BITS - 64 * slice : 64;
+    localparam int DRIVE = (WIDTH > 48) ? 4 : (WIDTH > 16) ? 2 : 1;
+    logic             gated_clock;
+    logic [WIDTH-1:0] slice_q;
+
+    tas_clock_gate #(
+      .DRIVE (DRIVE)
+    ) u_gate (
+      .clk       (clk),
+      .enable    (start_q),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      slice_q <= stage_two_d[64 * slice +: WIDTH];
+    end
+
+    assign stage_two_q[64 * slice +: WIDTH] = slice_q;
+  end
+
+  // Stage three: pick the diagonal and add the calendar level
+
+  logic [31:0]                 low_pick [DEPTH];
+  logic [31:0]                 high_pick [DEPTH];
+  logic [STAGE_THREE_BITS-1:0] row_d;
+  wire  [STAGE_THREE_BITS-1:0] row_q;
+
+  // Select the two group sums of each lane's diagonal
+  always_comb begin
+    for (int lane = 0; lane < DEPTH; lane++) begin
+      low_pick[lane] = 32'd0;
+      high_pick[lane] = 32'd0;
+      for (int diagonal = 0; diagonal <= lane; diagonal++) begin
+        low_pick[lane] = low_pick[lane] |
+                         (low_sum_q[32 * diagonal +: 32] & {32{choice_q[triangle_index(diagonal, lane)]}});
+        if (diagonal >= 4) begin
+          high_pick[lane] = high_pick[lane] |
+                            (high_sum_q[32 * (diagonal - 4) +: 32] & {32{choice_q[triangle_index(diagonal, lane)]}});
+        end
+      end
+      row_d[32 * lane +: 32] = level_sum(low_pick[lane], high_pick[lane], calendar_late_q[32 * lane +: 32], 32'd0);
+    end
+  end
+
+  // Register the implied row in groups of up to 64 flops
+  for (genvar slice = 0; slice < (STAGE_THREE_BITS + 63) / 64; slice++) begin : g_stage_three
+    localparam int WIDTH = (STAGE_THREE_BITS - 64 * slice < 64) ? STAGE_THREE_BITS - 64 * slice : 64;
+    localparam int DRIVE = (WIDTH > 48) ? 4 : (WIDTH > 16) ? 2 : 1;
+    logic             gated_clock;
+    logic [WIDTH-1:0] slice_q;
+
+    tas_clock_gate #(
+      .DRIVE (DRIVE)
+    ) u_gate (
+      .clk       (clk),
+      .enable    (start_qq),
+      .scan_en   (scan_en),
+      .gated_clk (gated_clock)
+    );
+
+    always_ff @(posedge gated_clock) begin
+      slice_q <= row_d[64 * slice +: WIDTH];
+    end
+
+    assign row_q[64 * slice +: WIDTH] = slice_q;
+  end
+
+  assign implied_row = row_q;
+
+endmodule

@@ -1,0 +1,473 @@
+// Ladder windows and best ticks
+
+module tas_window
+  import tas_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  // Configuration
+  input  logic [15:0]   month_enable,
+  input  logic [255:0]  tick_offset,
+
+  // Ingress lookup
+  input  logic [1:0]    lookup_book,
+  input  logic [4:0]    lookup_ladder,
+  input  logic [5:0]    lookup_slot,
+  output logic [15:0]   lookup_base,
+  output logic          lookup_occupied,
+
+  // Ingress update
+  input  logic          update_bitmap,
+  input  logic          update_base,
+  input  logic          update_reference,
+  input  logic [1:0]    update_book,
+  input  logic [4:0]    update_ladder,
+  input  logic [63:0]   update_clear,
+  input  logic [63:0]   update_set,
+  input  logic [15:0]   update_value,
+
+  // Register readback
+  output logic [255:0]  reference_estimate,
+  output logic [511:0]  outright_base_table,
+  output logic [479:0]  calendar_base_table,
+
+  // Rebuild capture
+  input  logic          capture_valid,
+  input  logic [4:0]    capture_task,
+
+  // Outright ladder of the task
+  output logic [15:0]   outright_best_tick,
+  output logic          outright_empty,
+  output logic [15:0]   outright_base,
+  output logic [63:0]   outright_bitmap,
+
+  // TAS ladder of the task
+  output logic [4:0]    tas_best_slot,
+  output logic [15:0]   tas_best_price,
+  output logic          tas_empty,
+  output logic [31:0]   tas_bitmap,
+  output logic [15:0]   tas_price_base,
+
+  // TAS leg of the month below
+  output logic [4:0]    leg_best_slot,
+  output logic [15:0]   leg_best_price,
+  output logic          leg_empty,
+  output logic [31:0]   leg_bitmap,
+  output logic [15:0]   leg_price_base,
+
+  // Calendar ladder of the spread below
+  output logic [15:0]   calendar_best_tick,
+  output logic          calendar_empty,
+  output logic [15:0]   calendar_base,
+  output logic [31:0]   calendar_bitmap
+);
+
+  logic reset_q;
+
+  // Register the reset
+  always_ff @(posedge clk) begin
+    reset_q <= rst_n;
+  end
+
+  // Position of the lowest set bit
+  function automatic logic [6:0] lowest_one(input logic [127:0] bits);
+    logic [127:0] seen;
+    logic [127:0] first;
+    logic [127:0] weight;
+    logic [6:0] index_bits;
+    logic [6:0] position;
+    seen = bits;
+    for (int span = 1; span < 128; span = span * 2) begin
+      seen = seen | (seen << span);
+    end
+    first = bits & ~(seen << 1);
+    for (int bit_index = 0; bit_index < 7; bit_index++) begin
+      for (int index = 0; index < 128; index++) begin
+        index_bits = 7'(index);
+        weight[index] = index_bits[bit_index];
+      end
+      position[bit_index] = |(first & weight);
+    end
+    return position;
+  endfunction
+
+  // Bit order reversal
+  function automatic logic [63:0] reverse_bits(input logic [63:0] bits);
+    logic [63:0] reversed;
+    for (int index = 0; index < 64; index++) begin
+      reversed[index] = bits[63 - index];
+    end
+    return reversed;
+  endfunction
+
+  // Best tick of a ladder addressed by tick modulo its length
+  //
+  // Slots below the base slot hold the top of the window. Search the bitmap twice in one 128-bit
+  // encode, behind its wrapped or unwrapped part, so that bit 6 of the result says whether the
+  // best tick lies in the block above the base.
+  function automatic logic [15:0] best_tick(input logic [63:0] bits, input logic [15:0] base, input logic ask,
+                                            input logic narrow);
+    logic [5:0] start;
+    logic [63:0] below_start;
+    logic [63:0] wrapped;
+    logic [63:0] unwrapped;
+    logic [127:0] candidates;
+    logic [6:0] best;
+    logic [15:0] tick;
+    start = narrow ? {1'b0, base[4:0]} : base[5:0];
+    for (int slot = 0; slot < 64; slot++) begin
+      below_start[slot] = 6'(slot) < start;
+    end
+    wrapped = bits & below_start;
+    unwrapped = bits & ~below_start;
+    if (ask) begin
+      candidates = {bits, unwrapped};
+    end else begin
+      candidates = {reverse_bits(bits), reverse_bits(wrapped)};
+    end
+    best = ask ? lowest_one(candidates) : ~lowest_one(candidates);
+    if (narrow) begin
+      tick = {base[15:5] + {10'd0, best[6]}, best[4:0]};
+    end else begin
+      tick = {base[15:6] + {9'd0, best[6]}, best[5:0]};
+    end
+    return tick;
+  endfunction
+
+  // Best slot of a TAS ladder
+  function automatic logic [4:0] best_slot(input logic [31:0] bits, input logic ask);
+    logic [31:0] ordered;
+    logic [4:0] position;
+    for (int slot = 0; slot < 32; slot++) begin
+      ordered[slot] = ask ? bits[slot] : bits[31 - slot];
+    end
+    position = 5'(lowest_one({96'd0, ordered}));
+    return ask ? position : ~position;
+  endfunction
+
+  // Price of a TAS slot; the upper bits take a precomputed increment so the add stays short
+  function automatic logic [15:0] slot_price(input logic [15:0] price_base, input logic [4:0] slot);
+    logic [5:0] low;
+    logic [10:0] high;
+    low = {1'b0, price_base[4:0]} + {1'b0, slot};
+    high = low[5] ? (price_base[15:5] + 11'd1) : price_base[15:5];
+    return {high, low[4:0]};
+  endfunction
+
+  // Update masks, forced to clear everything in reset
+
+  logic [63:0] clear_mask;
+  logic [63:0] set_mask;
+  logic [15:0] new_value;
+  logic [31:0] ladder_select;
+  logic [15:0] month_select;
+
+  assign clear_mask = update_clear | {64{~reset_q}};
+  assign set_mask = update_set & {64{reset_q}};
+  assign new_value = update_value & {16{reset_q}};
+  assign ladder_select = 32'd1 << update_ladder;
+  assign month_select = 16'd1 << update_ladder[4:1];
+
+  // Gate enables per ladder and month
+  logic [31:0] outright_bitmap_enable;
+  logic [31:0] outright_base_enable;
+  logic [31:0] tas_bitmap_enable;
+  logic [29:0] calendar_bitmap_enable;
+  logic [29:0] calendar_base_enable;
+  logic [15:0] reference_enable;
+
+  assign outright_bitmap_enable = {32{~reset_q}} | ({32{update_bitmap & (update_book == BOOK_OUTRIGHT)}} & ladder_select);
+  assign outright_base_enable = {32{~reset_q}} | ({32{update_base & (update_book == BOOK_OUTRIGHT)}} & ladder_select);
+  assign tas_bitmap_enable = {32{~reset_q}} | ({32{update_bitmap & (update_book == BOOK_TAS)}} & ladder_select);
+  assign calendar_bitmap_enable = {30{~reset_q}} | ({30{update_bitmap & (update_book == BOOK_CALENDAR)}} & ladder_select[29:0]);
+  assign calendar_base_enable = {30{~reset_q}} | ({30{update_base & (update_book == BOOK_CALENDAR)}} & ladder_select[29:0]);
+  assign reference_enable = {16{~reset_q}} | ({16{update_reference}} & month_select);
+
+  // Ladder state
+
+  logic [63:0] outright_occupancy [0:31];
+  logic [31:0] tas_occupancy [0:31];
+  logic [31:0] calendar_occupancy [0:31];
+  logic [15:0] outright_window_base [0:31];
+  logic [15:0] calendar_window_base [0:31];
+  logic [15:0] reference [0:15];
+
+  for (genvar ladder = 0; ladder < 32; ladder++) begin : g_outright
+    logic bitmap_clk;
+    logic base_clk;
+    logic [63:0] occupancy;
+    logic [15:0] base;
+
+    tas_clock_gate #(.DRIVE(4)) u_gate_bitmap (
+      .clk       (clk),
+      .enable    (outright_bitmap_enable[ladder]),
+      .scan_en   (scan_en),
+      .gated_clk (bitmap_clk)
+    );
+
+    always_ff @(posedge bitmap_clk) begin
+      occupancy <= (occupancy & ~clear_mask) | set_mask;
+    end
+
+    tas_clock_gate #(.DRIVE(1)) u_gate_base (
+      .clk       (clk),
+      .enable    (outright_base_enable[ladder]),
+      .scan_en   (scan_en),
+      .gated_clk (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      base <= new_value;
+    end
+
+    assign outright_occupancy[ladder] = occupancy;
+    assign outright_window_base[ladder] = base;
+    assign outright_base_table[16 * ladder +: 16] = base;
+  end
+
+  for (genvar ladder = 0; ladder < 32; ladder++) begin : g_tas
+    logic bitmap_clk;
+    logic [31:0] occupancy;
+
+    tas_clock_gate #(.DRIVE(2)) u_gate_bitmap (
+      .clk       (clk),
+      .enable    (tas_bitmap_enable[ladder]),
+      .scan_en   (scan_en),
+      .gated_clk (bitmap_clk)
+    );
+
+    always_ff @(posedge bitmap_clk) begin
+      occupancy <= (occupancy & ~clear_mask[31:0]) | set_mask[31:0];
+    end
+
+    assign tas_occupancy[ladder] = occupancy;
+  end
+
+  for (genvar ladder = 0; ladder < 30; ladder++) begin : g_calendar
+    logic bitmap_clk;
+    logic base_clk;
+    logic [31:0] occupancy;
+    logic [15:0] base;
+
+    tas_clock_gate #(.DRIVE(2)) u_gate_bitmap (
+      .clk       (clk),
+      .enable    (calendar_bitmap_enable[ladder]),
+      .scan_en   (scan_en),
+      .gated_clk (bitmap_clk)
+    );
+
+    always_ff @(posedge bitmap_clk) begin
+      occupancy <= (occupancy & ~clear_mask[31:0]) | set_mask[31:0];
+    end
+
+    tas_clock_gate #(.DRIVE(1)) u_gate_base (
+      .clk       (clk),
+      .enable    (calendar_base_enable[ladder]),
+      .scan_en   (scan_en),
+      .gated_clk (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      base <= new_value;
+    end
+
+    assign calendar_occupancy[ladder] = occupancy;
+    assign calendar_window_base[ladder] = base;
+    assign calendar_base_table[16 * ladder +: 16] = base;
+  end
+
+  // Tie the two missing calendar ladders to empty, so month 0 reads no spread below it
+  assign calendar_occupancy[30] = 32'd0;
+  assign calendar_occupancy[31] = 32'd0;
+  assign calendar_window_base[30] = 16'd0;
+  assign calendar_window_base[31] = 16'd0;
+
+  for (genvar month = 0; month < 16; month++) begin : g_reference
+    logic reference_clk;
+    logic [15:0] estimate;
+
+    tas_clock_gate #(.DRIVE(1)) u_gate_reference (
+      .clk       (clk),
+      .enable    (reference_enable[month]),
+      .scan_en   (scan_en),
+      .gated_clk (reference_clk)
+    );
+
+    always_ff @(posedge reference_clk) begin
+      estimate <= new_value;
+    end
+
+    assign reference[month] = estimate;
+    assign reference_estimate[16 * month +: 16] = estimate;
+  end
+
+  // Answer the ingress lookup
+  assign lookup_base = (lookup_book == BOOK_CALENDAR) ? calendar_window_base[lookup_ladder] : outright_window_base[lookup_ladder];
+
+  assign lookup_occupied = (lookup_book == BOOK_OUTRIGHT) ? outright_occupancy[lookup_ladder][lookup_slot]
+                         : (lookup_book == BOOK_TAS) ? tas_occupancy[lookup_ladder][lookup_slot[4:0]]
+                         : calendar_occupancy[lookup_ladder][lookup_slot[4:0]];
+
+  // Cycle n+1: capture the task's ladders
+
+  logic [3:0] capture_month;
+  logic [3:0] lower_month;
+  logic [4:0] lower_ladder;
+  logic month_on;
+  logic lower_on;
+
+  assign capture_month = capture_task[4:1];
+  assign lower_month = capture_month - 4'd1;
+  assign lower_ladder = {lower_month, ~capture_task[0]};
+  assign month_on = month_enable[capture_month];
+  assign lower_on = (capture_month != 4'd0) & month_enable[lower_month];
+
+  logic captured_valid;
+  logic captured_side;
+  logic [63:0] captured_outright_bitmap;
+  logic [15:0] captured_outright_base;
+  logic [31:0] captured_tas_bitmap;
+  logic [15:0] captured_tas_price_base;
+  logic [31:0] captured_leg_bitmap;
+  logic [15:0] captured_leg_price_base;
+  logic [31:0] captured_calendar_bitmap;
+  logic [15:0] captured_calendar_base;
+  logic [3:0] capture_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      captured_valid <= 1'b0;
+    end else begin
+      captured_valid <= capture_valid;
+    end
+  end
+
+  tas_clock_gate #(.DRIVE(4)) u_gate_capture_outright (
+    .clk       (clk),
+    .enable    (capture_valid),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk[0])
+  );
+
+  always_ff @(posedge capture_clk[0]) begin
+    captured_side <= capture_task[0];
+    captured_outright_bitmap <= month_on ? outright_occupancy[capture_task] : 64'd0;
+    captured_outright_base <= outright_window_base[capture_task];
+  end
+
+  tas_clock_gate #(.DRIVE(2)) u_gate_capture_tas (
+    .clk       (clk),
+    .enable    (capture_valid),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk[1])
+  );
+
+  always_ff @(posedge capture_clk[1]) begin
+    captured_tas_bitmap <= month_on ? tas_occupancy[capture_task] : 32'd0;
+    captured_tas_price_base <= reference[capture_month] + tick_offset[16 * capture_month +: 16];
+  end
+
+  tas_clock_gate #(.DRIVE(2)) u_gate_capture_leg (
+    .clk       (clk),
+    .enable    (capture_valid),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk[2])
+  );
+
+  always_ff @(posedge capture_clk[2]) begin
+    captured_leg_bitmap <= lower_on ? tas_occupancy[lower_ladder] : 32'd0;
+    captured_leg_price_base <= reference[lower_month] + tick_offset[16 * lower_month +: 16];
+  end
+
+  tas_clock_gate #(.DRIVE(2)) u_gate_capture_calendar (
+    .clk       (clk),
+    .enable    (capture_valid),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk[3])
+  );
+
+  always_ff @(posedge capture_clk[3]) begin
+    captured_calendar_bitmap <= calendar_occupancy[lower_ladder];
+    captured_calendar_base <= calendar_window_base[lower_ladder];
+  end
+
+  // Cycle n+2: encode best ticks and prices
+
+  logic [4:0] tas_slot;
+  logic [4:0] leg_slot;
+  logic [4:0] encode_clk;
+
+  assign tas_slot = best_slot(captured_tas_bitmap, captured_side);
+  assign leg_slot = best_slot(captured_leg_bitmap, ~captured_side);
+
+  tas_clock_gate #(.DRIVE(4)) u_gate_outright_bitmap (
+    .clk       (clk),
+    .enable    (captured_valid),
+    .scan_en   (scan_en),
+    .gated_clk (encode_clk[0])
+  );
+
+  always_ff @(posedge encode_clk[0]) begin
+    outright_bitmap <= captured_outright_bitmap;
+  end
+
+  tas_clock_gate #(.DRIVE(2)) u_gate_outright_best (
+    .clk       (clk),
+    .enable    (captured_valid),
+    .scan_en   (scan_en),
+    .gated_clk (encode_clk[1])
+  );
+
+  always_ff @(posedge encode_clk[1]) begin
+    outright_best_tick <= best_tick(captured_outright_bitmap, captured_outright_base, captured_side, 1'b0);
+    outright_empty <= captured_outright_bitmap == 64'd0;
+    outright_base <= captured_outright_base;
+  end
+
+  tas_clock_gate #(.DRIVE(4)) u_gate_tas_best (
+    .clk       (clk),
+    .enable    (captured_valid),
+    .scan_en   (scan_en),
+    .gated_clk (encode_clk[2])
+  );
+
+  always_ff @(posedge encode_clk[2]) begin
+    tas_best_slot <= tas_slot;
+    tas_best_price <= slot_price(captured_tas_price_base, tas_slot);
+    tas_empty <= captured_tas_bitmap == 32'd0;
+    tas_bitmap <= captured_tas_bitmap;
+    tas_price_base <= captured_tas_price_base;
+  end
+
+  tas_clock_gate #(.DRIVE(4)) u_gate_leg_best (
+    .clk       (clk),
+    .enable    (captured_valid),
+    .scan_en   (scan_en),
+    .gated_clk (encode_clk[3])
+  );
+
+  always_ff @(posedge encode_clk[3]) begin
+    leg_best_slot <= leg_slot;
+    leg_best_price <= slot_price(captured_leg_price_base, leg_slot);
+    leg_empty <= captured_leg_bitmap == 32'd0;
+    leg_bitmap <= captured_leg_bitmap;
+    leg_price_base <= captured_leg_price_base;
+  end
+
+  tas_clock_gate #(.DRIVE(4)) u_gate_calendar_best (
+    .clk       (clk),
+    .enable    (captured_valid),
+    .scan_en   (scan_en),
+    .gated_clk (encode_clk[4])
+  );
+
+  always_ff @(posedge encode_clk[4]) begin
+    calendar_best_tick <= best_tick({32'd0, captured_calendar_bitmap}, captured_calendar_base, ~captured_side, 1'b1);
+    calendar_empty <= captured_calendar_bitmap == 32'd0;
+    calendar_base <= captured_calendar_base;
+    calendar_bitmap <= captured_calendar_bitmap;
+  end
+
+endmodule
