@@ -68,8 +68,8 @@ First reading
      - A flood to one SRAM stopped an in-order walk at the first busy month, and a walk took
        about 550 cycles.
      - serious
-     - The sequencer skips a task whose SRAMs are busy. A task that waits 64 cycles makes the
-       ingress refuse two accept slots.
+     - The sequencer skips a task whose SRAMs are busy. A task that waits 128 cycles makes the
+       ingress refuse two accept slots (64 fired in mixed traffic, see the specification).
      - flood/"R7 flood to one SRAM with a month 5 delta inside" (FIGURE flood_latency_cycles)
    * - R8
      - Idle power failed with SLVT at its 25% limit: leakage at SS and 100 C gave about 20% of

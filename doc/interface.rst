@@ -183,9 +183,9 @@ Throughput and latency
 ----------------------
 
 delta_ready is high in every second cycle, so one delta is accepted every two cycles under a
-sustained load. It is low for two of those slots (four cycles) after a rebuild task has waited 64
-cycles for its memories (see "Rebuild under load" in the specification); a mixed stream does not
-reach that guard.
+sustained load. It is low for two of those slots (four cycles) after a rebuild task has waited 128
+cycles for its memories (see "Rebuild under load" in the specification). In a mixed stream the
+guard is rare, about once in a million deltas by the bench's measurement.
 
 Without contention (no other delta in flight, no rebuild running, upd_ready high) the first
 update caused by a delta is offered at most 22 cycles after the cycle in which the delta is

@@ -182,13 +182,19 @@ REBUILD holds the last such figure and REBUILD_MAX the longest.
 Rebuild under load
 ------------------
 
-Deltas have priority at the ladder SRAMs. When a dirty task has found no free read slot for 64
+Deltas have priority at the ladder SRAMs. When a dirty task has found no free read slot for 128
 cycles, the sequencer asks the ingress to refuse two accept slots. That frees one read cycle and
 the following write cycle on every ladder SRAM. The first dirty task passed over is watched and
-goes first whenever its SRAMs are free, so it starts in the freed slot. Each refusal
+goes first whenever its SRAMs are free, so it starts in the freed slot.
+
+The wait is 128 cycles and not 64 because a task of months 1 to 15 reads both TAS SRAMs and
+needs two back-to-back deltas that miss its four SRAMs. In the bench's mixed workload (about a
+third of deltas on TAS ladders) 0.2 to 0.3% of the waits passed 64 cycles, which cost about one
+guard per 4,000 deltas. With 128 cycles no guard fired over 72 seeded workload and random runs,
+and the longest wait seen was 111 cycles. Each refusal
 counts in GUARDS. Under a flood of deltas to one SRAM, the tasks that do not read it proceed, and
-a task that does waits at most 64 + 6 cycles per start. A month under a flood to its own SRAM is
-therefore rebuilt within about 140 cycles per task. Deltas to a TAS SRAM block every task of months
+a task that does waits at most 128 + 6 cycles per start. A month under a flood to its own SRAM is
+therefore rebuilt within about 270 cycles per task. Deltas to a TAS SRAM block every task of months
 1 to 15, since each of them reads both TAS SRAMs, so a TAS flood rebuilds one task per guard.
 
 Memories
@@ -248,7 +254,8 @@ from the ingress which SRAMs it reads in n+3 and writes in n+4, which are the ta
 Cycle Rebuild
 ===== ============================================================================================
 n     Choose the task
-n+1   Capture the four ladders' bitmaps, bases, REF and TICK; clear the dirty flag
+n+1   Capture the four ladders' bitmaps, bases, REF and TICK, including a level change that
+      lands at the end of n+1, because its row is written before the reads; clear the dirty flag
 n+2   Encode best ticks and best TAS prices
 n+3   Read the first row of each ladder
 n+4   Read the second row; compute Bs, P0, Bp and the lane masks

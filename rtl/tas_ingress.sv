@@ -156,10 +156,17 @@ module tas_ingress
   assign decode_row = (input_book == BOOK_OUTRIGHT) ? {input_ladder[4:3], input_ladder[0], input_price[5:3]}
                                                     : {input_ladder[4:2], input_ladder[0], input_price[4:3]};
 
-  // Announce the read of cycle c+3; invalid deltas found in c+1 may leave it unused
+  // Announce the read of cycle c+3 only for deltas that pass the checks of c+1
+  logic decode_reads;
+
+  assign decode_reads = decode_level
+                      & (input_book != 2'd3)
+                      & ~(input_book == BOOK_CALENDAR && input_ladder[4:1] == 4'd15)
+                      & ~(input_book == BOOK_TAS && input_price[15:5] != 11'd0);
+
   always_comb begin
     plan_read = '0;
-    if (input_valid && decode_level && input_book != 2'd3) begin
+    if (input_valid && decode_reads) begin
       plan_read[decode_bank] = 1'b1;
     end
   end

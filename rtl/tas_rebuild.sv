@@ -315,7 +315,7 @@ module tas_rebuild
 
   // Starvation guard
 
-  logic [5:0] wait_count_q;
+  logic [6:0] wait_count_q;
   logic       guard_sent_q;
   logic       guard_q;
   logic       watch_hit;
@@ -325,7 +325,7 @@ module tas_rebuild
 
   assign watch_hit = entry_phase && watch_ready;
   assign begin_watch = entry_phase && !watch_valid_q && waiting != 32'd0 && !(start && chosen == head);
-  assign fire = watch_valid_q && !guard_sent_q && wait_count_q == 6'd63;
+  assign fire = watch_valid_q && !guard_sent_q && wait_count_q == 7'd127;
 
   tas_clock_gate #(
     .DRIVE (1)
@@ -336,13 +336,15 @@ module tas_rebuild
     .gated_clk (guard_clock)
   );
 
-  // Watch the first passed-over task; after 64 cycles pause the ingress once, which frees every bank for it
+  // Watch the first passed-over task; after 128 cycles pause the ingress once, which frees every bank for it.
+  // A mixed stream leaves a task of months 1 to 15 both read cycles free in only about one decision in six,
+  // so a 64-cycle wait came in about one watch in 400 and fired the guard about once per 4,000 deltas.
   always_ff @(posedge guard_clock) begin
     if (!reset_q) begin
       watch_valid_q <= 1'b0;
       guard_sent_q <= 1'b0;
       guard_q <= 1'b0;
-      wait_count_q <= 6'd0;
+      wait_count_q <= 7'd0;
     end else begin
       guard_q <= fire;
       if (watch_hit) begin
@@ -350,11 +352,11 @@ module tas_rebuild
         guard_sent_q <= 1'b0;
       end else if (begin_watch) begin
         watch_valid_q <= 1'b1;
-        wait_count_q <= 6'd0;
+        wait_count_q <= 7'd0;
       end else if (fire) begin
         guard_sent_q <= 1'b1;
       end else if (watch_valid_q && !guard_sent_q) begin
-        wait_count_q <= wait_count_q + 6'd1;
+        wait_count_q <= wait_count_q + 7'd1;
       end
     end
   end

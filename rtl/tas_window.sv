@@ -324,6 +324,34 @@ module tas_window
   assign month_on = month_enable[capture_month];
   assign lower_on = (capture_month != 4'd0) & month_enable[lower_month];
 
+  // Take a level change that lands at the capture edge. Its row write comes in n+2, before the task's
+  // reads, so a bitmap without it would pair a removed level's zero row with a set occupancy bit.
+  logic level_landing;
+  logic outright_landing;
+  logic tas_landing;
+  logic leg_landing;
+  logic calendar_landing;
+  logic [63:0] outright_current;
+  logic [31:0] tas_current;
+  logic [31:0] leg_current;
+  logic [31:0] calendar_current;
+
+  assign level_landing = update_bitmap & ~update_base;
+  assign outright_landing = level_landing & (update_book == BOOK_OUTRIGHT) & (update_ladder == capture_task);
+  assign tas_landing = level_landing & (update_book == BOOK_TAS) & (update_ladder == capture_task);
+  assign leg_landing = level_landing & (update_book == BOOK_TAS) & (update_ladder == lower_ladder);
+  assign calendar_landing = level_landing & (update_book == BOOK_CALENDAR) & (update_ladder == lower_ladder);
+
+  assign outright_current = outright_landing ? (outright_occupancy[capture_task] & ~update_clear) | update_set
+                                             : outright_occupancy[capture_task];
+  assign tas_current = tas_landing ? (tas_occupancy[capture_task] & ~update_clear[31:0]) | update_set[31:0]
+                                   : tas_occupancy[capture_task];
+  assign leg_current = leg_landing ? (tas_occupancy[lower_ladder] & ~update_clear[31:0]) | update_set[31:0]
+                                   : tas_occupancy[lower_ladder];
+  assign calendar_current = calendar_landing
+                          ? (calendar_occupancy[lower_ladder] & ~update_clear[31:0]) | update_set[31:0]
+                          : calendar_occupancy[lower_ladder];
+
   logic captured_valid;
   logic captured_side;
   logic [63:0] captured_outright_bitmap;
@@ -353,7 +381,7 @@ module tas_window
 
   always_ff @(posedge capture_clk[0]) begin
     captured_side <= capture_task[0];
-    captured_outright_bitmap <= month_on ? outright_occupancy[capture_task] : 64'd0;
+    captured_outright_bitmap <= month_on ? outright_current : 64'd0;
     captured_outright_base <= outright_window_base[capture_task];
   end
 
@@ -365,7 +393,7 @@ module tas_window
   );
 
   always_ff @(posedge capture_clk[1]) begin
-    captured_tas_bitmap <= month_on ? tas_occupancy[capture_task] : 32'd0;
+    captured_tas_bitmap <= month_on ? tas_current : 32'd0;
     captured_tas_price_base <= reference[capture_month] + tick_offset[16 * capture_month +: 16];
   end
 
@@ -377,7 +405,7 @@ module tas_window
   );
 
   always_ff @(posedge capture_clk[2]) begin
-    captured_leg_bitmap <= lower_on ? tas_occupancy[lower_ladder] : 32'd0;
+    captured_leg_bitmap <= lower_on ? leg_current : 32'd0;
     captured_leg_price_base <= reference[lower_month] + tick_offset[16 * lower_month +: 16];
   end
 
@@ -389,7 +417,7 @@ module tas_window
   );
 
   always_ff @(posedge capture_clk[3]) begin
-    captured_calendar_bitmap <= calendar_occupancy[lower_ladder];
+    captured_calendar_bitmap <= calendar_current;
     captured_calendar_base <= calendar_window_base[lower_ladder];
   end
 
