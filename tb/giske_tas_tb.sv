@@ -79,8 +79,11 @@ package tas_bench_pkg;
       last_accept_cycle = -1;
       discarded_deltas = 0;
       last_update_cycle = 0;
+      last_ready_cycle = -1;
+      refused_slots = 0;
       updates_checked = 0;
       updates_since_clear = 0;
+      logging_updates = 1'b0;
       deltas_accepted = 0;
       errors = 0;
       month_map_in_flight = 1'b0;
@@ -140,6 +143,8 @@ package tas_bench_pkg;
 
     int        updates_checked;
     int        updates_since_clear;
+    bit        logging_updates;
+    bit [127:0] update_log [$];
     int        deltas_accepted;
     longint    first_offer_cycle [bit [31:0]];
     longint    accept_cycle [bit [31:0]];
@@ -187,6 +192,7 @@ package tas_bench_pkg;
       sequence_number = word[95:64];
       updates_checked++;
       updates_since_clear++;
+      if (logging_updates) update_log.push_back(word);
 
       if (word[7] != 1'b0 || word[15:11] != 5'b0 || word[127:112] != 16'b0)
         fail($sformatf("update %h has a nonzero reserved field", word));
@@ -281,10 +287,13 @@ package tas_bench_pkg;
     longint      last_accept_cycle;
     int          discarded_deltas;
     longint      last_update_cycle;
+    longint      last_ready_cycle;
+    int          refused_slots;
 
     // Clock-domain agent: drives rst_n and both ports, once per cycle at the falling edge
     task clock_agent();
       bit reset_edge;
+      longint ready_gap;
       bit [31:0] sequence_number;
       forever begin
         @(negedge vif.clk);
@@ -337,6 +346,21 @@ package tas_bench_pkg;
           else if (vif.delta_ready && previous_ready) fail("delta_ready high in two cycles in a row");
         end
         previous_ready = (vif.delta_ready === 1'b1);
+
+        // Refused accept slots come in pairs, one pair per guard
+        if (!checks_enabled || reset_sampled_low) begin
+          last_ready_cycle = -1;
+        end else if (vif.delta_ready === 1'b1) begin
+          ready_gap = (last_ready_cycle < 0) ? 2 : cycle - last_ready_cycle;
+          if (ready_gap % 2 != 0) begin
+            fail($sformatf("delta_ready high %0d cycles after its last accept slot", ready_gap));
+          end else if (ready_gap > 2) begin
+            if (ready_gap / 2 - 1 != 2)
+              fail($sformatf("delta_ready refused in %0d consecutive accept slots, not 2", ready_gap / 2 - 1));
+            refused_slots += int'(ready_gap / 2 - 1);
+          end
+          last_ready_cycle = cycle;
+        end
         if (vif.delta_valid && vif.delta_ready === 1'b1) begin
           delta_taken = 1'b1;
           if (!vif.rst_n) begin
@@ -383,6 +407,7 @@ package tas_bench_pkg;
           model.reset();
           clear_mirror();
           updates_since_clear = 0;
+          refused_slots = 0;
           resets_seen++;
           update_waiting = 1'b0;
         end
@@ -641,6 +666,7 @@ package tas_bench_pkg;
       for (int address = ADDRESS_ACCEPTED; address <= ADDRESS_GUARDS; address += 4) reg_write(12'(address), 32'hFFFF_FFFF);
       model.clear_counters();
       updates_since_clear = 0;
+      refused_slots = 0;
     endtask
 
     // guard_rule: 0 reads zero, 1 reads nonzero, 2 unchecked after random traffic
@@ -656,6 +682,18 @@ package tas_bench_pkg;
       reg_read(ADDRESS_GUARDS, value);
       if (guard_rule == 0 && value != 0) fail($sformatf("%s: GUARDS reads %0d without a flood", tag, value));
       if (guard_rule == 1 && value == 0) fail($sformatf("%s: GUARDS reads zero after a flood", tag));
+    endtask
+
+    // Each guard refuses two accept slots, and a wait of 128 cycles comes before each
+    task check_guards(string tag, longint flood_cycles);
+      bit [31:0] guards;
+      reg_read(ADDRESS_GUARDS, guards);
+      $display("[%0t ns] %s: GUARDS %0d, %0d accept slots refused in %0d flood cycles", $realtime, tag,
+               guards, refused_slots, flood_cycles);
+      if (refused_slots != 2 * int'(guards))
+        fail($sformatf("%s: %0d accept slots refused for GUARDS %0d", tag, refused_slots, guards));
+      if (longint'(guards) > flood_cycles / 128 + 1)
+        fail($sformatf("%s: GUARDS %0d in %0d flood cycles, more than one per 128-cycle wait", tag, guards, flood_cycles));
     endtask
 
     // Every register against the model
@@ -1190,6 +1228,29 @@ package tas_bench_pkg;
       populate_all();
       settle("after the first resets");
       case_end("reset both at minimum length from the start state");
+
+      // Every counter counts, then rst_n alone clears them all
+      case_begin("rst_n clears every counter");
+      set_outright(2, 0, 40, 600000, 1, 0);
+      add_outright(2, 0, 40, 524287, 1, 0);
+      add_outright(2, 0, 37, -5, 0, 0);
+      set_outright(2, 0, 500, 10, 1, 0);
+      put(new_delta(9, BOOK_OUTRIGHT, 2, 0, 0));
+      shift_outright(2, 1, 32767);
+      for (int step = 0; step < 600; step++) put(flood_delta(BOOK_TAS, 0, step));
+      settle("counters before rst_n", 1);
+      for (int address = ADDRESS_ACCEPTED; address <= ADDRESS_GUARDS; address += 4) begin
+        reg_read(12'(address), value);
+        if (value == 0) fail($sformatf("counter at %h reads zero before rst_n", address));
+      end
+      pulse_reset(4);
+      cycles(4);
+      for (int address = ADDRESS_ACCEPTED; address <= ADDRESS_GUARDS; address += 4)
+        expect_register(12'(address), 32'b0, "counter after rst_n");
+      check_registers("registers after rst_n", 0);
+      populate_all();
+      settle("populated again after rst_n");
+      case_end("rst_n clears every counter");
 
       // rst_n alone with deltas, updates and backpressure in flight, then the same deltas again
       case_begin("rst_n alone in mid-traffic, then replay");
@@ -1866,6 +1927,118 @@ package tas_bench_pkg;
       case_end(name);
     endtask
 
+    // Let one delta's rebuild reach the emitter before the next delta
+    task let_rebuild();
+      drain();
+      cycles(40);
+    endtask
+
+    // Every update logged since upd_ready rose carries its book's latest level, price and sequence
+    function void check_latest_values(string tag);
+      foreach (update_log[k]) begin
+        int kind;
+        int index;
+        int side;
+        int level;
+        int price;
+        bit [31:0] expected;
+        kind = int'(update_log[k][1:0]);
+        index = int'(update_log[k][5:2]);
+        side = int'(update_log[k][6]);
+        level = int'(update_log[k][10:8]);
+        model.build_book(kind, index, side);
+        expected = model.book_level[level];
+        price = model.outward(model.book_best, side, level);
+        if (update_log[k][63:32] != expected || (expected != 0 && sign16(update_log[k][31:16]) != sign16(price[15:0])))
+          fail($sformatf("%s: %s level %0d sent q%0d at %0d, the book then held q%0d at %0d", tag,
+                         book_name(kind, index, side), level, level_quantity(update_log[k][63:32]),
+                         sign16(update_log[k][31:16]), level_quantity(expected), price));
+        if (update_log[k][95:64] != model.task_sequence[task_of_book(kind, index, side)])
+          fail($sformatf("%s: %s level %0d sent sequence %h, the latest for its task is %h", tag,
+                         book_name(kind, index, side), level, update_log[k][95:64],
+                         model.task_sequence[task_of_book(kind, index, side)]));
+      end
+      $display("[%0t ns] %s: %0d updates after upd_ready rose, all with the latest values", $realtime, tag, update_log.size());
+      logging_updates = 1'b0;
+      update_log.delete();
+    endfunction
+
+    task hold_updates();
+      ready_percent = 0;
+      update_log.delete();
+      logging_updates = 1'b1;
+    endtask
+
+    task release_updates(string tag);
+      ready_percent = 100;
+      settle(tag);
+      check_latest_values(tag);
+    endtask
+
+    // Rows rebuilt while they wait in the two-entry queue, beside the book of the other side
+    task case_queue_replacement(string name);
+      case_begin(name);
+
+      // Second entry rebuilt, the other side of its month in its mask only
+      fresh_start();
+      hold_updates();
+      set_outright(9, 0, 40, 11, 1, 0);
+      let_rebuild();
+      set_outright(3, 0, 40, 21, 1, 0);
+      let_rebuild();
+      set_outright(6, 0, 40, 31, 1, 0);
+      let_rebuild();
+      set_outright(6, 1, 44, 41, 1, 0);
+      let_rebuild();
+      set_outright(6, 0, 40, 32, 2, 1);
+      let_rebuild();
+      set_outright(6, 0, 38, 33, 3, 2);
+      let_rebuild();
+      set_outright(6, 1, 44, 42, 2, 1);
+      let_rebuild();
+      set_outright(6, 1, 45, 43, 1, 3);
+      let_rebuild();
+      release_updates({name, ": second entry, other side in its mask"});
+
+      // Both entries hold the two sides of one month
+      fresh_start();
+      hold_updates();
+      set_outright(10, 0, 40, 51, 1, 0);
+      let_rebuild();
+      set_outright(7, 1, 44, 61, 1, 0);
+      let_rebuild();
+      set_outright(7, 0, 40, 71, 1, 0);
+      let_rebuild();
+      set_outright(7, 0, 40, 72, 2, 1);
+      let_rebuild();
+      set_outright(7, 1, 44, 62, 2, 2);
+      let_rebuild();
+      set_outright(7, 0, 41, 73, 3, 3);
+      let_rebuild();
+      release_updates({name, ": both sides of month 7 queued"});
+
+      // Synthetic and implied rows of one task fill the queue, the next task's rows wait in their masks
+      fresh_start();
+      set_tas(5, 1, 3, 81, 1, 0);
+      set_tas(5, 0, 20, 82, 1, 0);
+      settle({name, ": month 5 TAS legs"});
+      hold_updates();
+      set_outright(11, 0, 40, 5, 1, 0);
+      let_rebuild();
+      set_tas(6, 0, 20, 91, 1, 0);
+      let_rebuild();
+      set_tas(6, 1, 3, 93, 1, 0);
+      let_rebuild();
+      set_tas(6, 0, 20, 92, 2, 1);
+      let_rebuild();
+      set_tas(6, 0, 19, 95, 1, 2);
+      let_rebuild();
+      set_tas(6, 1, 3, 94, 2, 1);
+      let_rebuild();
+      release_updates({name, ": synthetic and implied rows of month 6"});
+      case_end(name);
+    endtask
+
     task case_long_backpressure(string name);
       case_begin(name);
       fresh_start();
@@ -1892,6 +2065,7 @@ package tas_bench_pkg;
 
     task run_backpressure();
       case_rebuilt_while_waiting("R4 and a: book rebuilt twice while its update waits");
+      case_queue_replacement("queued rows rebuilt beside the other side's book");
       case_long_backpressure("backpressure long stretches");
     endtask
 
@@ -1937,6 +2111,7 @@ package tas_bench_pkg;
       if (longest_gap > 300) fail($sformatf("%s: month 0 went %0d cycles without an update", name, longest_gap));
       if (step < 700) fail($sformatf("%s: only %0d deltas accepted in 1600 cycles", name, step));
       settle({name, ": after the flood"}, 1);
+      check_guards(name, 1600);
       case_end(name);
     endtask
 
@@ -1973,6 +2148,7 @@ package tas_bench_pkg;
       if (print_figure) $display("FIGURE flood_latency_cycles %0d", latency);
       if (latency < 0 || latency > 40) fail($sformatf("%s: month 5 latency %0d cycles under a flood to another SRAM", name, latency));
       settle({name, ": after the flood"}, 2);
+      check_guards(name, 900);
       case_end(name);
     endtask
 
@@ -1999,6 +2175,7 @@ package tas_bench_pkg;
       $display("flood: %0d TAS deltas accepted in 1000 cycles", deltas_accepted - accepted_before);
       if (deltas_accepted - accepted_before < 440) fail($sformatf("%s: only %0d deltas accepted", name, deltas_accepted - accepted_before));
       settle({name, ": after the flood"}, 1);
+      check_guards(name, 1000);
       case_end(name);
     endtask
 
