@@ -1,0 +1,26 @@
+# Giske-TAS global placement
+
+source flow/stage.tcl
+read_slow_corner
+open_stage 2_3_scan_swap
+read_constraints constraints/func.sdc
+
+# Check the floorplan before placing
+check_macros
+check_supplies
+
+# Estimate wires with the kit's figures
+bar_cells
+source $platform/setRC.tcl
+
+# Place the cells
+# The band holds cells at about a third of its area, so a target density of 0.6 keeps the
+# units compact instead of spreading them over the whole band.
+global_placement -timing_driven -density 0.6
+
+# Report the placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+save_stage 3_1_global_place
