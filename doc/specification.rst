@@ -380,7 +380,7 @@ request. The clk half drops the acknowledge once it sees the request low. The he
 qualified crossing, selected by the synchronized request or acknowledge. Both bounds are set by
 set_max_delay of one clk period.
 
-The clk half of the handshake is reset by HRESETn through a synchronizer, not by rst_n. While
+The clk half of the handshake is reset by HRESETn, registered once on HCLK and then synchronized, not by rst_n. While
 rst_n is low it answers each request with an acknowledge and the error bit and touches no
 register. After HRESETn alone the HCLK half raises no request until the synchronized acknowledge
 reads low. rst_n is registered once before it fans out, and its minimum of 4 cycles covers that

@@ -179,6 +179,7 @@ module giske_tas #(
   logic          acknowledge;
   logic          acknowledge_error;
   logic [31:0]   acknowledge_read_data;
+  logic          hclk_reset_n;
 
   // Scan chains are stitched in the flow
   assign scan_out = '0;
@@ -432,7 +433,7 @@ module giske_tas #(
     .clk                   (clk),
     .rst_n                 (rst_n),
     .scan_en               (scan_en),
-    .HRESETn               (HRESETn),
+    .hclk_reset_n          (hclk_reset_n),
     .request               (request),
     .request_write         (request_write),
     .request_address       (request_address),
@@ -484,7 +485,8 @@ module giske_tas #(
     .request_write_data    (request_write_data),
     .acknowledge           (acknowledge),
     .acknowledge_error     (acknowledge_error),
-    .acknowledge_read_data (acknowledge_read_data)
+    .acknowledge_read_data (acknowledge_read_data),
+    .hclk_reset_n          (hclk_reset_n)
   );
 
   // Outright ladder memories

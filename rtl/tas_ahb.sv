@@ -25,7 +25,8 @@ module tas_ahb (
   output logic [31:0] request_write_data,
   input  logic        acknowledge,
   input  logic        acknowledge_error,
-  input  logic [31:0] acknowledge_read_data
+  input  logic [31:0] acknowledge_read_data,
+  output logic        hclk_reset_n
 );
 
   // States; bits 0 to 3 drive HREADYOUT, HRESP, the request and the read data enable
@@ -42,6 +43,13 @@ module tas_ahb (
   logic accept;
   logic launch;
   logic finish;
+
+  // Register the reset for the clk half
+  // The clk half synchronizes this flop and not the port, so that the crossing starts at a
+  // register instead of an input that arrives 2.2 ns into the HCLK cycle.
+  always_ff @(posedge HCLK) begin
+    hclk_reset_n <= HRESETn;
+  end
 
   // Synchronize the acknowledge
   tas_sync u_sync_acknowledge (

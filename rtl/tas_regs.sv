@@ -10,7 +10,7 @@ module tas_regs
   input  logic          scan_en,
 
   // Handshake with the AHB front end
-  input  logic          HRESETn,
+  input  logic          hclk_reset_n,
   input  logic          request,
   input  logic          request_write,
   input  logic [11:0]   request_address,
@@ -67,7 +67,7 @@ module tas_regs
 
   tas_sync u_sync_reset (
     .clk      (clk),
-    .data_in  (HRESETn),
+    .data_in  (hclk_reset_n),
     .data_out (link_reset_n)
   );
 
