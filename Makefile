@@ -90,3 +90,10 @@ early: place
 ci: signoff-sources flow-ci early
 
 .PHONY: signoff-sources early ci
+
+# Layout picture of the placed design
+picture: place
+	BUILD=$(BUILD) $(OPENROAD) flow/write_def.tcl
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/3_3_detail_place.def runs/placed.png
+
+.PHONY: picture
