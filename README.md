@@ -18,8 +18,8 @@ The picture is the placed design of the run in runs/placement.rst (commit cfa6f2
 | Delta throughput | one every 2 cycles | 2.000 cycles | sign-off bench, workload run, 31ec666 |
 | Full rebuild | 96 cycles | 72 cycles | sign-off bench, rebuild run, 31ec666 |
 | Delta to first update | 22 cycles | 20 cycles (worst, next-spread case) | sign-off bench, latency run, 31ec666 |
-| Line and branch coverage | 90% | 100% lines, 99.3% branches | sign-off coverage, cfa6f25 |
-| Mutants caught | 85% all, 70% control | 96.7%, 95.0% (two survivors, below) | sign-off mutants, cfa6f25 |
+| Line and branch coverage | 90% | 100% lines, 99.3% branches | sign-off coverage, 31ec666 |
+| Mutants caught | 85% all, 70% control | 96.7%, 95.0% (two survivors, below) | sign-off mutants, 31ec666 |
 | Size | about 50,000 instances | 129,401 synthesized cells at depth 6, not met | runs/first-synthesis.rst, e96be04 |
 | Placed setup slack at SS, func | within 5% of the period (-55 ps) | -1,141 ps (-406 ps inside clk), not met | runs/placement.rst, cfa6f25 |
 | clk 900 MHz, HCLK 250 MHz after routing | slack >= 0 | not routed yet | open |
