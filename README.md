@@ -65,7 +65,9 @@ Test command: `make ci`
 
 It runs `signoff run signoff/giske_tas.toml --only lock,design,bench,coverage,mutants`, the flow
 from synthesis through detailed placement with its floorplan and scan check, and
-`signoff run --early` on the placed database. `.ci/run` calls it.
+`signoff run --early` on the placed database. `.ci/run` calls it. On 15 cores a clean run takes about 67 minutes, of
+which timing-driven global placement takes 48 and the source checks (bench, coverage, mutants)
+7.
 
 | Command | What it does |
 |---|---|
