@@ -39,7 +39,7 @@ The best tick of a bid ladder is its highest occupied tick, and of an ask ladder
 best TAS price is the price of the highest (bid) or lowest (ask) occupied slot. A ladder's window
 for a book is the D ticks (or slots) from its best outward: best, best - 1, ... for a bid and best,
 best + 1, ... for an ask. D is the parameter IMPLIED_DEPTH, 6 to 8. It is 6, the size that comes
-nearest the planned instance count (see "Size").
+nearest the planned instance count (see the run record "First synthesis and the implied depth").
 
 Applying deltas
 ---------------
