@@ -16,7 +16,7 @@ if {![grt::have_routes]} {
 }
 
 # Keep to the global router's layers
-set_routing_layers -signal M2-M7 -clock M5-M6
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Route
 # The router's log is captured as well, so that the violations of each iteration can be

@@ -1,21 +1,34 @@
-# Giske-TAS global routing
+# Giske-TAS global routing with repair on the routed wires
 
 source flow/stage.tcl
-if {[file exists flow/corners.tcl]} {
-  source flow/corners.tcl
-}
-read_slow_corner
+source flow/corners.tcl
+read_corners {slow fast}
 open_stage 4_2_cts_hold
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 bar_cells
 source $platform/setRC.tcl
 file mkdir $build/reports
+set block [ord::get_db_block]
+set stage_start [clock seconds]
 
-# Keep signals off M1 and the supply layers
-# The clock runs on M5 and M6, as the tree's wire estimate assumes, which also keeps it out of
-# the crowded M4 tracks in the middle of the logic band.
-set_routing_layers -signal M2-M7 -clock M5-M6
+# Take the double-spacing rule off the clock nets
+# The tree gives each of its 1,368 root nets (one for every gated branch) a rule of double
+# spacing. With those rules the router could not clear its last overflows in 50 extra
+# iterations, and with the rules taken off it routed with none in under five minutes.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Spacing rule taken off $ndr_nets clock nets"
+
+# Keep signals off M1 and the supply layers, and the clock on M4 to M7
+# On M5 and M6 alone the clock overflowed M6 by 1,702 where it runs over the SRAMs, and M2 and
+# M3 would add resistance to the tree.
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Reserve room for the detailed router
 # M2 and M3 keep a quarter of their tracks free for pin access. Over the SRAMs, which block M1 to
@@ -34,19 +47,57 @@ set start [clock seconds]
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 puts "Global route took [expr {[clock seconds] - $start}] s"
 
+# Report timing on the routed wires before repair
+estimate_parasitics -global_routing
+puts [format "Before repair: setup %.1f ps at the slow corner, hold %.1f ps slow and %.1f ps fast" \
+  [corner_slack max slow] [corner_slack min slow] [corner_slack min fast]]
+report_tns -max
+
+# Repair on the routed wires
+# Routed wires are longer than the placement's estimate, most on the long nets to the ports and
+# between the macro rows, so slew, setup and hold are repaired again at both corners. The hold
+# margin keeps 5 ps for the step from the global router's wires to extraction. The cells that
+# move are legalized and their nets routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+puts "Repair added $added cells"
+
 # Repair antennas
 repair_antennas
 check_antennas -report_file $build/reports/5_1_antennas.rpt
+global_connect
+check_supplies
 
-# Report timing at the slow corner
+# Report timing at both corners
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 1 -format full_clock_expanded
-report_checks -path_delay min -group_path_count 1 -format full_clock_expanded
+puts [format "After repair: setup %.1f ps at the slow corner, hold %.1f ps slow and %.1f ps fast" \
+  [corner_slack max slow] [corner_slack min slow] [corner_slack min fast]]
+report_tns -max
+report_checks -path_delay max -scenes slow -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout}
+foreach corner {slow fast} {
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach corner {slow fast} {
+  report_tree $corner
+}
+report_vt_share
 report_design_area
-
 puts "Peak memory [lindex [exec grep VmHWM /proc/[pid]/status] 1] kB"
+puts "Stage took [expr {[clock seconds] - $stage_start}] s"
 save_stage 5_1_global_route
