@@ -79,7 +79,8 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean run of comm
 | `make place` | Floorplan, power grid, scan swap, global placement, scan stitching, detailed placement |
 | `make repair` | Setup repair at SS after placement, with SLVT offered to the repair only |
 | `make cts` | Clock tree, setup repair with propagated clocks, hold repair at FF |
-| `make route` | Global routing with antenna repair, detailed routing on M2 to M7 |
+| `make groute` | Global routing with the clock on M4 to M7, repair of slew, setup and hold on the routed wires, antenna repair |
+| `make route` | Detailed routing on M2 to M7, with M1 for pin access |
 | `make final` | Fill, final checks, final database, DEF and netlist |
 | `make gds` | GDS streamed by KLayout |
 | `make views` | Hand-off views in build/giske_tas/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC |
