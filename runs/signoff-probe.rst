@@ -53,3 +53,29 @@ Only the implied book is wrong, with larger quantities and extra flag bits, as i
 words were OR-ed into one lane. Since the equivalence checks read the RTL through the same
 front end as synthesis, a construct that the front end reads differently from the simulator
 passes them and fails here.
+
+Cause
+-----
+
+Each unit was cut out of the synthesized netlist, mapped through the cells' Liberty functions
+and compared with its RTL over 50,000 random cycles: every unit matched. Splicing one unit's
+netlist at a time into the RTL bench then reproduced the failure with the ingress unit alone.
+Its read plan register (rtl/tas_ingress.sv, input_plan) is loaded from a decode of delta_data.
+The RTL decodes inside the register's process, but in the netlist the decode is gate logic on
+the delta_data pins, and Verilator (5.046) never evaluated that logic again after the bench's
+first write through its virtual interface. The flops' D inputs stayed at the plan of an
+all-zero word, so the rebuild sequencer was told the wrong busy banks and started tasks on the
+TAS and calendar banks that ingress was reading in the same cycle, and only the implied book,
+which those banks feed, came out wrong. The netlist itself is right: with the ingress netlist
+fed from a plain variable, every bench test passed from all-ones and two random starts.
+
+Fix
+---
+
+The bench now copies its drives onto plain variables in the top module, 0.1 ns after each
+falling edge of their clock, and connects those to the design. The RTL is unchanged. On the
+RTL, the bench passes with the same figures::
+
+  PASS  design       14 of 14 items passed, 16 s
+  PASS  bench        15 of 15 items passed, 62 s
+  figures: bench_update_interval_cycles=2 ... bench_rebuild_cycles=72 bench_update_latency_cycles=20 bench_flood_latency_cycles=18

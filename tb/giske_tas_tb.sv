@@ -2772,29 +2772,81 @@ module giske_tas_tb;
   tas_bench_if bus ();
   tas_bench    bench;
 
+  // Pin copies of the bench's drives
+  // A write through a virtual interface does not wake continuous logic in Verilator, so a
+  // netlist's gate-level decode of delta_data kept its start value. The bench's drives are
+  // copied onto plain variables 0.1 ns after each falling edge of their clock, which is after
+  // the agents drive and well ahead of the next rising edge.
+  logic         rst_n;
+  logic         delta_valid;
+  logic [127:0] delta_data;
+  logic         upd_ready;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic         HRESETn;
+  logic         HSEL;
+  logic [11:0]  HADDR;
+  logic [1:0]   HTRANS;
+  logic         HWRITE;
+  logic [2:0]   HSIZE;
+  logic [31:0]  HWDATA;
+  logic         foreign_ready;
+
+  // Copy the clk-domain drives
+  initial begin
+    #(0.1);
+    forever begin
+      rst_n = bus.rst_n;
+      delta_valid = bus.delta_valid;
+      delta_data = bus.delta_data;
+      upd_ready = bus.upd_ready;
+      scan_en = bus.scan_en;
+      scan_in = bus.scan_in;
+      @(negedge bus.clk);
+      #(0.1);
+    end
+  end
+
+  // Copy the HCLK-domain drives
+  initial begin
+    #(0.1);
+    forever begin
+      HRESETn = bus.HRESETn;
+      HSEL = bus.HSEL;
+      HADDR = bus.HADDR;
+      HTRANS = bus.HTRANS;
+      HWRITE = bus.HWRITE;
+      HSIZE = bus.HSIZE;
+      HWDATA = bus.HWDATA;
+      foreign_ready = bus.foreign_ready;
+      @(negedge bus.HCLK);
+      #(0.1);
+    end
+  end
+
   giske_tas dut (
     .clk         (bus.clk),
-    .rst_n       (bus.rst_n),
-    .delta_valid (bus.delta_valid),
+    .rst_n       (rst_n),
+    .delta_valid (delta_valid),
     .delta_ready (bus.delta_ready),
-    .delta_data  (bus.delta_data),
+    .delta_data  (delta_data),
     .upd_valid   (bus.upd_valid),
-    .upd_ready   (bus.upd_ready),
+    .upd_ready   (upd_ready),
     .upd_data    (bus.upd_data),
     .HCLK        (bus.HCLK),
-    .HRESETn     (bus.HRESETn),
-    .HSEL        (bus.HSEL),
-    .HADDR       (bus.HADDR),
-    .HTRANS      (bus.HTRANS),
-    .HWRITE      (bus.HWRITE),
-    .HSIZE       (bus.HSIZE),
-    .HWDATA      (bus.HWDATA),
-    .HREADY      (bus.HREADYOUT & bus.foreign_ready),
+    .HRESETn     (HRESETn),
+    .HSEL        (HSEL),
+    .HADDR       (HADDR),
+    .HTRANS      (HTRANS),
+    .HWRITE      (HWRITE),
+    .HSIZE       (HSIZE),
+    .HWDATA      (HWDATA),
+    .HREADY      (bus.HREADYOUT & foreign_ready),
     .HRDATA      (bus.HRDATA),
     .HREADYOUT   (bus.HREADYOUT),
     .HRESP       (bus.HRESP),
-    .scan_en     (bus.scan_en),
-    .scan_in     (bus.scan_in),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
     .scan_out    (bus.scan_out)
   );
 
