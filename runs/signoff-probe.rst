@@ -79,3 +79,8 @@ RTL, the bench passes with the same figures::
   PASS  design       14 of 14 items passed, 16 s
   PASS  bench        15 of 15 items passed, 62 s
   figures: bench_update_interval_cycles=2 ... bench_rebuild_cycles=72 bench_update_latency_cycles=20 bench_flood_latency_cycles=18
+
+On both netlists, the synthesized one and the one in the global-route database, the gate-level
+simulation then passed from every start::
+
+  PASS  gatesim      22 of 22 items passed, 2277 s
