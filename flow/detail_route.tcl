@@ -19,12 +19,14 @@ if {![grt::have_routes]} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Route
-# The router's log is captured as well, so that the violations of each iteration can be
-# listed at the end.
+# The router stops after 20 iterations. It stalled at 39 violations from its 15th iteration,
+# and each stalled iteration took two minutes, so the database is saved with what is left
+# for the sign-off's routing check to judge. The router's log is captured as well, so that
+# the violations of each iteration can be listed at the end.
 set start [clock seconds]
 utl::teeStringBegin
 set failed [catch {
-  detailed_route -output_drc $build/reports/5_2_drc.rpt -drc_report_iter_step 5 -verbose 1
+  detailed_route -output_drc $build/reports/5_2_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 } message]
 set text [utl::teeStringEnd]
 set seconds [expr {[clock seconds] - $start}]

@@ -14,6 +14,7 @@ global-route (fix)     stopped      -          -           -        open     -  
 global-route (third)   global route -1.3       -0.003      +5.1 ps  0        -     32,924
 signoff-probe          logic checks not timed   not timed   -        -        -     32,924
 signoff-probe (bench)  gatesim      not timed   not timed   -        -        -     32,924
+detail-route           stopped      -          -           -        0        39    32,924
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it.

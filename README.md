@@ -23,7 +23,7 @@ drawn by `make picture` with flow/layout_picture.py.
 | Mutants caught | 85% all, 70% control | 96.7%, 95.0% (two survivors, below) | sign-off mutants, ef7a92f |
 | Size | about 50,000 instances, sign-off ceiling 150,000 | 104,646 synthesized cells at depth 6 | runs/retimed-placement.rst, 7f6a7fa |
 | Placed setup slack at SS, func | within 5% of the period (-55 ps) | -45 ps placed, -1.7 ps after placement repair | runs/retimed-placement.rst, 7f6a7fa |
-| clk 900 MHz, HCLK 250 MHz after routing | slack >= 0 | not routed yet | open |
+| clk 900 MHz, HCLK 250 MHz after routing | slack >= 0 | -1.3 ps setup, +5.1 ps hold on global-route wires (estimate); detailed routing stopped at 39 violations, not extracted | runs/global-route.rst d127f69, runs/detail-route.rst |
 | Skew, insertion delay | 80 ps, 350 ps | 59 ps skew, 355 ps insertion at SS after hold repair, not routed; insertion not met | runs/clock-tree.rst, f0fec51 |
 | SLVT share | 25% of cells | 4.6% after the clock tree and hold repair | runs/clock-tree.rst, f0fec51 |
 | Idle power | 15% of full load | 32.1% at SS, 22.5% at TT with the clock tree, not met (5.3% and 2.9% placed with ideal clocks) | runs/clock-tree.rst, 7144901 |
@@ -32,10 +32,15 @@ drawn by `make picture` with flow/layout_picture.py.
 
 The block is not signed off. The RTL is frozen at commit 7f6a7fa, and from there on an RTL
 change needs a reason from a report, a review or a failing test. The retimed RTL meets the 5% bar at
-placement. The clock tree meets its skew limit but misses the insertion limit by 5 ps, idle power
-with the tree is twice its limit because the ungated trunk runs in idle, and the routed database,
-the GDS, the full sign-off run and the kit-update ECO are open. This is a flat block, so no flat
-timing across a hierarchy applies. The own checks that miss their targets stand in signoff/pending with their figures; the full `signoff run` has not run yet, so its misses are not listed there.
+placement, and global routing has no overflow with setup and hold nearly met on the routed
+wires. Detailed routing converged to 39 violations in 16 iterations (4 h 50 min at 8 threads)
+and was stopped before it wrote a database, so the GDS, the hand-off views and the full `signoff
+run` are still open. The clock tree misses the insertion limit by 5 ps, and idle power with the
+tree is twice its limit because the ungated trunk runs in idle. The logic sign-off checks (size,
+structure, crossings, equivalence, RTL match and gate-level simulation) pass on the
+global-route database (runs/signoff-probe.rst). This is a flat block, so no flat timing across a
+hierarchy applies. The own checks that miss their targets stand in signoff/pending with their
+figures; the full `signoff run` has not run yet, so its misses are not listed there.
 
 Two mutants survive the bench, both in logic that changes no output: a bit of the emitter's
 comparison against the second row-queue entry, which can only delay a book read by a cycle once the
