@@ -35,7 +35,11 @@ puts "Wrote the abstract, the netlist and the layout in $views"
 # Write the constraints and the extracted wires
 write_sdc -no_timestamp $views/giske_tas.sdc
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file delete -force $views/giske_tas.spef
 write_spef $views/giske_tas.spef
+if {![file exists $views/giske_tas.spef]} {
+  error "No SPEF was written: the extraction found no wires"
+}
 puts "Wrote $views/giske_tas.sdc and $views/giske_tas.spef"
 
 # Drop the port drivers and derates for the timing models
