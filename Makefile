@@ -131,9 +131,12 @@ ci:
 # The own checks run even when the sign-off fails, and either failure fails the target.
 include scripts/checks.mk
 
+# SIGNOFF_FLAGS passes options such as -j or --record to the sign-off.
+SIGNOFF_FLAGS ?= -j 12
+
 signoff: views
 	status=0; \
-	signoff run signoff/giske_tas.toml || status=1; \
+	signoff run signoff/giske_tas.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks FINAL_DB=$(BUILD)/6_final.odb || status=1; \
 	exit $$status
 

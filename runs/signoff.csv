@@ -1,0 +1,2 @@
+name,figure,value
+giske_tas,synth_cells,104636

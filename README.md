@@ -23,24 +23,28 @@ drawn by `make picture` with flow/layout_picture.py.
 | Mutants caught | 85% all, 70% control | 96.7%, 95.0% (two survivors, below) | sign-off mutants, ef7a92f |
 | Size | about 50,000 instances, sign-off ceiling 150,000 | 104,646 synthesized cells at depth 6 | runs/retimed-placement.rst, 7f6a7fa |
 | Placed setup slack at SS, func | within 5% of the period (-55 ps) | -45 ps placed, -1.7 ps after placement repair | runs/retimed-placement.rst, 7f6a7fa |
-| clk 900 MHz, HCLK 250 MHz after routing | slack >= 0 | -1.3 ps setup, +5.1 ps hold on global-route wires (estimate); detailed routing stopped at 39 violations, not extracted | runs/global-route.rst d127f69, runs/detail-route.rst |
-| Skew, insertion delay | 80 ps, 350 ps | 59 ps skew, 355 ps insertion at SS after hold repair, not routed; insertion not met | runs/clock-tree.rst, f0fec51 |
-| SLVT share | 25% of cells | 4.6% after the clock tree and hold repair | runs/clock-tree.rst, f0fec51 |
-| Idle power | 15% of full load | 32.1% at SS, 22.5% at TT with the clock tree, not met (5.3% and 2.9% placed with ideal clocks) | runs/clock-tree.rst, 7144901 |
-| Static IR drop | 2.5% per rail | not measured yet | open |
+| clk 900 MHz, HCLK 250 MHz after routing | slack >= 0 | sign-off at SS with maximum RC: setup -115.7 ps (389 endpoints); hold -4.7 ps at FF (12 scan inputs); not met | runs/signoff.rst, 45a50f1 |
+| Skew, insertion delay | 80 ps, 350 ps | 103.3 ps skew, 261.7 ps insertion at SS on extracted wires; skew not met (SRAM clock pins early) | runs/signoff.rst, 45a50f1 |
+| SLVT share | 25% of cells | 4.67% on the final database | runs/signoff.rst, 45a50f1 |
+| Idle power | 15% of full load | 35.5% at SS, 24.6% at TT on extracted wires, not met (5.3% and 2.9% placed with ideal clocks) | runs/signoff.rst, 45a50f1 |
+| Static IR drop | 2.5% per rail | 3.62% VDD, 3.92% VSS at the SRAM pins, not met | runs/signoff.rst, 45a50f1 |
 | Kit-update ECO | no banned cells, targets met | not started | open |
 
 The block is not signed off. The RTL is frozen at commit 7f6a7fa, and from there on an RTL
-change needs a reason from a report, a review or a failing test. The retimed RTL meets the 5% bar at
-placement, and global routing has no overflow with setup and hold nearly met on the routed
-wires. Detailed routing converged to 39 violations in 16 iterations (4 h 50 min at 8 threads)
-and was stopped before it wrote a database, so the GDS, the hand-off views and the full `signoff
-run` are still open. The clock tree misses the insertion limit by 5 ps, and idle power with the
-tree is twice its limit because the ungated trunk runs in idle. The logic sign-off checks (size,
-structure, crossings, equivalence, RTL match and gate-level simulation) pass on the
-global-route database (runs/signoff-probe.rst). This is a flat block, so no flat timing across a
-hierarchy applies. The own checks that miss their targets stand in signoff/pending with their
-figures; the full `signoff run` has not run yet, so its misses are not listed there.
+change needs a reason from a report, a review or a failing test. The design is routed to GDS:
+detailed routing stopped at its limit of 20 iterations with 23 violations left, on M2 to M4
+(runs/detail-route.rst), and `make views` wrote the GDS, LEF abstract, Liberty at SS, TT and FF,
+netlist, SPEF and SDC. The first sign-off of the routed design ran every check of
+`signoff run` in both modes at every corner, as five runs with `--only` side by side on the same
+build, so no single run gave a verdict (runs/signoff.rst). Function, size, structure,
+crossings, equivalence, RTL match, placement, grid, macros, power, parasitics and corners pass.
+Setup misses at SS with maximum RC, hold misses by 4.7 ps at FF on scan inputs, slew and port
+buffering miss, static drop is 3.6 to 3.9% against 2.5%, and LVS finds four shorts where the
+router left violations. DRC finds two rules broken at the supply straps' via stacks. Goals and
+record could not judge in runs without the bench, and a single run decides them. Each miss
+stands in signoff/pending with its figure, as do the own
+checks that miss: clock skew (103.3 ps, the SRAM clock pins early) and idle power. This is a
+flat block, so no flat timing across a hierarchy applies.
 
 Two mutants survive the bench, both in logic that changes no output: a bit of the emitter's
 comparison against the second row-queue entry, which can only delay a book read by a cycle once the
@@ -89,7 +93,7 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean run of comm
 | `make final` | Fill, final checks, final database, DEF and netlist |
 | `make gds` | GDS streamed by KLayout |
 | `make views` | Hand-off views in build/giske_tas/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| `make signoff` | Everything above, then the full `signoff run` and the project's own checks |
+| `make signoff` | Everything above, then the full `signoff run` (options in SIGNOFF_FLAGS, -j 12 by default) and the project's own checks |
 | `make own-checks` | Scan shift, four-state reset, utilization, skew and insertion, SLVT share, idle power on FINAL_DB |
 | `make own-cases` | Each own check on its bad input in tests/cases, which it must fail |
 | `make check_floorplan` | Utilization, keep-outs, pin sides, macro orientation by row, chains, layers |
