@@ -1,2 +1,14 @@
 name,figure,value
+giske_tas,cell_area_um2,17183.3
+giske_tas,core_area_um2,56761.2
+giske_tas,die_area_um2,57831.8
+giske_tas,excepted_endpoints,344
+giske_tas,exceptions,10
+giske_tas,hold_slack_ns,-0.004667
+giske_tas,max_delays_ns,1.111
+giske_tas,period_ns,1.111
+giske_tas,power_mw,72.5007
+giske_tas,setup_slack_ns,-0.115661
 giske_tas,synth_cells,104636
+giske_tas,timed_endpoints,78148
+giske_tas,wire_length_um,1.40795e+06

@@ -39,8 +39,8 @@ netlist, SPEF and SDC. The first sign-off of the routed design ran every check o
 build, so no single run gave a verdict (runs/signoff.rst). Function, size, structure,
 crossings, equivalence, RTL match, placement, grid, macros, power, parasitics and corners pass.
 Setup misses at SS with maximum RC, hold misses by 4.7 ps at FF on scan inputs, slew and port
-buffering miss, static drop is 3.6 to 3.9% against 2.5%, and LVS finds four shorts where the
-router left violations. DRC finds two rules broken at the supply straps' via stacks. Goals and
+buffering miss, static drop is 3.6 to 3.9% against 2.5%, and the routing check and LVS find
+the router's 23 violations, six shorts among them, beside the SRAM pins that u_ingress reads. DRC finds two rules broken at the supply straps' via stacks. Goals and
 record could not judge in runs without the bench, and a single run decides them. Each miss
 stands in signoff/pending with its figure, as do the own
 checks that miss: clock skew (103.3 ps, the SRAM clock pins early) and idle power. This is a
