@@ -50,11 +50,13 @@ The 23 violations that are left::
 Total wire length is 1,407,950 um with 1,661,647 vias; no wire is on M1, M8 or M9. check_antennas
 finds no violation, since the kit's technology LEF has no antenna rules.
 
-Timing at SS on the extracted wires, printed by the stage after the save: worst setup slack
-+77.9 ps with no negative setup slack, worst hold slack -32.2 ps. The worst hold path runs from
-a flop on a gated branch to a flop of the emitter's mask on another gated branch, whose clock
-arrives 260.6 ps after the edge against 243.5 ps for the data; the hold repair on the
-global-route guides had left +20.3 ps at SS.
+Timing at SS printed by the stage after the save: worst setup slack +77.9 ps with no negative
+setup slack, worst hold slack -32.2 ps. These figures are not those of the extracted wires. The
+stage runs extract_parasitics, which fills the database's own parasitics, and the timer does not
+read those: it timed every net with its pins' load alone. Read through a SPEF in the same
+session, the same extraction gives -115.66 ps of setup, the sign-off's figure (runs/eco.rst). The
+stage's script keeps the unread extraction, since a change to it runs the router again; the ECO
+stage that follows it reads its extraction through a SPEF.
 
 First run
 ---------

@@ -15,7 +15,7 @@ global-route (third)   global route -1.3       -0.003      +5.1 ps  0        -  
 signoff-probe          logic checks not timed   not timed   -        -        -     32,924
 signoff-probe (bench)  gatesim      not timed   not timed   -        -        -     32,924
 detail-route           stopped      -          -           -        0        39    32,924
-detail-route (second)  routed, SS   +77.9      0.000       -32.2 ps 0        23    32,924
+detail-route (second)  routed, SS   +77.9 *    0.000 *     -32.2 *   0        23    32,924
 signoff                routed, SS   -115.7     -10.54      -4.7 ps  0        23    32,924
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
@@ -23,4 +23,8 @@ Hold is at SS with ideal clocks before the clock tree, and the worse of SS and F
 in the detail-route row, where the stage timed SS only. The signoff row is the sign-off's timing
 at SS with maximum RC (setup) and FF (hold); the others use the flow's nominal extraction or
 estimates.
+
+\* Timed with each net's pin load alone: the stage's extraction never reached the timer
+(runs/detail-route.rst). The signoff row times the same database on its wires.
+
 Each run has a record beside this table.

@@ -1,4 +1,10 @@
 name,figure,value
+giske_tas,bench_flood_latency_cycles,18
+giske_tas,bench_idle_end_ns,12261.4
+giske_tas,bench_idle_start_ns,10261.4
+giske_tas,bench_rebuild_cycles,72
+giske_tas,bench_update_interval_cycles,2
+giske_tas,bench_update_latency_cycles,20
 giske_tas,cell_area_um2,17183.3
 giske_tas,core_area_um2,56761.2
 giske_tas,die_area_um2,57831.8

@@ -23,27 +23,26 @@ drawn by `make picture` with flow/layout_picture.py.
 | Mutants caught | 85% all, 70% control | 96.7%, 95.0% (two survivors, below) | sign-off mutants, ef7a92f |
 | Size | about 50,000 instances, sign-off ceiling 150,000 | 104,646 synthesized cells at depth 6 | runs/retimed-placement.rst, 7f6a7fa |
 | Placed setup slack at SS, func | within 5% of the period (-55 ps) | -45 ps placed, -1.7 ps after placement repair | runs/retimed-placement.rst, 7f6a7fa |
-| clk 900 MHz, HCLK 250 MHz after routing | slack >= 0 | sign-off at SS with maximum RC: setup -115.7 ps (389 endpoints); hold -4.7 ps at FF (12 scan inputs); not met | runs/signoff.rst, 45a50f1 |
-| Skew, insertion delay | 80 ps, 350 ps | 103.3 ps skew, 261.7 ps insertion at SS on extracted wires; skew not met (SRAM clock pins early) | runs/signoff.rst, 45a50f1 |
-| SLVT share | 25% of cells | 4.67% on the final database | runs/signoff.rst, 45a50f1 |
-| Idle power | 15% of full load | 35.5% at SS, 24.6% at TT on extracted wires, not met (5.3% and 2.9% placed with ideal clocks) | runs/signoff.rst, 45a50f1 |
-| Static IR drop | 2.5% per rail | 3.62% VDD, 3.92% VSS at the SRAM pins, not met | runs/signoff.rst, 45a50f1 |
+| clk 900 MHz, HCLK 250 MHz after routing | slack >= 0 | sign-off at SS with maximum RC: setup -115.7 ps (389 endpoints); hold -4.7 ps at FF (12 scan inputs); not met | runs/signoff.rst, c2232db |
+| Skew, insertion delay | 80 ps, 350 ps | 123.2 ps skew, 395.1 ps insertion at SS on extracted wires; not met (tree too deep, SRAM clock pins early) | runs/signoff.rst, c2232db |
+| SLVT share | 25% of cells | 4.67% on the final database | runs/signoff.rst, c2232db |
+| Idle power | 15% of full load | 32.7% at SS, 23.6% at TT on extracted wires, not met (5.3% and 2.9% placed with ideal clocks) | runs/signoff.rst, c2232db |
+| Static IR drop | 2.5% per rail | 3.62% VDD, 3.92% VSS at the SRAM pins, not met | runs/signoff.rst, c2232db |
 | Kit-update ECO | no banned cells, targets met | not started | open |
 
 The block is not signed off. The RTL is frozen at commit 7f6a7fa, and from there on an RTL
 change needs a reason from a report, a review or a failing test. The design is routed to GDS:
 detailed routing stopped at its limit of 20 iterations with 23 violations left, on M2 to M4
 (runs/detail-route.rst), and `make views` wrote the GDS, LEF abstract, Liberty at SS, TT and FF,
-netlist, SPEF and SDC. The first sign-off of the routed design ran every check of
-`signoff run` in both modes at every corner, as five runs with `--only` side by side on the same
-build, so no single run gave a verdict (runs/signoff.rst). Function, size, structure,
+netlist, SPEF and SDC. One `make signoff` of commit c2232db ran every check of `signoff run`
+in both modes at every corner and ended in SIGNOFF OPEN: 22 checks pass, and every item of the
+six that fail stands in signoff/pending (runs/signoff.rst). Function, goals, size, structure,
 crossings, equivalence, RTL match, placement, grid, macros, power, parasitics and corners pass.
 Setup misses at SS with maximum RC, hold misses by 4.7 ps at FF on scan inputs, slew and port
 buffering miss, static drop is 3.6 to 3.9% against 2.5%, and the routing check and LVS find
-the router's 23 violations, six shorts among them, beside the SRAM pins that u_ingress reads. DRC finds two rules broken at the supply straps' via stacks. Goals and
-record could not judge in runs without the bench, and a single run decides them. Each miss
+the router's 23 violations, six shorts among them, beside the SRAM pins that u_ingress reads. DRC finds two rules broken at the supply straps' via stacks. Each miss
 stands in signoff/pending with its figure, as do the own
-checks that miss: clock skew (103.3 ps, the SRAM clock pins early) and idle power. This is a
+checks that miss: clock skew and insertion delay (123.2 ps and 395.1 ps) and idle power. This is a
 flat block, so no flat timing across a hierarchy applies.
 
 Two mutants survive the bench, both in logic that changes no output: a bit of the emitter's
