@@ -42,7 +42,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place repair cts groute route final gds views check_floorplan flow-ci
+.PHONY: synth floorplan global_place place repair cts groute route eco final gds views check_floorplan flow-ci
 
 # Synthesis in ORFS
 synth:
@@ -91,6 +91,12 @@ groute: cts
 route: groute
 	$(call stage,5_2_detail_route,$(BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/5_2_detail_route.odb,\
 	  $(OPENROAD) flow/detail_route.tcl)
+
+# Repair on extracted wires and routing again of what changed
+# Not yet in the chain to the final database, which still reads the routed stage.
+eco: route
+	$(call stage,5_3_eco,$(BUILD)/5_2_detail_route.odb $(BUILD)/reports/5_2_drc.rpt flow/eco.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/5_3_eco.odb,\
+	  $(OPENROAD) flow/eco.tcl)
 
 # Fill, final checks and the final database
 final: route

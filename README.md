@@ -89,6 +89,7 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean run of comm
 | `make cts` | Clock tree, setup repair with propagated clocks, hold repair at FF |
 | `make groute` | Global routing with the clock on M4 to M7, repair of slew, setup and hold on the routed wires, antenna repair |
 | `make route` | Detailed routing on M2 to M7, with M1 for pin access |
+| `make eco` | Repair on the routed database's extracted wires (ports, slew, setup, hold) and routing of the changed nets; not yet read by `make final` (runs/eco.rst) |
 | `make final` | Fill, final checks, final database, DEF and netlist |
 | `make gds` | GDS streamed by KLayout |
 | `make views` | Hand-off views in build/giske_tas/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC |
