@@ -53,4 +53,39 @@ Routing: not finished
   the pace and memory of a route from nothing. A router started in a new session routes every
   net that has guides, wired or not, so this would have been a full detailed route of about four
   hours. It was stopped by hand.
+- Third attempt, alone, with the script of commit c61abdf, which takes the guides off every net
+  that keeps its wires (113,515 nets), run as a copy that saved under another name: the router
+  read 32,054 guides and track assignment took 12,755 vertical and 10,388 horizontal wires, but
+  the first iteration went at the same pace (10% after 4 min 25 s, 27.7 GB) and warned of 114
+  markers, among them on wires of nets it was not routing. The kernel stopped it for lack of
+  memory at 49.0 GB resident, 16 minutes into the iteration.
 
+A router started on a routed database in a new session does not serve as an ECO route for this
+design on this machine: its first iteration works over the whole die at the memory of a route
+from nothing. The repairs above stand as measured, and no repaired database exists. The router
+has an incremental mode for nets changed after a route in the same session, so the repair can
+follow the route in the routing stage's own session; that is not tried yet, and it costs a new
+detailed route of about four hours.
+
+Wire estimate against extraction
+--------------------------------
+
+The same nets at SS, timed on the global-route database (5_1_global_route.odb) with the
+platform's layer values and estimate_parasitics -global_routing, and on the routed database
+with its extraction read through a SPEF, both with ``report_net`` (probe sessions, not part of
+the flow):
+
+=============================== ================ ================ =========
+Net (driver)                    Global route fF  Extracted fF     Ratio
+=============================== ================ ================ =========
+u_window/place13266/Y (select)  23.51            32.78            1.39
+u_window/place14540/Y (select)  22.66            29.14            1.29
+u_window/_32377_/Y              2.89             3.93             1.36
+clkbuf_0_clk/Y (clock root)     14.83            17.71            1.19
+clkbuf_1_0_0_clk/Y (clock)      8.48             10.44            1.23
+=============================== ================ ================ =========
+
+Wire capacitance, pins left out. The worst path of the sign-off had +1.5 ps on the global-route
+estimate and -115.7 ps extracted, and the launching flop's clock arrived at 339.5 ps against
+347.8 ps. The estimate that the repairs before routing use is about a third short on signal
+wires and a fifth on clock wires; five nets are a sample, not a calibration of every layer.

@@ -17,6 +17,7 @@ signoff-probe (bench)  gatesim      not timed   not timed   -        -        - 
 detail-route           stopped      -          -           -        0        39    32,924
 detail-route (second)  routed, SS   +77.9 *    0.000 *     -32.2 *   0        23    32,924
 signoff                routed, SS   -115.7     -10.54      -4.7 ps  0        23    32,924
+eco (trial)            stopped      -          -           -        -        -     -
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except
