@@ -45,6 +45,11 @@ stands in signoff/pending with its figure, as do the own
 checks that miss: clock skew and insertion delay (123.2 ps and 395.1 ps) and idle power. This is a
 flat block, so no flat timing across a hierarchy applies.
 
+`make eco` repairs ports, slew, setup and hold on the routed database's extracted wires, but the
+router, started on the routed database in a new session, works over the whole die and ran out of
+memory, so no repaired database exists and `make final` does not read the stage
+(runs/eco.rst).
+
 Two mutants survive the bench, both in logic that changes no output: a bit of the emitter's
 comparison against the second row-queue entry, which can only delay a book read by a cycle once the
 queue has emptied (rtl/tas_emitter.sv, the pending-read candidate), and the reset term of the
