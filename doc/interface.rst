@@ -35,7 +35,15 @@ scan_out[15:0]           out   16           Scan chain outputs, each the last fl
 
 Both valid/ready ports follow the usual rule. A transfer takes place at a rising edge of clk
 where valid and ready are both high. Once upd_valid is high, upd_data holds and upd_valid stays
-high until the transfer. The block never waits for delta_valid before it raises delta_ready.
+high until the transfer. A word held by upd_ready low is sent exactly once, at the first edge
+with upd_ready high, however long the stall.
+
+While the block is awake it never waits for delta_valid before it raises delta_ready. The block
+falls asleep when it has had no work for 4 cycles: no delta in flight, no rebuild, no update left
+to send, no register access and no reset. While it is asleep, delta_ready is low and every other
+output holds its value. A delta offered then wakes the block at the next edge, and it is accepted
+at the second or third rising edge after delta_valid rises. An AHB transfer that arrives while the
+block is asleep takes one clk cycle longer. Nothing else at the ports tells sleep from waking.
 
 Delta word
 ----------
@@ -182,8 +190,8 @@ With HRESETn low and rst_n high, the clk domain goes on applying deltas and send
 Throughput and latency
 ----------------------
 
-delta_ready is high in every second cycle, so one delta is accepted every two cycles under a
-sustained load. It is low for two of those slots (four cycles) after a rebuild task has waited 128
+While the block is awake, delta_ready is high in every second cycle, so one delta is accepted
+every two cycles under a sustained load. It is low for two of those slots (four cycles) after a rebuild task has waited 128
 cycles for its memories (see "Rebuild under load" in the specification). In a mixed stream the
 guard is rare, about once in a million deltas by the bench's measurement.
 

@@ -422,21 +422,77 @@ register, the one-cycle pipeline clear and the output registers. HRESETn's minim
 cycles (16 ns) holds the synchronized reset in the clk half low for at least 12 clk cycles, which
 clears an acknowledge in flight.
 
-Clock gating is by leaf gates next to their registers. Each ``tas_clock_gate`` covers one register
-group with one enable (a ladder's bitmap, a base, a configuration word, a pipeline stage), ICGx1 up
-to about 16 flops and ICGx2 or ICGx4 above that. No gate sits on the trunk. Of the 350 ps insertion
-limit at SS, the trunk to the gates gets about 260 ps and the gate with its leaf net about 90 ps.
-Clock wires run on M5 and M6. The macro clock pins may be clocked up to 40 ps early to save hold
-buffers on their 50 ps hold time, and that offset counts inside the 80 ps skew limit.
+Clock gating
+------------
 
-A register group whose flops are placed more than 70 um apart gets copies of its gate, one at the
-centre of each part, with the same enable and scan enable, so that no leaf net spans the core. The
-copies are made in the clock-tree stage and the RTL keeps one gate per group. The clock buffers are
-SLVT, which the SLVT share counts.
+Clock gating has two levels. The activity gate ``u_activity_gate``, a ``tas_clock_gate`` instance
+of ICGx8DC in the top, stops the whole gated tree of clk while the block is idle. It takes the
+place of the tree's first buffer. Below it, leaf gates next to their registers each cover one
+register group with one enable (a ladder's bitmap, a base, a configuration word, a pipeline
+stage), ICGx1 up to about 16 flops and ICGx2 or ICGx4 above that.
 
-In idle both clocks run, so almost every flop sits behind a gate. At SS and 100 C leakage dominates
-idle power, so flops and quiet register banks (bitmaps, bases, configuration) use RVT, the datapath
-LVT, and SLVT stays near 5% of cells, on critical paths only.
+A small free-running group is clocked by clk ahead of the activity gate: the gate's enable
+register and its drain counter, the rst_n register of each unit, and the two-flop synchronizers
+of the clk half of the AHB handshake. Every other clk flop and every SRAM clock pin is behind the
+gate. HCLK is not gated at the root.
+
+The enable register ``activity_q`` is set at an edge when any of these terms held in the cycle
+before it:
+
+============================== ==============================================================
+Term                           Holds while
+============================== ==============================================================
+Delta offered                  delta_valid is high at the port
+Ingress                        a delta is in the ingress pipeline or its read-modify-write
+Rebuild                        a rebuild task is dirty or in flight, or a book write is pending
+Emitter                        a queue or skid entry is held, a changed-mask bit is still set,
+                               or a book read is outstanding
+Transfer                       upd_valid and upd_ready are both high at the ports
+Register access                the synchronized request or the acknowledge of the clk half of
+                               the AHB handshake is high
+Reset                          rst_n is low at the port, or a unit's rst_n register is low
+============================== ==============================================================
+
+``activity_q`` is cleared only after no term has held for 4 cycles in a row. The drain covers
+registers that take an event one or two cycles after its cause, such as the event counters and
+the UPDATES count. The gate's enable pin takes ``activity_q`` or the transfer term directly from
+the ports, so the edge that completes a stalled transfer passes without waiting for the enable
+register. An output word held by upd_ready low needs no edge until the transfer, so a stalled
+trigger block does not hold the tree open. The gate's test-enable pin takes scan_en, so the gate
+is open throughout scan shift.
+
+While ``activity_q`` is low, delta_ready is low. A delta offered then sets ``activity_q`` at the
+next edge, and delta_ready resumes its pattern of every second cycle. The first delta after idle
+is therefore accepted at the second or third rising edge after delta_valid rises, one cycle later
+than when the block is awake. Its update latency, counted from acceptance, is unchanged. An AHB
+transfer that arrives while the gate is closed sets ``activity_q`` once its request is
+synchronized and takes one more clk cycle than otherwise. rst_n low sets ``activity_q`` at the next
+edge, so its minimum length of 4 cycles still covers the reset.
+
+The enable is timed at SS like any register input, with the transfer term as a clock-gating check
+from upd_ready (500 ps input delay) and upd_valid. delta_valid (445 ps input delay) reaches only
+the enable register. Event counters count events only, so no counter that software reads stops
+while the gate is closed.
+
+Of the 350 ps insertion limit at SS on extracted wires, the pin to the activity gate and the gate
+get about 50 ps, the trunk to the leaf gates' clock pins about 160 ps, and the leaf gate with its
+leaf net about 90 ps. That is 300 ps on the global-route estimate, with 30 ps for the extracted
+wires over the estimate and 20 ps of margin. The trunk is a designed tree from the clock pin to
+the centre of the logic band and from there to balanced taps. The free-running group and the
+ungated flops are few, and their branch carries delay to arrive with the gated sinks. Clock wires
+run on M5 to M7. The macro clock pins may be clocked up to 40 ps early to save hold buffers on
+their 50 ps hold time, and that offset counts inside the 80 ps skew limit, which is measured over
+every sink.
+
+A register group whose flops are placed more than 70 um apart gets copies of its leaf gate, one at
+the centre of each part, with the same enable and scan enable, so that no leaf net spans the core.
+The copies are made in the clock-tree stage and the RTL keeps one gate per group.
+
+Idle power is measured at SS, where the 15% target is set, and also reported at TT, with
+leakage, the gated tree, the ungated tree with the free-running group, and HCLK given separately.
+Once the activity gate closes, leakage is most of what remains, so flops and quiet register banks
+(bitmaps, bases, configuration) and hold buffers use RVT, the datapath LVT, and SLVT stays near
+5% of cells, on critical paths and in the part of the trunk that the insertion budget needs.
 
 Scan
 ----

@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 instances; the ceiling is twice that
+# Planned size is about 50,000 instances, with a ceiling of 1.5 times this setting
 cells = 100000
 
 [limits]
@@ -100,3 +100,9 @@ max = 96
 [[goal]]
 figure = "bench_update_latency_cycles"
 max = 22
+
+# Outline fixed at RTL freeze from the starting utilization of 52%
+[[goal]]
+figure = "die_area_um2"
+min = 57831
+max = 57832
