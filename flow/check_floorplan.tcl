@@ -57,6 +57,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set die_area [expr {[$die dx] * [$die dy] / $dbu / $dbu}]
+verdict [expr {[$die dx] == round(313.146 * $dbu) && [$die dy] == round(184.680 * $dbu)}] \
+  [format "die %.3f x %.3f um (%.1f um2), against the frozen 313.146 x 184.680 um" [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $die_area]
+verdict [expr {[$core dx] == round(310.986 * $dbu) && [$core dy] == round(182.520 * $dbu)}] \
+  "core against the frozen 310.986 x 182.520 um"
 set aspect [expr {$core_width / $core_height}]
 verdict [expr {abs($aspect - 1.7) <= 0.034}] [format "core %.3f x %.3f um, aspect %.3f against 1.7" $core_width $core_height $aspect]
 set start [recorded start_utilization_pct]
@@ -65,8 +70,8 @@ if {$start eq "" || $synthesized eq ""} {
   verdict 0 "floorplan records its starting utilization and synthesized area"
 } else {
   set start_measured [expr {100 * ($synthesized + $macro_area) / $core_area}]
-  verdict [expr {$start == 52.0 && abs($start_measured - 52.0) <= 0.5}] \
-    [format "starting utilization %.2f%% from %.1f um2 of synthesized cells, against 52%%" $start_measured $synthesized]
+  verdict [expr {$start == 52.0 && $start_measured <= 52.5}] \
+    [format "starting utilization %.2f%% from %.1f um2 of synthesized cells, at most 52%% within 0.5 points" $start_measured $synthesized]
 }
 set placed [expr {100 * ($cell_area + $macro_area) / $core_area}]
 verdict [expr {$placed <= 62.0}] [format "placed utilization %.2f%%, at most 10 points over the start" $placed]

@@ -50,25 +50,28 @@ foreach count {unit_cells unit_flops unit_gates} {
 }
 puts [format "%-14s %8d %8d %8d %10.1f" total {*}$totals $cell_area]
 
-# Size the core from the starting utilization
-# Rows come in multiples of eight plus four, and the core sits 1.08 um inside the die, so
-# that macro pins on M4 land on tracks in both row orientations.
+# Build the frozen outline
+# The core and die were fixed at RTL freeze from 13,956 um2 of cells and 15,561 um2 of macros at
+# 52% utilization. Rows come in multiples of eight plus four, and the core sits 1.08 um inside
+# the die, so that macro pins on M4 land on tracks in both row orientations.
 set start_utilization 0.52
-set aspect 1.7
-set row_height 0.27
+set start_tolerance 0.005
 set site_width 0.054
 set margin 1.08
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-set rows [expr {$rows - ($rows % 8) + 4}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_width 310.986
+set core_height 182.520
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "Cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
-puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f, utilization %.1f%%" \
-  $core_width $core_height $die_width $die_height [expr {$core_width / $core_height}] \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f, utilization %.2f%%" \
+  $core_width $core_height $die_width $die_height [expr {$core_width / $core_height}] [expr {100 * $utilization}]]
+
+# Stop when the cells no longer fit the outline
+if {$utilization > $start_utilization + $start_tolerance} {
+  error [format "Cells need %.2f%% of the frozen core, over the starting %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

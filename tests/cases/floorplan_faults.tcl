@@ -32,6 +32,11 @@ foreach term [$next_net getITerms] {
   }
 }
 
+# Widen the die by one site
+set die [$block getDieArea]
+$block setDieArea [odb::Rect_new [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]]
+puts "Widened the die by 0.054 um"
+
 file mkdir $build/cases
 write_db $build/cases/floorplan_faults.odb
 puts "Wrote $build/cases/floorplan_faults.odb"
