@@ -63,7 +63,8 @@
       "+test=backpressure",
       "+test=flood",
       "+test=review",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=gate"
     ]
   },
   "spec": "doc/specification.rst",

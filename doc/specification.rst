@@ -339,7 +339,8 @@ tas_clock_gate      either     ICG wrapper, test enable from scan_en
 tas_sync            either     Two-flop synchronizer
 =================== ========== ===========================================================================
 
-The top ``giske_tas`` only connects units and instantiates the ten SRAM wrappers. For a bid,
+The top ``giske_tas`` connects units, instantiates the ten SRAM wrappers and holds the activity
+gate with its enable register (see "Clock gating"). For a bid,
 window lane k of a ladder whose best lane is b is lane b - k of the first row when b >= k, else
 lane b - k + 8 of the second row. For an ask it is lane b + k of the first row when b + k < 8, else
 lane b + k - 8 of the second. The rebuild decodes this position for every window lane in n+4 and
@@ -353,7 +354,8 @@ Unit ports
 
 The top connects the units by these signal groups. Task h is 2m + side, ladder bank b is 0 to 3
 for the outright SRAMs, 4 and 5 for TAS and 6 and 7 for calendar, and book k is 0 (synthetic) or
-1 (implied). Every unit registers rst_n once and resets synchronously from that register.
+1 (implied). Every unit registers rst_n once and resets synchronously from that register. Units
+with such a register take the port clock as ``free_clk`` for it and the gated clock for the rest.
 
 ================================ ==================== =====================================================
 Signals                          From, to             Meaning
@@ -391,6 +393,10 @@ month_code                       ingress, emitter
 event_*, rebuild_*, guard_event, units, regs          Counter events and status
 update_sent, emitter_busy
 request*, acknowledge*           ahb, regs            The four-phase handshake
+lookup_next_request, _book,      ingress, window      The stage 2 lookup, from which the window
+_ladder                                               registers its decoded selects at the stage 3 edge
+\*_active, in_reset              units, top           Work in flight and a unit's rst_n register low,
+                                                      the enable terms of the activity gate
 ================================ ==================== =====================================================
 
 Clocks and resets
@@ -480,7 +486,8 @@ leaf net about 90 ps. That is 300 ps on the global-route estimate, with 30 ps fo
 wires over the estimate and 20 ps of margin. The trunk is a designed tree from the clock pin to
 the centre of the logic band and from there to balanced taps. The free-running group and the
 ungated flops are few, and their branch carries delay to arrive with the gated sinks. Clock wires
-run on M5 to M7. The macro clock pins may be clocked up to 40 ps early to save hold buffers on
+are estimated on M5 to M7 and routed on M4 to M7, because over the SRAMs M6 is the only free
+horizontal layer. The macro clock pins may be clocked up to 40 ps early to save hold buffers on
 their 50 ps hold time, and that offset counts inside the 80 ps skew limit, which is measured over
 every sink.
 

@@ -38,6 +38,29 @@ module giske_tas #(
 
   localparam int DEPTH = IMPLIED_DEPTH;
 
+  // Activity gate
+  logic          gated_clk;
+  logic          wake_delta;
+  logic          wake_ingress;
+  logic          wake_rebuild;
+  logic          wake_emitter;
+  logic          wake_transfer;
+  logic          wake_register;
+  logic          wake_reset;
+  logic          wake_any;
+  logic          activity_q;
+  logic [1:0]    drain_count;
+  logic          gate_enable;
+  logic          ingress_active;
+  logic          rebuild_active;
+  logic          emitter_active;
+  logic          register_active;
+  logic          ingress_in_reset;
+  logic          window_in_reset;
+  logic          rebuild_in_reset;
+  logic          emitter_in_reset;
+  logic          regs_in_reset;
+
   // Ingress plan and ladder port
   logic          entry_phase;
   logic [7:0]    plan_read;
@@ -57,6 +80,9 @@ module giske_tas #(
   logic [2047:0] ladder_read_data;
 
   // Window lookup and update
+  logic          lookup_next_request;
+  logic [1:0]    lookup_next_book;
+  logic [4:0]    lookup_next_ladder;
   logic          lookup_request;
   logic [1:0]    lookup_book;
   logic [4:0]    lookup_ladder;
@@ -181,10 +207,54 @@ module giske_tas #(
   // Scan chains are stitched in the flow
   assign scan_out = '0;
 
+  // Name the terms that wake the block
+  assign wake_delta = delta_valid;
+  assign wake_ingress = ingress_active;
+  assign wake_rebuild = rebuild_active;
+  assign wake_emitter = emitter_active;
+  assign wake_transfer = upd_valid & upd_ready;
+  assign wake_register = register_active;
+  assign wake_reset = ~rst_n | ingress_in_reset | window_in_reset | rebuild_in_reset | emitter_in_reset | regs_in_reset;
+  assign wake_any = wake_delta | wake_ingress | wake_rebuild | wake_emitter | wake_transfer | wake_register | wake_reset;
+
+  // Set the enable at the edge after any term, and clear it after 4 cycles with none
+  always_ff @(posedge clk) begin
+    if (wake_any) begin
+      activity_q <= 1'b1;
+      drain_count <= 2'd0;
+    end else if (drain_count == 2'd3) begin
+      activity_q <= 1'b0;
+    end else begin
+      drain_count <= drain_count + 2'd1;
+    end
+  end
+
+  // Pass the edge that completes a stalled transfer without waiting for the enable register
+  assign gate_enable = activity_q | wake_transfer;
+
+  // Check that no term finds the gate shut
+  // Work inside the block keeps the gate open at its next edge, and any term sets the enable
+  // register at that edge.
+  assert property (@(posedge clk) (wake_ingress | wake_rebuild | wake_emitter | wake_transfer) |-> gate_enable);
+  assert property (@(posedge clk) wake_any |=> activity_q);
+
+  tas_clock_gate #(
+    .DRIVE (8)
+  ) u_activity_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
   tas_ingress u_ingress (
-    .clk                 (clk),
+    .clk                 (gated_clk),
+    .free_clk            (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
+    .awake               (activity_q),
+    .in_reset            (ingress_in_reset),
+    .ingress_active      (ingress_active),
     .delta_valid         (delta_valid),
     .delta_ready         (delta_ready),
     .delta_data          (delta_data),
@@ -200,6 +270,9 @@ module giske_tas #(
     .ingress_dirty       (ingress_dirty),
     .ingress_sequence    (ingress_sequence),
     .tick_offset         (tick_offset),
+    .lookup_next_request (lookup_next_request),
+    .lookup_next_book    (lookup_next_book),
+    .lookup_next_ladder  (lookup_next_ladder),
     .lookup_request      (lookup_request),
     .lookup_book         (lookup_book),
     .lookup_ladder       (lookup_ladder),
@@ -223,11 +296,16 @@ module giske_tas #(
   );
 
   tas_window u_window (
-    .clk                 (clk),
+    .clk                 (gated_clk),
+    .free_clk            (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
+    .in_reset            (window_in_reset),
     .month_enable        (month_enable),
     .tick_offset         (tick_offset),
+    .lookup_next_request (lookup_next_request),
+    .lookup_next_book    (lookup_next_book),
+    .lookup_next_ladder  (lookup_next_ladder),
     .lookup_request      (lookup_request),
     .lookup_book         (lookup_book),
     .lookup_ladder       (lookup_ladder),
@@ -270,9 +348,12 @@ module giske_tas #(
   tas_rebuild #(
     .DEPTH (DEPTH)
   ) u_rebuild (
-    .clk                 (clk),
+    .clk                 (gated_clk),
+    .free_clk            (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
+    .in_reset            (rebuild_in_reset),
+    .rebuild_active      (rebuild_active),
     .entry_phase         (entry_phase),
     .plan_read           (plan_read),
     .plan_write          (plan_write),
@@ -356,7 +437,7 @@ module giske_tas #(
   tas_merger #(
     .DEPTH (DEPTH)
   ) u_merger (
-    .clk                (clk),
+    .clk                (gated_clk),
     .scan_en            (scan_en),
     .start              (merger_start),
     .outright_levels    (outright_levels),
@@ -372,7 +453,7 @@ module giske_tas #(
   tas_grid #(
     .DEPTH (DEPTH)
   ) u_grid (
-    .clk                (clk),
+    .clk                (gated_clk),
     .scan_en            (scan_en),
     .start              (grid_start),
     .leg_a_levels       (leg_a_levels),
@@ -391,9 +472,12 @@ module giske_tas #(
   tas_emitter #(
     .DEPTH (DEPTH)
   ) u_emitter (
-    .clk                (clk),
+    .clk                (gated_clk),
+    .free_clk           (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
+    .in_reset           (emitter_in_reset),
+    .emitter_active     (emitter_active),
     .upd_valid          (upd_valid),
     .upd_ready          (upd_ready),
     .upd_data           (upd_data),
@@ -421,9 +505,12 @@ module giske_tas #(
   tas_regs #(
     .DEPTH (DEPTH)
   ) u_regs (
-    .clk                   (clk),
+    .clk                   (gated_clk),
+    .free_clk              (clk),
     .rst_n                 (rst_n),
     .scan_en               (scan_en),
+    .in_reset              (regs_in_reset),
+    .register_active       (register_active),
     .hclk_reset_n          (hclk_reset_n),
     .request               (request),
     .request_write         (request_write),
@@ -483,7 +570,7 @@ module giske_tas #(
   // Outright ladder memories
   for (genvar bank = 0; bank < 4; bank++) begin : u_outright_bank
     tas_sram u_sram (
-      .clk        (clk),
+      .clk        (gated_clk),
       .scan_en    (scan_en),
       .enable     (ladder_enable[bank]),
       .write      (ladder_write[bank]),
@@ -496,7 +583,7 @@ module giske_tas #(
   // TAS ladder memories
   for (genvar bank = 0; bank < 2; bank++) begin : u_tas_bank
     tas_sram u_sram (
-      .clk        (clk),
+      .clk        (gated_clk),
       .scan_en    (scan_en),
       .enable     (ladder_enable[4+bank]),
       .write      (ladder_write[4+bank]),
@@ -509,7 +596,7 @@ module giske_tas #(
   // Calendar ladder memories
   for (genvar bank = 0; bank < 2; bank++) begin : u_calendar_bank
     tas_sram u_sram (
-      .clk        (clk),
+      .clk        (gated_clk),
       .scan_en    (scan_en),
       .enable     (ladder_enable[6+bank]),
       .write      (ladder_write[6+bank]),
@@ -521,7 +608,7 @@ module giske_tas #(
 
   // Published book memories
   tas_sram u_synthetic_book (
-    .clk        (clk),
+    .clk        (gated_clk),
     .scan_en    (scan_en),
     .enable     (book_enable[0]),
     .write      (book_write[0]),
@@ -531,7 +618,7 @@ module giske_tas #(
   );
 
   tas_sram u_implied_book (
-    .clk        (clk),
+    .clk        (gated_clk),
     .scan_en    (scan_en),
     .enable     (book_enable[1]),
     .write      (book_write[1]),

@@ -1,4 +1,4 @@
-// Leaf clock gate
+// Clock gate
 
 module tas_clock_gate #(
   parameter int DRIVE = 1
@@ -10,7 +10,14 @@ module tas_clock_gate #(
 );
 
   // Pick the gate size from the register group it drives
-  if (DRIVE >= 4) begin : g_x4
+  if (DRIVE >= 8) begin : g_x8
+    ICGx8DC_ASAP7_75t_R u_icg (
+      .CLK  (clk),
+      .ENA  (enable),
+      .SE   (scan_en),
+      .GCLK (gated_clk)
+    );
+  end else if (DRIVE >= 4) begin : g_x4
     ICGx4_ASAP7_75t_R u_icg (
       .CLK  (clk),
       .ENA  (enable),

@@ -6,8 +6,11 @@ module tas_emitter
   parameter int DEPTH = 8
 ) (
   input  logic                clk,
+  input  logic                free_clk,
   input  logic                rst_n,
   input  logic                scan_en,
+  output logic                in_reset,
+  output logic                emitter_active,
 
   // Update port
   output logic                upd_valid,
@@ -58,10 +61,12 @@ module tas_emitter
 
   logic reset_q;
 
-  // Register the reset
-  always_ff @(posedge clk) begin
+  // Register the reset ahead of the activity gate
+  always_ff @(posedge free_clk) begin
     reset_q <= rst_n;
   end
+
+  assign in_reset = ~reset_q;
 
   logic                take;
   logic [5:0]          take_book;
@@ -539,5 +544,9 @@ module tas_emitter
   assign update_sent = update_sent_q;
 
   assign emitter_busy = current_mask_q != '0 || upd_valid_q || skid_valid_q || mask_filled != 64'd0;
+
+  // Hold the activity gate open while a word waits inside the emitter.
+  // A word held at the port alone does not count, because it needs no edge until upd_ready takes it.
+  assign emitter_active = queue_filled || skid_valid_q || mask_filled != 64'd0 || current_mask_q != '0 || loading_q;
 
 endmodule

@@ -4,8 +4,14 @@ module tas_ingress
   import tas_pkg::*;
 (
   input  logic          clk,
+  input  logic          free_clk,
   input  logic          rst_n,
   input  logic          scan_en,
+
+  // Activity gate
+  input  logic          awake,
+  output logic          in_reset,
+  output logic          ingress_active,
 
   // Book deltas
   input  logic          delta_valid,
@@ -33,6 +39,9 @@ module tas_ingress
   input  logic [255:0]  tick_offset,
 
   // Window lookup
+  output logic          lookup_next_request,
+  output logic [1:0]    lookup_next_book,
+  output logic [4:0]    lookup_next_ladder,
   output logic          lookup_request,
   output logic [1:0]    lookup_book,
   output logic [4:0]    lookup_ladder,
@@ -111,10 +120,12 @@ module tas_ingress
 
   logic reset_q;
 
-  // Register the reset
-  always_ff @(posedge clk) begin
+  // Register the reset ahead of the activity gate
+  always_ff @(posedge free_clk) begin
     reset_q <= rst_n;
   end
+
+  assign in_reset = ~reset_q;
 
   // Accept slots
 
@@ -124,7 +135,7 @@ module tas_ingress
   logic accept;
 
   assign entry_phase = phase_q;
-  assign delta_ready = ready_q & reset_q;
+  assign delta_ready = ready_q & reset_q & awake;
   assign accept = delta_valid & delta_ready;
 
   // Toggle the phase and plan the next slot
@@ -474,6 +485,11 @@ module tas_ingress
       stage5_valid <= stage4_valid;
     end
   end
+
+  // Cycle c+2: pass the next lookup to the window's select registers
+  assign lookup_next_request = stage2_valid;
+  assign lookup_next_book = stage2_book;
+  assign lookup_next_ladder = stage2_ladder;
 
   // Cycle c+3: window lookup
 
@@ -944,5 +960,9 @@ module tas_ingress
   always_ff @(posedge address_clk) begin
     ingress_address <= apply_level ? stage5_row : stage2_row;
   end
+
+  // Hold the activity gate open from the input register to the row write
+  assign ingress_active = input_valid | stage1_valid | stage2_valid | stage3_valid | stage4_valid | stage5_valid
+                        | ingress_bank_write;
 
 endmodule

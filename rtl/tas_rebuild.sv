@@ -6,8 +6,11 @@ module tas_rebuild
   parameter int DEPTH = 8
 ) (
   input  logic                clk,
+  input  logic                free_clk,
   input  logic                rst_n,
   input  logic                scan_en,
+  output logic                in_reset,
+  output logic                rebuild_active,
 
   // Ingress plan and ladder requests
   input  logic                entry_phase,
@@ -198,10 +201,12 @@ module tas_rebuild
 
   logic reset_q;
 
-  // Register the reset
-  always_ff @(posedge clk) begin
+  // Register the reset ahead of the activity gate
+  always_ff @(posedge free_clk) begin
     reset_q <= rst_n;
   end
+
+  assign in_reset = ~reset_q;
 
   // Dirty flags and task sequence numbers
 
@@ -1087,5 +1092,8 @@ module tas_rebuild
   assign rebuild_busy = period_q || any_dirty;
   assign rebuild_done = done_q;
   assign rebuild_cycles = cycles_q;
+
+  // Hold the activity gate open while a task is dirty or in flight, up to its book write
+  assign rebuild_active = any_dirty || stage_valid != 9'd0;
 
 endmodule

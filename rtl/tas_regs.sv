@@ -6,8 +6,11 @@ module tas_regs
   parameter int DEPTH = 8
 ) (
   input  logic          clk,
+  input  logic          free_clk,
   input  logic          rst_n,
   input  logic          scan_en,
+  output logic          in_reset,
+  output logic          register_active,
 
   // Handshake with the AHB front end
   input  logic          hclk_reset_n,
@@ -56,23 +59,25 @@ module tas_regs
 
   logic reset_q;
 
-  // Register the reset
-  always_ff @(posedge clk) begin
+  // Register the reset ahead of the activity gate
+  always_ff @(posedge free_clk) begin
     reset_q <= rst_n;
   end
 
-  // Synchronize the AHB reset and request
+  assign in_reset = ~reset_q;
+
+  // Synchronize the AHB reset and request ahead of the activity gate, so that a request wakes the block
   logic link_reset_n;
   logic request_seen;
 
   tas_sync u_sync_reset (
-    .clk      (clk),
+    .clk      (free_clk),
     .data_in  (hclk_reset_n),
     .data_out (link_reset_n)
   );
 
   tas_sync u_sync_request (
-    .clk      (clk),
+    .clk      (free_clk),
     .data_in  (request),
     .data_out (request_seen)
   );
@@ -182,6 +187,9 @@ module tas_regs
       acknowledge <= take | (acknowledge & request_seen);
     end
   end
+
+  // Hold the activity gate open from the synchronized request until the acknowledge falls
+  assign register_active = request_seen | acknowledge;
 
   // Write strobes
   logic write_enable;

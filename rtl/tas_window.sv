@@ -4,14 +4,19 @@ module tas_window
   import tas_pkg::*;
 (
   input  logic          clk,
+  input  logic          free_clk,
   input  logic          rst_n,
   input  logic          scan_en,
+  output logic          in_reset,
 
   // Configuration
   input  logic [15:0]   month_enable,
   input  logic [255:0]  tick_offset,
 
   // Ingress lookup
+  input  logic          lookup_next_request,
+  input  logic [1:0]    lookup_next_book,
+  input  logic [4:0]    lookup_next_ladder,
   input  logic          lookup_request,
   input  logic [1:0]    lookup_book,
   input  logic [4:0]    lookup_ladder,
@@ -67,10 +72,12 @@ module tas_window
 
   logic reset_q;
 
-  // Register the reset
-  always_ff @(posedge clk) begin
+  // Register the reset ahead of the activity gate
+  always_ff @(posedge free_clk) begin
     reset_q <= rst_n;
   end
+
+  assign in_reset = ~reset_q;
 
   // Position of the lowest set bit
   function automatic logic [6:0] lowest_one(input logic [127:0] bits);
@@ -304,30 +311,93 @@ module tas_window
     assign reference_estimate[16 * month +: 16] = estimate;
   end
 
-  // Cycle c+3: select the looked-up ladder
+  // Cycle c+2: decode the ladder of the next lookup
 
   logic [31:0] lookup_select;
-  logic [31:0] outright_select;
-  logic [31:0] tas_select;
-  logic [31:0] calendar_select;
+  logic [31:0] next_outright_select;
+  logic [31:0] next_tas_select;
+  logic [31:0] next_calendar_select;
+
+  assign lookup_select = 32'd1 << lookup_next_ladder;
+  assign next_outright_select = lookup_select & {32{lookup_next_book == BOOK_OUTRIGHT}};
+  assign next_tas_select = lookup_select & {32{lookup_next_book == BOOK_TAS}};
+  assign next_calendar_select = lookup_select & {32{lookup_next_book == BOOK_CALENDAR}};
+
+  // Cycle c+3: select the looked-up ladder
+
   logic [63:0] lookup_word;
   logic [15:0] lookup_word_base;
 
-  assign lookup_select = 32'd1 << lookup_ladder;
-  assign outright_select = lookup_select & {32{lookup_book == BOOK_OUTRIGHT}};
-  assign tas_select = lookup_select & {32{lookup_book == BOOK_TAS}};
-  assign calendar_select = lookup_select & {32{lookup_book == BOOK_CALENDAR}};
+  // Select by one-hot AND-OR, which keeps the ladder index off a deep mux tree.
+  // The select registers are copied per 16-bit slice of the word to keep each select's load small.
+  for (genvar slice = 0; slice < 4; slice++) begin : g_lookup_slice
+    logic select_clk;
+    (* keep *) logic [31:0] outright_select;
+    logic [15:0] slice_word;
 
-  // Select by one-hot AND-OR, which keeps the ladder index off a deep mux tree
+    tas_clock_gate #(.DRIVE((slice < 2) ? 4 : 2)) u_gate_select (
+      .clk       (clk),
+      .enable    (lookup_next_request),
+      .scan_en   (scan_en),
+      .gated_clk (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
+      outright_select <= next_outright_select;
+    end
+
+    // TAS and calendar ladders fill only the lower 32 bits
+    if (slice < 2) begin : g_short_ladders
+      (* keep *) logic [31:0] tas_select;
+      (* keep *) logic [31:0] calendar_select;
+
+      always_ff @(posedge select_clk) begin
+        tas_select <= next_tas_select;
+        calendar_select <= next_calendar_select;
+      end
+
+      always_comb begin
+        slice_word = '0;
+        for (int ladder = 0; ladder < 32; ladder++) begin
+          slice_word = slice_word | ({16{outright_select[ladder]}} & outright_occupancy[ladder][16 * slice +: 16])
+                                  | ({16{tas_select[ladder]}} & tas_occupancy[ladder][16 * slice +: 16])
+                                  | ({16{calendar_select[ladder]}} & calendar_occupancy[ladder][16 * slice +: 16]);
+        end
+      end
+    end else begin : g_outright_only
+      always_comb begin
+        slice_word = '0;
+        for (int ladder = 0; ladder < 32; ladder++) begin
+          slice_word = slice_word | ({16{outright_select[ladder]}} & outright_occupancy[ladder][16 * slice +: 16]);
+        end
+      end
+    end
+
+    assign lookup_word[16 * slice +: 16] = slice_word;
+  end
+
+  // Copy the selects once more for the base
+  logic base_select_clk;
+  (* keep *) logic [31:0] base_select;
+  (* keep *) logic [31:0] calendar_base_select;
+
+  tas_clock_gate #(.DRIVE(4)) u_gate_base_select (
+    .clk       (clk),
+    .enable    (lookup_next_request),
+    .scan_en   (scan_en),
+    .gated_clk (base_select_clk)
+  );
+
+  always_ff @(posedge base_select_clk) begin
+    base_select <= next_outright_select | next_tas_select;
+    calendar_base_select <= next_calendar_select;
+  end
+
   always_comb begin
-    lookup_word = '0;
     lookup_word_base = '0;
     for (int ladder = 0; ladder < 32; ladder++) begin
-      lookup_word = lookup_word | ({64{outright_select[ladder]}} & outright_occupancy[ladder])
-                                | ({64{tas_select[ladder]}} & {32'd0, tas_occupancy[ladder]})
-                                | ({64{calendar_select[ladder]}} & {32'd0, calendar_occupancy[ladder]});
-      lookup_word_base = lookup_word_base | ({16{outright_select[ladder] | tas_select[ladder]}} & outright_window_base[ladder])
-                                          | ({16{calendar_select[ladder]}} & calendar_window_base[ladder]);
+      lookup_word_base = lookup_word_base | ({16{base_select[ladder]}} & outright_window_base[ladder])
+                                          | ({16{calendar_base_select[ladder]}} & calendar_window_base[ladder]);
     end
   end
 

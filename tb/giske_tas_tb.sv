@@ -41,6 +41,10 @@ package tas_bench_pkg;
 
   localparam int ERROR_LIMIT = 40;
 
+  // Idle stretches
+  localparam int LONG_IDLE_CYCLES = 1200;
+  localparam real IDLE_WINDOW_NS = 5000.0;
+
   class tas_bench;
 
     virtual tas_bench_if vif;
@@ -54,6 +58,9 @@ package tas_bench_pkg;
 
     // Bench state
     tas_model model;
+    tas_gate_model gate;
+    longint   gate_closed_cycles;
+    int       wake_edges_measured;
     int       errors;
     int       case_errors_at_start;
     bit [63:0] random_state;
@@ -62,6 +69,9 @@ package tas_bench_pkg;
       vif = bus;
       ahb = new(bus);
       model = new();
+      gate = new();
+      gate_closed_cycles = 0;
+      wake_edges_measured = -1;
       cycle = 0;
       reset_remaining = 0;
       reset_sampled_low = 1'b1;
@@ -79,6 +89,7 @@ package tas_bench_pkg;
       last_accept_cycle = -1;
       discarded_deltas = 0;
       last_update_cycle = 0;
+      last_update_offered = 0;
       last_ready_cycle = -1;
       refused_slots = 0;
       updates_checked = 0;
@@ -110,6 +121,14 @@ package tas_bench_pkg;
 
     function void finish_run(string reason);
       if (reason != "") $display("%s", reason);
+      $display("gate: %0d sleeps seen at the ports, %0d cycles asleep, %0d deltas offered while asleep",
+               gate.sleeps, gate.sleep_cycles, gate.wake_offers);
+      if (gate.wake_offers > 0 || wake_edges_measured >= 0)
+        $display("FIGURE first_delta_wake_cycles %0d",
+                 (gate.wake_edges_worst > wake_edges_measured) ? gate.wake_edges_worst : wake_edges_measured);
+`ifdef TAS_GATE_PROBE
+      $display("FIGURE gate_closed_cycles %0d", gate_closed_cycles);
+`endif
       $display("summary: %0d updates checked, %0d deltas accepted, %0d errors",
                updates_checked, deltas_accepted, total_errors());
       if (total_errors() == 0 && updates_checked > 0 && reason == "") $display("BENCH PASS");
@@ -287,6 +306,7 @@ package tas_bench_pkg;
     longint      last_accept_cycle;
     int          discarded_deltas;
     longint      last_update_cycle;
+    longint      last_update_offered;
     longint      last_ready_cycle;
     int          refused_slots;
 
@@ -347,20 +367,6 @@ package tas_bench_pkg;
         end
         previous_ready = (vif.delta_ready === 1'b1);
 
-        // Refused accept slots come in pairs, one pair per guard
-        if (!checks_enabled || reset_sampled_low) begin
-          last_ready_cycle = -1;
-        end else if (vif.delta_ready === 1'b1) begin
-          ready_gap = (last_ready_cycle < 0) ? 2 : cycle - last_ready_cycle;
-          if (ready_gap % 2 != 0) begin
-            fail($sformatf("delta_ready high %0d cycles after its last accept slot", ready_gap));
-          end else if (ready_gap > 2) begin
-            if (ready_gap / 2 - 1 != 2)
-              fail($sformatf("delta_ready refused in %0d consecutive accept slots, not 2", ready_gap / 2 - 1));
-            refused_slots += int'(ready_gap / 2 - 1);
-          end
-          last_ready_cycle = cycle;
-        end
         if (vif.delta_valid && vif.delta_ready === 1'b1) begin
           delta_taken = 1'b1;
           if (!vif.rst_n) begin
@@ -390,6 +396,7 @@ package tas_bench_pkg;
               check_update(vif.upd_data, waiting_since);
               update_waiting = 1'b0;
               last_update_cycle = cycle;
+              last_update_offered = waiting_since;
             end else begin
               update_waiting = 1'b1;
               waiting_word = vif.upd_data;
@@ -400,6 +407,33 @@ package tas_bench_pkg;
           end
         end else begin
           update_waiting = 1'b0;
+        end
+
+        // Sleep and wake as the ports show them
+        if (!checks_enabled || vif.scan_en !== 1'b0) begin
+          gate.restart(cycle);
+        end else begin
+          gate.step(cycle, vif.rst_n !== 1'b1 || reset_sampled_low,
+                    ahb.busy || ahb.reset_remaining > 0 || vif.HRESETn !== 1'b1,
+                    vif.delta_valid, vif.delta_ready === 1'b1, vif.upd_valid === 1'b1, vif.upd_ready, vif.upd_data);
+          while (gate.messages.size() > 0) fail(gate.messages.pop_front());
+        end
+
+        // Refused accept slots come in pairs, one pair per guard, while the block is known to be awake
+        if (!checks_enabled || reset_sampled_low) begin
+          last_ready_cycle = -1;
+        end else if (vif.delta_ready === 1'b1) begin
+          if (last_ready_cycle >= 0 && gate.awake_from(last_ready_cycle)) begin
+            ready_gap = cycle - last_ready_cycle;
+            if (ready_gap % 2 != 0) begin
+              fail($sformatf("delta_ready high %0d cycles after its last accept slot", ready_gap));
+            end else if (ready_gap > 2) begin
+              if (ready_gap / 2 - 1 != 2)
+                fail($sformatf("delta_ready refused in %0d consecutive accept slots, not 2", ready_gap / 2 - 1));
+              refused_slots += int'(ready_gap / 2 - 1);
+            end
+          end
+          last_ready_cycle = cycle;
         end
 
         // The published books read as empty from the first reset edge
@@ -1002,6 +1036,9 @@ package tas_bench_pkg;
       longint loaded_sum;
       int loaded_max;
       int updates_before_idle;
+      realtime idle_start;
+      int idle_cycles;
+      int awake_cycles;
       bit [31:0] value;
 
       case_begin("workload sustained mix");
@@ -1019,7 +1056,7 @@ package tas_bench_pkg;
       end
       interval = real'(last_accept_cycle - first_accept_cycle) / real'(deltas_accepted - sustained_start - 1);
       $display("FIGURE update_interval_cycles %0.3f", interval);
-      if (interval > 2.1) fail($sformatf("mean delta interval %0.3f cycles under sustained load", interval));
+      if (interval > 2.0) fail($sformatf("mean delta interval %0.3f cycles under sustained load, limit 2", interval));
       settle("workload after the sustained phase", 2);
 
       // Output latency under load
@@ -1041,14 +1078,28 @@ package tas_bench_pkg;
       if (loaded_count == 0) fail("no update carried the sequence number of a workload delta");
       case_end("workload sustained mix");
 
-      // Idle with both clocks running
+      // Idle with both clocks running, from the point where every changed level has gone out
       case_begin("workload idle");
       reg_read(ADDRESS_STATUS, value);
       if (value != 0) fail($sformatf("STATUS %h before the idle phase", value));
+      if (vif.upd_valid !== 1'b0 || update_waiting) fail("an update is still offered before the idle phase");
+      if (compare_books("workload before idle") != 0) fail("changed levels left to send before the idle phase");
+
+      // Start the window once the STATUS read's handshake and the gate's drain are over
+      cycles(REGISTER_WAKE_CYCLES);
       updates_before_idle = updates_checked;
-      $display("FIGURE idle_start_ns %0.1f", $realtime);
-      #(2000.0);
+      idle_start = $realtime;
+      idle_cycles = 0;
+      awake_cycles = 0;
+      $display("FIGURE idle_start_ns %0.1f", idle_start);
+      while ($realtime < idle_start + IDLE_WINDOW_NS) begin
+        next_cycle();
+        idle_cycles++;
+        if (vif.delta_ready !== 1'b0) awake_cycles++;
+      end
       $display("FIGURE idle_end_ns %0.1f", $realtime);
+      $display("workload: delta_ready high in %0d of %0d idle cycles", awake_cycles, idle_cycles);
+      if (awake_cycles > 0) fail($sformatf("block awake in %0d of %0d cycles of the idle window", awake_cycles, idle_cycles));
       if (updates_checked != updates_before_idle) fail("updates sent in the idle phase");
       void'(compare_books("workload after idle"));
       check_registers("workload after idle", 2);
@@ -2700,6 +2751,339 @@ package tas_bench_pkg;
       end
     endtask
 
+    // gate: sleep and wake of the activity gate
+
+    // Keep every port quiet, and expect the block asleep once the last register handshake is over
+    task hold_idle(string tag, int length);
+      int awake;
+      longint first_awake;
+      cycles(REGISTER_WAKE_CYCLES);
+      awake = 0;
+      first_awake = -1;
+      for (int k = 0; k < length; k++) begin
+        next_cycle();
+        if (vif.delta_ready !== 1'b0) begin
+          awake++;
+          if (first_awake < 0) first_awake = cycle;
+        end
+      end
+      if (awake > 0)
+        fail($sformatf("%s: delta_ready high in %0d of %0d idle cycles, the first at cycle %0d", tag, awake, length, first_awake));
+      else
+        $display("[%0t ns] %s: asleep through %0d idle cycles", $realtime, tag, length);
+    endtask
+
+    // Offer one delta from the next cycle on and count the rising edges until it is taken
+    task offer_timed(string tag, bit [127:0] word, int first_edge, int last_edge, output int edges);
+      longint offered;
+      bit [31:0] sequence_number;
+      sequence_number = word[95:64];
+      offered = cycle + 1;
+      put(word);
+      edges = -1;
+      for (int k = 0; k < 40 && !accept_cycle.exists(sequence_number); k++) next_cycle();
+      if (!accept_cycle.exists(sequence_number)) begin
+        fail($sformatf("%s: delta not accepted within 40 cycles", tag));
+        stop_traffic();
+        cycles(2);
+        return;
+      end
+      edges = int'(accept_cycle[sequence_number] - offered) + 1;
+      $display("[%0t ns] %s: accepted at rising edge %0d after delta_valid rose", $realtime, tag, edges);
+      if (edges < first_edge || edges > last_edge)
+        fail($sformatf("%s: accepted at rising edge %0d, expected %0d to %0d", tag, edges, first_edge, last_edge));
+      drain();
+    endtask
+
+    // First delta after a long idle
+    task offer_after_idle(string tag, bit [127:0] word);
+      int edges;
+      offer_timed(tag, word, WAKE_EDGE_FIRST, WAKE_EDGE_LAST, edges);
+      if (edges > wake_edges_measured) wake_edges_measured = edges;
+    endtask
+
+    // The delta's first update within the uncontended limit, then the books once the block is quiet
+    task expect_published(string tag, bit [31:0] sequence_number);
+      int latency;
+      latency_of(sequence_number, 400, latency);
+      if (latency < 0) begin
+        fail($sformatf("%s: no update carried sequence %h", tag, sequence_number));
+      end else begin
+        $display("[%0t ns] %s: first update %0d cycles after acceptance", $realtime, tag, latency);
+        if (latency > 22) fail($sformatf("%s: latency %0d cycles, limit 22", tag, latency));
+      end
+      settle(tag);
+    endtask
+
+    task case_delta_after_idle(string name);
+      bit [127:0] words [4];
+      case_begin(name);
+      fresh_start();
+      populate_all();
+      settle({name, ": setup"});
+      words[0] = new_delta(OP_LEVEL_SET, BOOK_OUTRIGHT, 3, 0, 41, 33, 2, 1);
+      words[1] = new_delta(OP_LEVEL_ADD, BOOK_TAS, 6, 1, 22, 7, 1, 2);
+      words[2] = new_delta(OP_LEVEL_SET, BOOK_CALENDAR, 9, 0, 5, 19, 3, 0);
+      words[3] = new_delta(OP_REFERENCE, BOOK_OUTRIGHT, 11, 0, 2);
+      foreach (words[k]) begin
+        hold_idle($sformatf("%s: idle before delta %0d", name, k), LONG_IDLE_CYCLES);
+        offer_after_idle($sformatf("%s: delta %0d", name, k), words[k]);
+        expect_published($sformatf("%s: delta %0d", name, k), words[k][95:64]);
+      end
+      case_end(name);
+    endtask
+
+    task case_reset_while_asleep(string name);
+      bit [127:0] word;
+      int edges;
+      case_begin(name);
+      fresh_start();
+      populate_all();
+      write_tick(3, 32'd4);
+      settle({name, ": setup"});
+      hold_idle({name, ": before rst_n"}, LONG_IDLE_CYCLES);
+
+      // rst_n alone, with the outputs in reset and delta_ready after it checked by the agent
+      pulse_reset(4);
+      cycles(4);
+      check_registers({name, ": registers after rst_n"}, 0);
+      populate_all();
+      settle({name, ": populated again"});
+      hold_idle({name, ": before the second rst_n"}, LONG_IDLE_CYCLES);
+
+      // rst_n again, with a delta in the first cycle after it
+      reset_remaining = 4;
+      next_cycle();
+      while (reset_remaining > 0) next_cycle();
+      word = new_delta(OP_LEVEL_SET, BOOK_TAS, 4, 0, 18, 12, 2, 1);
+      offer_timed({name, ": first delta after rst_n"}, word, 1, RESET_READY_EDGES, edges);
+      expect_published({name, ": first delta after rst_n"}, word[95:64]);
+
+      // Normal traffic
+      random_traffic(200);
+      write_tick(8, 32'd3);
+      settle({name, ": traffic after rst_n"});
+      check_registers({name, ": registers after traffic"});
+      case_end(name);
+    endtask
+
+    task case_hreset_while_asleep(string name);
+      bit [127:0] word;
+      bit [31:0] value;
+      int status;
+      int edges;
+      case_begin(name);
+      fresh_start();
+      populate_all();
+      settle({name, ": setup"});
+      hold_idle({name, ": before HRESETn"}, LONG_IDLE_CYCLES);
+
+      // HRESETn alone, then a delta in the first clk cycle after it
+      // The delta may find the block awake or asleep, since the reset register of the clk half of
+      // the handshake may count as a unit's reset register and hold the gate open for a while.
+      pulse_hreset(4);
+      word = new_delta(OP_LEVEL_SET, BOOK_OUTRIGHT, 9, 0, 41, 21, 2, 0);
+      offer_timed({name, ": first delta after HRESETn"}, word, 1, WAKE_EDGE_LAST, edges);
+      expect_published({name, ": first delta after HRESETn"}, word[95:64]);
+      hold_idle({name, ": before the second HRESETn"}, LONG_IDLE_CYCLES);
+
+      // HRESETn again, with a read in the first HCLK cycle after it
+      pulse_hreset(4);
+      ahb_access(1'b0, ADDRESS_ID, 32'b0, 3'd2, value, status);
+      if (status != AHB_OKAY || value != ID_VALUE)
+        fail($sformatf("%s: first read after HRESETn ended with status %0d and data %h", name, status, value));
+
+      // Normal traffic
+      random_traffic(200);
+      write_tick(2, 32'hFFFF_FFFE);
+      settle({name, ": traffic after HRESETn"});
+      check_registers({name, ": registers after traffic"});
+      case_end(name);
+    endtask
+
+    task case_ahb_while_asleep(string name);
+      int awake_waits;
+      case_begin(name);
+      fresh_start();
+      populate_all();
+      settle({name, ": setup"});
+      expect_register(ADDRESS_ID, ID_VALUE, {name, ": ID"});
+      awake_waits = ahb.last_wait_states;
+
+      hold_idle({name, ": before a read"}, LONG_IDLE_CYCLES);
+      expect_register(ADDRESS_ID, ID_VALUE, {name, ": ID read while asleep"});
+      $display("[%0t ns] %s: ID read took %0d wait states after a long idle, %0d just after another read",
+               $realtime, name, ahb.last_wait_states, awake_waits);
+
+      // A TICK write marks the books of two months, which are rebuilt while the block is awake
+      hold_idle({name, ": before a write"}, LONG_IDLE_CYCLES);
+      write_tick(5, 32'd7);
+      settle({name, ": rebuilt after a TICK write"});
+      hold_idle({name, ": before a read back"}, LONG_IDLE_CYCLES);
+      expect_signed16(ADDRESS_TICK + 12'h14, 7, {name, ": TICK[5] read while asleep"});
+
+      hold_idle({name, ": before an unmapped read"}, LONG_IDLE_CYCLES);
+      expect_ahb_error(1'b0, 12'h220, 32'b0, 3'd2, {name, ": unmapped read while asleep"});
+      hold_idle({name, ": before a counter write"}, LONG_IDLE_CYCLES);
+      reg_write(ADDRESS_ACCEPTED, 32'h1);
+      model.accepted = 0;
+      hold_idle({name, ": before the register check"}, LONG_IDLE_CYCLES);
+      check_registers({name, ": registers"}, 0);
+      case_end(name);
+    endtask
+
+    // Published books as the model builds them now
+    bit [31:0] snapshot_level [2][MONTHS][2][DEPTH];
+    int        snapshot_best [2][MONTHS][2];
+
+    function void take_snapshot();
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int index = 0; index < ((kind == BOOK_SYNTHETIC) ? MONTHS : SPREADS); index++) begin
+          for (int side = 0; side < 2; side++) begin
+            model.build_book(kind, index, side);
+            snapshot_best[kind][index][side] = model.book_best;
+            for (int level = 0; level < DEPTH; level++) snapshot_level[kind][index][side][level] = model.book_level[level];
+          end
+        end
+      end
+    endfunction
+
+    // Rows and levels that differ from the snapshot, by the rule of the rebuild compare
+    function void count_changes(output int rows, output int levels);
+      rows = 0;
+      levels = 0;
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int index = 0; index < ((kind == BOOK_SYNTHETIC) ? MONTHS : SPREADS); index++) begin
+          for (int side = 0; side < 2; side++) begin
+            bit changed;
+            changed = 1'b0;
+            model.build_book(kind, index, side);
+            for (int level = 0; level < DEPTH; level++) begin
+              if (model.book_level[level] != snapshot_level[kind][index][side][level] ||
+                  (!model.book_empty && model.book_best != snapshot_best[kind][index][side])) begin
+                levels++;
+                changed = 1'b1;
+              end
+            end
+            if (changed) rows++;
+          end
+        end
+      end
+    endfunction
+
+    // Estimates for every month, then silence until the emitter has sent every changed level
+    task case_estimate_burst(string name, int stall, int percent);
+      bit ready_seen [$];
+      longint watch_start;
+      longint quiet_since;
+      longint open_until;
+      int rows;
+      int levels;
+      int updates_before;
+      int low_run;
+      int longest_low;
+      int awake_after;
+      bit [31:0] sequence_number;
+      case_begin(name);
+      fresh_start();
+      populate_all();
+      settle({name, ": setup"});
+      hold_idle({name, ": before the burst"}, 200);
+      take_snapshot();
+      updates_before = updates_checked;
+      ready_percent = (stall > 0) ? 0 : percent;
+
+      // Each month one tick below the one before, so every TAS window and every spread's P0 moves
+      for (int m = 0; m < MONTHS; m++) estimate(m, 30 - m);
+      sequence_number = delta_queue[0][95:64];
+      drain();
+      count_changes(rows, levels);
+      $display("[%0t ns] %s: %0d estimates change %0d of %0d rows, %0d levels", $realtime, name, MONTHS,
+               rows, 2 * (MONTHS + SPREADS), levels);
+      if (rows != 2 * (MONTHS + SPREADS)) fail($sformatf("%s: the burst changes only %0d rows", name, rows));
+
+      // Watch the ports alone until no update has been offered for 300 cycles
+      watch_start = accept_cycle[sequence_number];
+      for (longint c = watch_start; c <= cycle; c++) ready_seen.push_back(1'b1);
+      quiet_since = cycle;
+      while (cycle - quiet_since < 300 && cycle - watch_start < 8000) begin
+        next_cycle();
+        if (cycle - watch_start == stall) ready_percent = percent;
+        ready_seen.push_back(vif.delta_ready === 1'b1);
+        if (vif.upd_valid !== 1'b0) quiet_since = cycle;
+      end
+      if (cycle - quiet_since < 300) fail($sformatf("%s: updates still offered %0d cycles after the burst", name, cycle - watch_start));
+
+      // Awake with an accept slot every second cycle until the last update was offered, asleep after it
+      open_until = last_update_offered;
+      low_run = 0;
+      longest_low = 0;
+      awake_after = 0;
+      foreach (ready_seen[k]) begin
+        longint at;
+        at = watch_start + k;
+        if (at <= open_until) begin
+          low_run = ready_seen[k] ? 0 : low_run + 1;
+          if (low_run > longest_low) longest_low = low_run;
+        end else if (at > last_update_cycle + 2 * GATE_DRAIN_CYCLES && ready_seen[k]) begin
+          awake_after++;
+        end
+      end
+      $display("[%0t ns] %s: %0d updates, the last offered %0d cycles after the first estimate was taken, delta_ready low for at most %0d cycles before it",
+               $realtime, name, updates_checked - updates_before, open_until - watch_start, longest_low);
+      if (longest_low > 1)
+        fail($sformatf("%s: delta_ready low for %0d cycles in a row with levels still to send", name, longest_low));
+      if (awake_after > 0)
+        fail($sformatf("%s: delta_ready high in %0d cycles after the last update", name, awake_after));
+      if (updates_checked - updates_before < levels)
+        fail($sformatf("%s: %0d updates for %0d changed levels", name, updates_checked - updates_before, levels));
+      void'(compare_books({name, ": before any register access"}));
+      settle({name, ": after the burst"});
+      case_end(name);
+    endtask
+
+    // One word held at the output while upd_ready stays low and nothing else happens
+    task case_long_stall(string name);
+      bit [127:0] word;
+      int updates_before;
+      case_begin(name);
+      fresh_start();
+      set_outright(4, 0, 40, 10, 1, 0);
+      set_outright(4, 0, 38, 20, 2, 1);
+      settle({name, ": setup"});
+      ready_percent = 0;
+      add_outright(4, 0, 38, 5, 1, 0);
+      drain();
+      wait_update_offered(200);
+      word = vif.upd_data;
+      hold_idle({name, ": upd_ready low"}, LONG_IDLE_CYCLES);
+      if (vif.upd_valid !== 1'b1 || vif.upd_data !== word) fail({name, ": the waiting update was withdrawn or changed"});
+
+      // Release: the word goes out once, and the block wakes for the transfer
+      updates_before = updates_checked;
+      ready_percent = 100;
+      cycles(60);
+      if (updates_checked - updates_before != 1)
+        fail($sformatf("%s: the stalled word went out %0d times", name, updates_checked - updates_before));
+      if (vif.upd_valid !== 1'b0) fail({name, ": upd_valid still high after the stalled word went out"});
+      if (mirror_level[BOOK_SYNTHETIC][4][0][2] != model_level(BOOK_SYNTHETIC, 4, 0, 2) ||
+          level_quantity(mirror_level[BOOK_SYNTHETIC][4][0][2]) != 25)
+        fail($sformatf("%s: synthetic 4 bid level 2 published as q%0d, expected q25", name,
+                       level_quantity(mirror_level[BOOK_SYNTHETIC][4][0][2])));
+      settle({name, ": after the stall"}, 0);
+      case_end(name);
+    endtask
+
+    task run_gate();
+      case_delta_after_idle("gate: first delta after a long idle");
+      case_ahb_while_asleep("gate: AHB read and write while asleep");
+      case_reset_while_asleep("gate: rst_n alone while asleep");
+      case_hreset_while_asleep("gate: HRESETn alone while asleep");
+      case_estimate_burst("gate: estimate burst past the row queue", 0, 100);
+      case_estimate_burst("gate: estimate burst held by upd_ready low, then 1 in 3", 1000, 33);
+      case_long_stall("gate: upd_ready low through a long stall");
+    endtask
+
     // Run
 
     task run();
@@ -2749,6 +3133,7 @@ package tas_bench_pkg;
         "flood":        run_flood();
         "review":       run_review();
         "random":       run_random();
+        "gate":         run_gate();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run("");
@@ -2849,6 +3234,56 @@ module giske_tas_tb;
     .scan_in     (scan_in),
     .scan_out    (bus.scan_out)
   );
+
+`ifdef TAS_GATE_PROBE
+
+  // Activity gate against its enable terms
+  // The probe names signals inside the design, which the sign-off bench rules forbid, so it is
+  // built only with +define+TAS_GATE_PROBE in a local build.
+  bit [3:0] term_history;
+  int       probe_edges;
+
+  initial probe_edges = 0;
+
+  always @(posedge bus.clk) begin
+    bit any_term;
+    bit unit_term;
+    bit gate_open;
+
+    // Sample the values that held in the cycle that this edge ends
+    any_term = dut.wake_delta | dut.wake_ingress | dut.wake_rebuild | dut.wake_emitter |
+               dut.wake_transfer | dut.wake_register | dut.wake_reset;
+    unit_term = dut.wake_ingress | dut.wake_rebuild | dut.wake_emitter;
+    gate_open = dut.gate_enable;
+    if (bench == null || !bench.checks_enabled || scan_en !== 1'b0) begin
+      probe_edges = 0;
+    end else begin
+      if ($isunknown({any_term, gate_open, dut.activity_q}))
+        bench.fail("gate probe: a wake term, activity_q or gate_enable is unknown");
+      if (gate_open !== (dut.activity_q | dut.wake_transfer))
+        bench.fail($sformatf("gate probe: gate_enable %b, activity_q %b, wake_transfer %b", gate_open, dut.activity_q, dut.wake_transfer));
+      if (dut.u_activity_gate.enable !== gate_open) bench.fail("gate probe: the gate's enable pin is not gate_enable");
+      if (dut.wake_transfer && !gate_open) bench.fail("gate probe: gate closed at an edge with upd_valid and upd_ready high");
+      if (unit_term && !gate_open)
+        bench.fail($sformatf("gate probe: gate closed at an edge while a unit term held (ingress %b, rebuild %b, emitter %b)",
+                             dut.wake_ingress, dut.wake_rebuild, dut.wake_emitter));
+      if (!dut.activity_q && bus.delta_ready !== 1'b0) bench.fail("gate probe: delta_ready high while activity_q is low");
+
+      // activity_q is the OR of the terms of the four cycles before this one
+      if (probe_edges >= 4 && dut.activity_q !== (|term_history))
+        bench.fail($sformatf("gate probe: activity_q %b after terms %b in the last four cycles", dut.activity_q, term_history));
+      if (!gate_open) bench.gate_closed_cycles++;
+      probe_edges++;
+    end
+    term_history = {term_history[2:0], any_term};
+
+    // The gated clock follows the enable at this edge
+    #(0.01);
+    if (bench != null && bench.checks_enabled && scan_en === 1'b0 && dut.u_activity_gate.gated_clk !== gate_open)
+      bench.fail($sformatf("gate probe: gated clock %b at an edge with gate_enable %b", dut.u_activity_gate.gated_clk, gate_open));
+  end
+
+`endif
 
   // clk from +period_ns
   initial begin

@@ -533,4 +533,183 @@ package tas_model_pkg;
 
   endclass
 
+  // Activity gate timing at the ports
+  localparam int GATE_DRAIN_CYCLES = 4;
+  localparam int INGRESS_CYCLES = 7;
+  localparam int GUARD_GAP_CYCLES = 6;
+  localparam int SLEEP_LOW_CYCLES = 6;
+  localparam int WAKE_EDGE_FIRST = 2;
+  localparam int WAKE_EDGE_LAST = 3;
+  localparam int RESET_READY_EDGES = 5;
+
+  // The clk half of the register handshake, and the drain after it, finish well inside this many
+  // clk cycles of the end of a transfer or of HRESETn. Until then the block may be awake for a
+  // reason that the clk ports do not show.
+  localparam int REGISTER_WAKE_CYCLES = 40;
+
+  typedef enum int {
+    OFFER_AWAKE,
+    OFFER_ASLEEP,
+    OFFER_UNKNOWN,
+    OFFER_RESET
+  } offer_state_e;
+
+  // What the delta and update ports show of the activity gate
+  class tas_gate_model;
+
+    longint term_until;
+    longint register_until;
+    longint reset_until;
+    longint awake_since;
+    longint ready_from;
+    bit     run_ready;
+    longint low_since;
+    bit     asleep;
+    longint sleep_cycles;
+    int     sleeps;
+
+    bit         previous_valid;
+    bit         previous_upd_valid;
+    bit [127:0] previous_upd_data;
+
+    longint       offer_cycle;
+    offer_state_e offer_state;
+    int           wake_offers;
+    int           wake_edges_worst;
+
+    string messages [$];
+
+    function new();
+      sleep_cycles = 0;
+      sleeps = 0;
+      wake_offers = 0;
+      wake_edges_worst = -1;
+      restart(0);
+    endfunction
+
+    // Forget the gate's state, for a stretch that the ports cannot judge
+    function void restart(longint cycle);
+      term_until = cycle;
+      register_until = cycle + REGISTER_WAKE_CYCLES;
+      reset_until = cycle + RESET_READY_EDGES;
+      awake_since = -1;
+      ready_from = cycle;
+      run_ready = 1'b0;
+      low_since = -1;
+      asleep = 1'b0;
+      previous_valid = 1'b1;
+      previous_upd_valid = 1'b0;
+      previous_upd_data = '0;
+      offer_cycle = -1;
+      offer_state = OFFER_RESET;
+    endfunction
+
+    // A term held in one of the last four cycles keeps the gate open
+    function bit known_awake(longint cycle);
+      return term_until >= cycle - GATE_DRAIN_CYCLES;
+    endfunction
+
+    // Every cycle from a given one to now was known to be awake
+    function bit awake_from(longint cycle);
+      return awake_since >= 0 && awake_since <= cycle;
+    endfunction
+
+    function void note_wake(int edges);
+      wake_offers++;
+      if (edges > wake_edges_worst) wake_edges_worst = edges;
+    endfunction
+
+    // One clk cycle as the bench drives and samples it
+    function void step(longint cycle, bit reset_term, bit register_busy, bit delta_valid, bit delta_ready,
+                       bit upd_valid, bit upd_ready, bit [127:0] upd_data);
+      bit awake;
+      bit quiet;
+      bit accepted;
+      int edges;
+
+      awake = known_awake(cycle);
+      quiet = !awake && register_until < cycle && reset_until < cycle;
+      accepted = delta_valid && delta_ready;
+
+      // Asleep: delta_ready low, every other output held
+      if (asleep && !quiet) asleep = 1'b0;
+      if (asleep) begin
+        sleep_cycles++;
+        if (delta_ready)
+          messages.push_back("delta_ready high while the block is asleep and nothing has woken it");
+        if (upd_valid != previous_upd_valid || (upd_valid && upd_data != previous_upd_data))
+          messages.push_back("upd_valid or upd_data changed while the block is asleep");
+      end
+      if (delta_ready) low_since = -1;
+      else if (low_since < 0) low_since = cycle;
+      if (!asleep && quiet && low_since >= 0 && cycle - low_since + 1 >= SLEEP_LOW_CYCLES) begin
+        asleep = 1'b1;
+        sleeps++;
+      end
+
+      // Awake: an accept slot in the first two cycles, then every second cycle or after a guard's pair of refused slots
+      if (awake && reset_until < cycle) begin
+        if (awake_since < 0) begin
+          awake_since = cycle;
+          ready_from = cycle;
+          run_ready = 1'b0;
+        end
+        if (delta_ready) begin
+          ready_from = cycle;
+          run_ready = 1'b1;
+        end else if (!run_ready && cycle > awake_since) begin
+          messages.push_back("delta_ready high in neither of the first two cycles after the block woke");
+          ready_from = cycle;
+          run_ready = 1'b1;
+        end else if (cycle - ready_from > GUARD_GAP_CYCLES) begin
+          messages.push_back($sformatf("delta_ready low for %0d cycles while the block must be awake", cycle - ready_from));
+          ready_from = cycle;
+        end
+      end else begin
+        awake_since = -1;
+        ready_from = cycle;
+      end
+
+      // First delta after a quiet stretch
+      if (delta_valid && !previous_valid) begin
+        offer_cycle = cycle;
+        if (reset_until >= cycle) offer_state = OFFER_RESET;
+        else if (asleep) offer_state = OFFER_ASLEEP;
+        else if (awake) offer_state = OFFER_AWAKE;
+        else offer_state = OFFER_UNKNOWN;
+      end
+      if (offer_cycle >= 0 && (offer_state == OFFER_ASLEEP || offer_state == OFFER_UNKNOWN)) begin
+        edges = int'(cycle - offer_cycle) + 1;
+        if (accepted) begin
+          if (offer_state == OFFER_ASLEEP) begin
+            note_wake(edges);
+            if (edges < WAKE_EDGE_FIRST)
+              messages.push_back($sformatf("delta offered to a sleeping block accepted at edge %0d, before it could wake", edges));
+          end
+          offer_cycle = -1;
+        end else if (edges >= WAKE_EDGE_LAST) begin
+          messages.push_back($sformatf("delta offered %s not accepted by edge %0d",
+                                       (offer_state == OFFER_ASLEEP) ? "to a sleeping block" : "after a quiet stretch",
+                                       WAKE_EDGE_LAST));
+          offer_cycle = -1;
+        end
+      end
+      if (accepted) offer_cycle = -1;
+
+      // Terms the ports show, where a reset empties the ingress and ends its pipeline term
+      if (reset_term) begin
+        term_until = cycle;
+      end else begin
+        if ((delta_valid || (upd_valid && upd_ready)) && term_until < cycle) term_until = cycle;
+        if (accepted && term_until < cycle + INGRESS_CYCLES) term_until = cycle + INGRESS_CYCLES;
+      end
+      if (register_busy) register_until = cycle + REGISTER_WAKE_CYCLES;
+      if (reset_term) reset_until = cycle + RESET_READY_EDGES;
+      previous_valid = delta_valid;
+      previous_upd_valid = upd_valid;
+      previous_upd_data = upd_data;
+    endfunction
+
+  endclass
+
 endpackage
