@@ -13,7 +13,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
 NETLIST := $(BUILD)/results/asap7/giske_tas/base/1_2_yosys.v
 OPENROAD := openroad -no_init -exit
-STAGE_FILES := flow/stage.tcl constraints/func.sdc
+STAGE_FILES := flow/stage.tcl flow/layer_rc.tcl constraints/func.sdc
 
 # Timing-driven global placement, left out in continuous integration for its run time
 GPL_TIMING_DRIVEN ?= 1

@@ -180,3 +180,67 @@ Second reading
      - A pair takes the smaller count and the OR of the flags. Each task and book keeps the
        sequence number of the latest delta, and FFFF_FFFFh marks a register write.
      - review/"e: implied count, flags and sequence numbers", review/"R11 and e: TICK write with no delta after it"
+
+Second reading
+--------------
+
+After the first full pass measured idle power at 32.7% of full load at SS, the plan gained an
+activity gate at the root of the clk tree, a power grid whose via stacks join adjacent layers
+only, and a frozen outline. The changed plan was read again by working cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The floorplan still sized the core from the synthesized cell area, so the corrected size
+       of about 105,000 cells moved the outline, and any later RTL change or the kit-update ECO
+       would move it again.
+     - serious
+     - The floorplan builds the frozen die (313.146 x 184.680 um) and core from the
+       specification's figures, and stops when the cells need more than 52.5% of the core.
+     - check_floorplan in CI (die and core against the frozen figures, starting utilization),
+       tests/cases/floorplan_faults.tcl (a widened die), the die_area_um2 goal of the sign-off,
+       scripts/utilization.tcl on the final database
+   * - A2
+     - A burst of 16 estimates changes all 62 published rows. When the rebuild ends with levels
+       left only as changed-mask bits, no enable term holds, the gate closes and the levels wait
+       for the next delta.
+     - serious
+     - The emitter term covers queue and skid entries, set changed-mask bits and outstanding
+       book reads.
+     - gate/"gate: estimate burst past the row queue", gate/"gate: estimate burst held by
+       upd_ready low, then 1 in 3", and the RTL assertions in giske_tas (no term finds the gate
+       shut)
+   * - A3
+     - One word waits in the output register while upd_ready is held low. An enable term of
+       upd_valid alone holds the whole tree open, the 32% state. A registered upd_ready would
+       block the edge that completes the transfer and send the word twice.
+     - minor
+     - The transfer term is upd_valid and upd_ready from the ports, on the gate's enable pin
+       directly, and timed as a clock-gating check.
+     - gate/"gate: upd_ready low through a long stall" (word sent once, block asleep during the
+       stall); idle power with a stalled output is not reported yet
+   * - A4
+     - Idle power figures disagreed: 94% of idle power in the clock network, yet leakage at
+       about 12% of full load. The gate removes switching, not leakage, so the margin under 15%
+       is about 2 points.
+     - serious
+     - scripts/idle_power.py reports leakage, the gated tree, the ungated tree with the
+       free-running group, and HCLK, idle and full load on one database. SLVT is kept to the
+       trunk where insertion needs it and to the repairs.
+     - idle_power on the tree, final and post-ECO databases at SS and TT, with the split
+   * - A5
+     - The insertion split used the whole 350 ps and left out the free-running group, which
+       skips the activity gate and would arrive early against the 80 ps skew.
+     - serious
+     - Split of 50 + 160 + 90 ps on the global-route estimate, 30 ps for extraction and 20 ps
+       of margin. The free-running group hangs on a delay chain ahead of the gate that brings
+       it level with the gated flops.
+     - clock_skew on the tree and final databases, with the free-running and ungated flops as
+       rows of their own

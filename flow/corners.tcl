@@ -65,18 +65,47 @@ proc clock_gate {iterm} {
   return ""
 }
 
+# Return the activity gate, the one clock gate between the port and the other gates
+# The walk from the port passes the port buffer and the free-running group's buffers.
+proc activity_gate {} {
+  set block [ord::get_db_block]
+  set gates {}
+  set nets [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend gates $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  if {[llength $gates] != 1} {
+    error "Expected one activity gate ahead of the others on clk, found [llength $gates]"
+  }
+  return [lindex $gates 0]
+}
+
 # Measure every clk sink at one corner
 # Each flop's arrival goes to its group, and each gated flop also gives the delay of its
 # gate and leaf, measured from the gate's clock pin.
 proc measure_tree {{corner slow}} {
   sta::worst_slack_cmd max
-  set groups [dict create gated {} free {} macros {} gates {} gate_leaf {}]
+  set groups [dict create gated {} ungated {} free {} macros {} gates {} gate_leaf {}]
   set gate_arrivals {}
+  set activity [activity_gate]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock]} {
       dict lappend groups macros [clock_arrival [$inst getName]/clk $corner]
-    } elseif {[string match ICG* $master]} {
+    } elseif {[string match ICG* $master] && $inst ne $activity} {
       set arrival [clock_arrival [$inst getName]/CLK $corner]
       if {$arrival ne ""} {
         dict lappend groups gates $arrival
@@ -91,6 +120,8 @@ proc measure_tree {{corner slow}} {
     set gate [clock_gate [$inst findITerm CLK]]
     if {$gate eq ""} {
       dict lappend groups free $arrival
+    } elseif {$gate eq $activity} {
+      dict lappend groups ungated $arrival
     } else {
       dict lappend groups gated $arrival
       dict lappend groups gate_leaf [expr {$arrival - [dict get $gate_arrivals $gate]}]
@@ -114,17 +145,20 @@ proc spread {values} {
 # Report the tree of clk at one corner against the budget
 proc report_tree {{corner slow}} {
   set groups [measure_tree $corner]
-  set flops [concat [dict get $groups gated] [dict get $groups free]]
+  set flops [concat [dict get $groups gated] [dict get $groups ungated] [dict get $groups free]]
   set macros [dict get $groups macros]
   set flop_mean [mean $flops]
   set all [concat $flops $macros]
   set insertion [tcl::mathfunc::max {*}$all]
   puts "Tree of clk at the $corner corner"
   puts "  flops behind gates:  [spread [dict get $groups gated]]"
-  puts "  free flops:          [spread [dict get $groups free]]"
+  puts "  ungated flops:       [spread [dict get $groups ungated]]"
+  puts "  free-running flops:  [spread [dict get $groups free]]"
   puts "  macro clock pins:    [spread $macros]"
   puts "  macros against mean: [spread [lmap arrival $macros {expr {$arrival - $flop_mean}}]], allowed 40 ps early"
-  puts "  gate clock pins:     [spread [dict get $groups gates]], trunk budget 260 ps"
+  set activity [activity_gate]
+  puts "  activity gate:       [spread [list [clock_arrival [$activity getName]/CLK $corner]]], budget with the gate 50 ps"
+  puts "  gate clock pins:     [spread [dict get $groups gates]], budget to here 210 ps"
   puts "  gate and leaf:       [spread [dict get $groups gate_leaf]], budget 90 ps"
   puts [format "  insertion %.1f ps against 350, skew %.1f ps against 80" $insertion [expr {$insertion - [tcl::mathfunc::min {*}$all]}]]
 }

@@ -6,15 +6,11 @@ read_corners slow
 open_stage 3_4_placed_repair
 read_constraints constraints/func.sdc
 bar_cells
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
+set_estimated_rc
 set start [clock seconds]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-
-# Estimate clock wires on M5 and M6
-# The floorplan keeps clock nets on M5 and M6 (19 and 12 ohm/um), against the kit's
-# clock estimate of 51 ohm/um.
-set_wire_rc -clock -layers {M5 M6}
 
 # Give each load of a tie cell a tie cell of its own
 # One TIELO in u_rebuild drives 128 buffers over the whole core height and misses the slew
@@ -30,6 +26,10 @@ repair_tie_fanout -separation 1 [get_lib_pins */TIEHIx1_ASAP7_75t_R/H]
 # its centre, on the same enable and scan enable. The copy and its net are made in odb,
 # because connect_pin does not find a net made by make_net (STA-0143). The split comes
 # ahead of the repair below, which buffers the enables for their new loads.
+proc pin_name {term} {
+  return [[$term getInst] getName]/[[$term getMTerm] getName]
+}
+
 proc location {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -53,12 +53,17 @@ proc split_sinks {sinks} {
   return [concat [split_sinks $lower] [split_sinks $upper]]
 }
 
+# Find the activity gate on the port's net
 set clock_net [[$block findBTerm clk] getNet]
+set activity_gate [activity_gate]
+set root_net [[$activity_gate findITerm GCLK] getNet]
+puts "Activity gate [$activity_gate getName] ([[$activity_gate getMaster] getName]) drives [$root_net getName]"
+
 set copies 0
 foreach gate [$block getInsts] {
   set master [$gate getMaster]
   if {![string match ICG* [$master getName]]} continue
-  if {[[$gate findITerm CLK] getNet] ne $clock_net} continue
+  if {[[$gate findITerm CLK] getNet] ne $root_net} continue
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks {}
   foreach term [$gated_net getITerms] {
@@ -99,56 +104,203 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-# Take the macros and the free flops off the clock net
-# Left on it, the macros join the clock gates on the tree builder's macro tree and are
-# clocked well before the flops, and the free flops get a register tree of their own that
-# the builder balances against the gates with delay buffers, overshooting by up to 80 ps.
-# Both are hung on the finished tree instead. The timer's own commands make the edit,
-# because edits made in odb alone leave its graph stale.
-set macro_clocks {}
-set free_clocks {}
-foreach term [$clock_net getITerms] {
-  set inst [$term getInst]
-  set pin [$inst getName]/[[$term getMTerm] getName]
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_clocks $term
-  } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend free_clocks $term
-  } else {
-    continue
-  }
-  disconnect_pin [$clock_net getName] [get_pins $pin]
-}
-puts "Took [llength $macro_clocks] macros and [llength $free_clocks] free flops off clk"
+# Place the activity gate at the centre of the core
+# The clock pin sits at the centre of the south edge, so the pin reaches the gate in a straight
+# run north, and the gate is the trunk's first branch point.
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+$activity_gate setLocation $centre_x $centre_y
+$activity_gate setPlacementStatus PLACED
 
-# Build the trees of clk and HCLK
-# SLVT buffers take about 40 ps off the insertion delay at SS, and a tree of this size
-# stays under 1% of the cells.
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-unset_dont_use [get_lib_cells [concat $clock_buffers BUFx16f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL]]
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -sink_clustering_enable
+# Take the macros and the flops without a leaf gate off their clock nets
+# Left on them, the macros and the ungated flops would load the trunk unevenly. All are hung
+# on the finished tree instead, the free-running group ahead of the activity gate and the
+# rest behind it. The timer's own commands make the edit, because edits made in odb alone
+# leave its graph stale.
+set macro_clocks {}
+set ungated_clocks {}
+set free_clocks {}
+foreach {net kind} [list $root_net ungated $clock_net free] {
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {![$term isInputSignal]} continue
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_clocks $term
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend ${kind}_clocks $term
+    } else {
+      continue
+    }
+    disconnect_pin [$net getName] [get_pins [pin_name $term]]
+  }
+}
+puts "Took [llength $macro_clocks] macros, [llength $ungated_clocks] ungated flops and [llength $free_clocks] free-running flops off the tree"
+
+# Build the leaf trees and the tree of HCLK
+# The builder starts from each leaf gate's output and from the port of HCLK, so the trunk above
+# the leaf gates stays the designed one below. A net behind a clock gate gets a tree only when
+# it is listed, so the gates of HCLK are listed too.
+set hclk_net [[$block findBTerm HCLK] getNet]
+set leaf_nets {}
+set leaf_gates {}
+set hclk_gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || $gate eq $activity_gate} continue
+  set clock [[$gate findITerm CLK] getNet]
+  if {$clock eq $root_net} {
+    lappend leaf_gates $gate
+    lappend leaf_nets [[$gate findITerm GCLK] getNet]
+  } elseif {$clock eq $hclk_net} {
+    lappend leaf_nets [[$gate findITerm GCLK] getNet]
+    incr hclk_gates
+  }
+}
+set leaf_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+unset_dont_use [get_lib_cells $leaf_buffers]
+# The names go over as plain words, because a Tcl list would brace the escaped ones.
+clock_tree_synthesis -clk_nets [join [lmap net [concat [list $hclk_net] $leaf_nets] {$net getName}] " "] \
+  -root_buf BUFx12_ASAP7_75t_SL -buf_list $leaf_buffers -sink_clustering_enable
+puts "Built [llength $leaf_nets] leaf trees, $hclk_gates of them on HCLK, and the tree of HCLK"
+
+# Cut a set of points in halves until each part holds at most the limit
+# Each point is a list of x, y and a payload. The cut runs across the longer side.
+proc bisect {points limit} {
+  if {[llength $points] <= $limit} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 $half-1] $limit] [bisect [lrange $sorted $half end] $limit]]
+}
+
+proc centre {points} {
+  return [list [expr {int([mean [lmap point $points {lindex $point 0}]])}] \
+    [expr {int([mean [lmap point $points {lindex $point 1}]])}]]
+}
+
+# Drive a group of pins from a new buffer at their centre
+proc drive_group {cell name points} {
+  global block
+  lassign [centre $points] x y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  odb::dbNet_create $block ${name}_net
+  connect_pin ${name}_net [get_pins $name/Y]
+  foreach point $points {
+    set term [lindex $point 2]
+    set net [$term getNet]
+    if {$net ne "NULL"} {
+      disconnect_pin [$net getName] [get_pins [pin_name $term]]
+    }
+    connect_pin ${name}_net [get_pins [pin_name $term]]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$block findNet ${name}_net] setSigType CLOCK
+  return [list $x $y [$inst findITerm A]]
+}
+
+# Build the trunk from the activity gate to the leaf gates
+# Taps of at most 24 leaf gates each sit at their gates' centre, and branches of at most eight
+# taps at the taps' centre, so every gate is three buffers and the activity gate from the pin.
+# The trunk buffers are SLVT, the only SLVT in the tree, because the trunk takes most of the
+# insertion budget.
+set gate_points {}
+foreach term [$root_net getITerms] {
+  if {![$term isInputSignal]} continue
+  lappend gate_points [list {*}[location $term] $term]
+}
+set trunk_cell BUFx24_ASAP7_75t_SL
+unset_dont_use [get_lib_cells $trunk_cell]
+
+# Take the activity gate to SLVT
+# It carries the whole tree, and at RVT it took 78 ps of the 50 ps that the pin and the gate get.
+$activity_gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set taps {}
+set index 0
+foreach part [bisect $gate_points 24] {
+  lappend taps [drive_group $trunk_cell trunk_tap_$index $part]
+  incr index
+}
+set branches {}
+set index 0
+foreach part [bisect $taps 8] {
+  lappend branches [drive_group $trunk_cell trunk_branch_$index $part]
+  incr index
+}
+foreach branch $branches {
+  connect_pin [$root_net getName] [get_pins [pin_name [lindex $branch 2]]]
+}
+puts "Trunk of [llength $branches] branches and [llength $taps] taps over [llength $gate_points] leaf gates"
 
 # Drive the trunk from a strong buffer at the port
-# Left to the port's driving cell, the 80 um of wire to the root buffer takes about 40 ps.
-# The buffer goes in after the tree, because the builder leaves a net alone that already
-# has a clock buffer (CTS-0105).
+# Left to the port's driving cell, the 90 um of wire to the activity gate takes about 40 ps.
+# Halfway to the gate the buffer did worse, since the port's cell then drives half the run.
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}]
-set port_y [expr {[[$block getCoreArea] yMin] / double($units) + 1}]
-insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net clk -location [list $port_x $port_y] \
+set port_y [expr {[$core yMin] / double($units) + 1}]
+estimate_parasitics -placement
+insert_buffer -buffer_cell $trunk_cell -net clk -location [list $port_x $port_y] \
   -buffer_name clk_port_buffer -net_name clk_port
 
 # Propagate the clocks
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Balance the leaf gates
+# The builder balances each leaf tree on its own, from none to two buffer levels, so a gate's
+# latest flop trails its clock pin by 35 to 123 ps. Gates whose flops arrive early get delay
+# buffers ahead of their clock pin, about 20 ps each, up to the latest flops less 10 ps.
+proc leaf_latest {} {
+  sta::worst_slack_cmd max
+  set latest [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+    set gate [clock_gate [$inst findITerm CLK]]
+    if {$gate eq ""} continue
+    set arrival [clock_arrival [$inst getName]/CLK]
+    if {$arrival eq ""} continue
+    if {![dict exists $latest $gate] || $arrival > [dict get $latest $gate]} {
+      dict set latest $gate $arrival
+    }
+  }
+  return $latest
+}
+set delay_cell BUFx2_ASAP7_75t_L
+unset_dont_use [get_lib_cells $delay_cell]
+set latest [leaf_latest]
+set target [expr {[tcl::mathfunc::max {*}[dict values $latest]] - 10}]
+set added 0
+dict for {gate arrival} $latest {
+  if {$gate eq $activity_gate} continue
+  set count [expr {int(($target - $arrival) / 20.0)}]
+  lassign [$gate getLocation] x y
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name balance_$added -net_name balance_net_$added
+    incr added
+  }
+}
+estimate_parasitics -placement
+puts [format "Balanced the leaf gates with %d delay buffers toward %.1f ps" $added $target]
+
 # Find the nets of the ungated clk tree
 # Each is listed with its driver's location and arrival, as a place to hang a sink.
-proc find_taps {} {
-  global block
+proc find_taps {{gated 1}} {
+  global block activity_gate
   sta::worst_slack_cmd max
   set taps {}
-  set nets [list [[$block findBTerm clk] getNet]]
+  if {$gated} {
+    set nets [list [[$activity_gate findITerm GCLK] getNet]]
+  } else {
+    set nets [list [[$block findBTerm clk] getNet]]
+  }
   while {[llength $nets]} {
     set nets [lassign $nets net]
     set driver [$net getFirstOutput]
@@ -158,7 +310,8 @@ proc find_taps {} {
     }
     foreach term [$net getITerms] {
       set inst [$term getInst]
-      if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+          ![string match hang_* [$inst getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend nets $output
@@ -199,10 +352,6 @@ proc wire_term {tap term} {
   return [expr {0.0017 * $length * $length}]
 }
 
-proc pin_name {term} {
-  return [[$term getInst] getName]/[[$term getMTerm] getName]
-}
-
 # Return the first of the buffers that a sink was hung behind
 proc first_buffer {term} {
   set inst [[[$term getNet] getFirstOutput] getInst]
@@ -227,9 +376,9 @@ proc move_first {term tap} {
 # The first buffer sits at the tap and the others next to the sink. All pins are connected
 # before the buffers go in, with parasitics estimated in between, or insert_buffer stops on
 # a stale state (EST-0104).
-proc hang_sinks {terms target cells base prefix} {
+proc hang_sinks {terms target cells base prefix {gated 1}} {
   global units
-  set taps [find_taps]
+  set taps [find_taps $gated]
   set chosen {}
   foreach term $terms {
     set tap [best_tap $taps $term $target $base]
@@ -298,17 +447,42 @@ proc hang_sinks {terms target cells base prefix} {
   }
 }
 
-# Hang the free flops level with the gated flops
+# Hang the ungated flops level with the gated flops
 # Two buffers give about the delay of a clock gate and its leaf net.
+set hang_cells {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+unset_dont_use [get_lib_cells $hang_cells]
 set groups [measure_tree]
 set flop_mean [mean [dict get $groups gated]]
-hang_sinks $free_clocks $flop_mean {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} 70 hang_flop
+hang_sinks $ungated_clocks $flop_mean $hang_cells 70 hang_flop
+
+# Hang the free-running group level with the gated flops
+# Ahead of the activity gate the only net is the one from the port buffer, so a chain of
+# buffers beside the gate makes up the trunk's delay, and each stage of it is a tap.
+foreach term [[[$block findBTerm clk] getNet] getITerms] {
+  if {[string match BUF* [[[$term getInst] getMaster] getName]]} {
+    set chain_net [[[$term getInst] findITerm Y] getNet]
+  }
+}
+lassign [$activity_gate getLocation] chain_x chain_y
+for {set stage 0} {$stage < 12} {incr stage} {
+  set name free_chain_$stage
+  odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name
+  odb::dbNet_create $block ${name}_net
+  connect_pin [$chain_net getName] [get_pins $name/A]
+  connect_pin ${name}_net [get_pins $name/Y]
+  [$block findInst $name] setLocation $chain_x [expr {$chain_y + ($stage + 1) * $units}]
+  [$block findInst $name] setPlacementStatus PLACED
+  set chain_net [$block findNet ${name}_net]
+  $chain_net setSigType CLOCK
+}
+estimate_parasitics -placement
+hang_sinks $free_clocks $flop_mean $hang_cells 70 hang_free 0
 
 # Hang the macros early
 # The target is 20 ps ahead of the mean flop, in the middle of the 40 ps that a macro may be
 # early.
-hang_sinks $macro_clocks [expr {$flop_mean - 20}] {BUFx12_ASAP7_75t_SL} 30 hang_macro
-set_dont_use [get_lib_cells [concat $clock_buffers BUFx16f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL]]
+hang_sinks $macro_clocks [expr {$flop_mean - 20}] {BUFx12_ASAP7_75t_L} 30 hang_macro
+set_dont_use [get_lib_cells [concat $leaf_buffers $delay_cell $hang_cells $trunk_cell]]
 
 # Time against the tree
 # The SDC is read once more, now that the tree is built, for the port budgets at the mean

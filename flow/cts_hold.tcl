@@ -7,8 +7,8 @@ open_stage 4_1_cts
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 bar_cells
-source $platform/setRC.tcl
-set_wire_rc -clock -layers {M5 M6}
+source flow/layer_rc.tcl
+set_estimated_rc
 set start [clock seconds]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

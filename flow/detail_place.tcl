@@ -5,9 +5,13 @@ read_slow_corner
 open_stage 3_2_scan_stitch
 read_constraints constraints/func.sdc
 
-# Estimate wires with the kit's figures
+# Estimate wires scaled to extraction
 bar_cells
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
+set_estimated_rc
+
+# Buffer the ports
+buffer_every_port
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

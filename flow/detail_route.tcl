@@ -8,7 +8,6 @@ read_slow_corner
 open_stage 5_1_global_route
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-source $platform/setRC.tcl
 file mkdir $build/reports
 
 if {![grt::have_routes]} {
@@ -70,8 +69,12 @@ check_antennas -report_file $build/reports/5_2_antennas.rpt
 save_stage 5_2_detail_route
 
 # Report timing at the slow corner on extracted wires
-# Extraction drops the router's patches from the database, so it follows the save.
+# Extraction drops the router's patches from the database, so it follows the save. It fills
+# the database's own parasitics, which the timer does not read, so they reach it through a SPEF.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/5_2_detail_route.spef
+read_spef $build/reports/5_2_detail_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -10,14 +10,16 @@ read_corners {slow fast}
 open_stage 5_2_detail_route
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
+set_estimated_rc
 file mkdir $build/reports
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set stage_start [clock seconds]
 
-# The router runs on 8 pinned threads, so that a rerun repeats exactly.
-set_thread_count 8
+# The router runs on 4 pinned threads, so that a rerun repeats exactly. Its memory grows with
+# the thread count, and at 8 threads a first attempt ran out of the machine's 48 GB.
+set_thread_count 4
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Time both corners on extracted wires
@@ -77,50 +79,8 @@ proc snapshot {} {
 lassign [snapshot] cells_before nets_before
 
 # Buffer the ports
-# A port is to meet buffers or inverters only, and the clock ports already do. A port whose net
-# reaches any other cell gets a buffer placed at the port, on the core side: an input's buffer
-# takes over the whole net, and an output's drives the port alone.
-proc unbuffered_ports {} {
-  set found {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL"} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    foreach term [$net getITerms] {
-      if {![string match {BUF*} [[[$term getInst] getMaster] getName]] &&
-          ![string match {INV*} [[[$term getInst] getMaster] getName]]} {
-        lappend found $bterm
-        break
-      }
-    }
-  }
-  return $found
-}
-
 global_route -start_incremental
-set core [$block getCoreArea]
-set ports [unbuffered_ports]
-puts "[llength $ports] ports meet logic with no buffer: [lmap bterm [lrange $ports 0 9] {$bterm getName}]"
-set count 0
-foreach bterm $ports {
-  incr count
-  set box [$bterm getBBox]
-  set inset [expr {2 * $units}]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
-  set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
-      -buffer_name port_buffer_$count -net_name port_net_$count -location $location
-  } else {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] \
-      -buffer_name port_buffer_$count -net_name port_net_$count -location $location
-  }
-}
-set left [llength [unbuffered_ports]]
-if {$left} {
-  error "$left ports still meet logic with no buffer"
-}
+buffer_every_port
 
 # Repair slew and capacitance
 # Case analysis holds scan_en, and the repair passes over a constant net, so the enable is freed

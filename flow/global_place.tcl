@@ -9,9 +9,10 @@ read_constraints constraints/func.sdc
 check_macros
 check_supplies
 
-# Estimate wires with the kit's figures
+# Estimate wires scaled to extraction
 bar_cells
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
+set_estimated_rc
 
 # Place the cells
 # The band holds cells at about a third of its area, so a target density of 0.6 keeps the

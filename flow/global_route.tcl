@@ -7,7 +7,8 @@ open_stage 4_2_cts_hold
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 bar_cells
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
+set_estimated_rc
 file mkdir $build/reports
 set block [ord::get_db_block]
 set stage_start [clock seconds]
@@ -55,17 +56,20 @@ report_tns -max
 
 # Repair on the routed wires
 # Routed wires are longer than the placement's estimate, most on the long nets to the ports and
-# between the macro rows, so slew, setup and hold are repaired again at both corners. The hold
-# margin keeps 5 ps for the step from the global router's wires to extraction. The cells that
-# move are legalized and their nets routed again.
+# between the macro rows, so slew, setup and hold are repaired again at both corners. The
+# margins keep 10 ps and 10% for the step from the global router's wires to extraction, and the
+# scan enable is freed so that its nets to the clock gates get buffers of their own. The cells
+# that move are legalized and their nets routed again.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin 5
+free_scan_enable
+repair_design -slew_margin 10 -cap_margin 10
+hold_scan_enable
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt

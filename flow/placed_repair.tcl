@@ -11,7 +11,8 @@ read_constraints constraints/func.sdc
 foreach pattern $::env(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells $pattern]
 }
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
+set_estimated_rc
 
 # Repair setup at the slow corner
 estimate_parasitics -placement

@@ -54,6 +54,56 @@ proc hold_scan_enable {} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# Buffer every port
+# A port is to meet buffers or inverters only, and the clock ports get the tree's. A port whose net
+# reaches any other cell gets a buffer placed at the port, on the core side: an input's buffer
+# takes over the whole net, and an output's drives the port alone. buffer_ports passes over
+# scan_en under case analysis, so each buffer goes in by insert_buffer.
+proc unbuffered_ports {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk HCLK}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach term [$net getITerms] {
+      if {![string match {BUF*} [[[$term getInst] getMaster] getName]] &&
+          ![string match {INV*} [[[$term getInst] getMaster] getName]]} {
+        lappend found $bterm
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc buffer_every_port {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set ports [unbuffered_ports]
+  puts "[llength $ports] ports meet logic with no buffer: [lmap bterm [lrange $ports 0 9] {$bterm getName}]"
+  set count 0
+  foreach bterm $ports {
+    incr count
+    set box [$bterm getBBox]
+    set inset [expr {2 * $units}]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [[$bterm getNet] getName]] \
+        -buffer_name port_buffer_$count -net_name port_net_$count -location $location
+    } else {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] \
+        -buffer_name port_buffer_$count -net_name port_net_$count -location $location
+    }
+  }
+  set left [llength [unbuffered_ports]]
+  if {$left} {
+    error "$left ports still meet logic with no buffer"
+  }
+}
+
 # Count cells by threshold voltage
 proc report_vt_share {} {
   set counts [dict create R 0 L 0 SL 0]

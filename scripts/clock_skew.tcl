@@ -15,7 +15,8 @@ read_db $database
 set block [ord::get_db_block]
 
 # Walk the clk tree from the port
-# Sinks are flop and macro clock pins, and a sink counts as gated once a clock gate lies on its way.
+# Sinks are flop and macro clock pins. A sink with no clock gate on its way is free-running, one
+# behind the activity gate alone is ungated, and one behind a leaf gate as well is gated.
 set sinks {}
 set buffers 0
 set gates 0
@@ -37,7 +38,7 @@ while {[llength $nets]} {
     } elseif {[string match ICG* $name]} {
       if {[[$term getMTerm] getName] eq "CLK"} {
         incr gates
-        lappend nets [list [[$inst findITerm GCLK] getNet] gated]
+        lappend nets [list [[$inst findITerm GCLK] getNet] [expr {$kind eq "free" ? "ungated" : "gated"}]]
       }
     } elseif {[regexp {^(BUF|INV|HB)} $name]} {
       incr buffers
@@ -61,7 +62,7 @@ read_constraints constraints/func.sdc
 puts "clock_skew: wires [load_parasitics $database]"
 
 # Read each sink's latency
-set latencies [dict create macro {} gated {} free {}]
+set latencies [dict create macro {} gated {} ungated {} free {}]
 set all {}
 set worst_pin ""
 set best_pin ""
@@ -106,12 +107,16 @@ foreach inst [$block getInsts] {
 }
 set clocked [llength [dict get $latencies macro]]
 if {$clocked != $macro_count || ![llength [dict get $latencies gated]] || ![llength [dict get $latencies free]]} {
-  puts "clock_skew: FAIL, clk reaches $clocked of $macro_count macro clock pins, [llength [dict get $latencies gated]] gated and [llength [dict get $latencies free]] free flops"
+  puts "clock_skew: FAIL, clk reaches $clocked of $macro_count macro clock pins, [llength [dict get $latencies gated]] gated and [llength [dict get $latencies free]] free-running flops"
   exit 1
 }
 puts "clock_skew: latency at SS in ps      sinks      min      max     mean     skew"
-foreach kind {macro gated free} {
-  puts [format "clock_skew: %-22s %9d %8.1f %8.1f %8.1f %8.1f" "$kind pins" [llength [dict get $latencies $kind]] {*}[summary [dict get $latencies $kind]]]
+foreach kind {macro gated ungated free} label {"macro pins" "gated pins" "ungated pins" "free-running pins"} {
+  if {![llength [dict get $latencies $kind]]} {
+    puts [format "clock_skew: %-22s %9d" $label 0]
+    continue
+  }
+  puts [format "clock_skew: %-22s %9d %8.1f %8.1f %8.1f %8.1f" $label [llength [dict get $latencies $kind]] {*}[summary [dict get $latencies $kind]]]
 }
 lassign [summary $all] low high mean skew
 puts [format "clock_skew: %-22s %9d %8.1f %8.1f %8.1f %8.1f" "all sinks" [llength $all] $low $high $mean $skew]

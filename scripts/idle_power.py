@@ -150,12 +150,14 @@ def main():
                 handle.write(f"signal {key} {toggles[key] / clk_edges:.6g} 0.5\n")
             for key, counts in sorted(gates.items()):
                 opened, own_edges = counts[2 * index], counts[2 * index + 1]
-                if not own_edges:
-                    fail(f"gate {key} saw no clock edge in the {window} window")
-                handle.write(f"gate {key} {2.0 * opened / clk_edges:.6g} {0.5 * opened / own_edges:.6g}\n")
-        mean_duty = sum(counts[2 * index] / counts[2 * index + 1] for counts in gates.values()) / len(gates)
+                # A leaf gate behind the closed activity gate sees no edge in idle, and stays shut
+                if not own_edges and window == "load":
+                    fail(f"gate {key} saw no clock edge in the load window")
+                duty = 0.5 * opened / own_edges if own_edges else 0.0
+                handle.write(f"gate {key} {2.0 * opened / clk_edges:.6g} {duty:.6g}\n")
+        mean_duty = sum(counts[2 * index] / clk_edges for counts in gates.values()) / len(gates)
         print(f"idle_power: {window} window, {clk_edges} clk cycles, {len(toggles)} signal bits, "
-              f"{len(gates)} clock gates open {100 * mean_duty:.1f}% of edges on average", flush=True)
+              f"{len(gates)} clock gates open {100 * mean_duty:.1f}% of clk edges on average", flush=True)
 
     # Compute power at each corner
     processes = {}

@@ -136,6 +136,59 @@ if {$unmatched || [dict get $counts flop] == 0 || [dict get $counts gate] == 0} 
   exit 1
 }
 
+# Sort the clock cells and flops by the part of the tree that clocks them
+# The walk starts at each clock port. On clk, cells ahead of the activity gate form the ungated
+# part with the free-running group, and the gate and everything behind it the gated tree.
+proc walk_tree {port} {
+  set block [ord::get_db_block]
+  set parts [dict create]
+  set nets [list [list [[$block findBTerm $port] getNet] ahead]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net part
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] && [[$term getMTerm] getName] eq "CLK"} {
+        set next [expr {$port eq "clk" ? "behind" : $part}]
+        dict lappend parts ${next}_cells $inst
+        lappend nets [list [[$inst findITerm GCLK] getNet] $next]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        dict lappend parts ${part}_cells $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets [list $output $part]
+        }
+      } elseif {[string match SDFH* $master] && [[$term getMTerm] getName] eq "CLK"} {
+        dict lappend parts ${part}_flops $inst
+      }
+    }
+  }
+  return $parts
+}
+
+set clk_parts [walk_tree clk]
+set hclk_parts [walk_tree HCLK]
+set split_groups [dict create \
+  gated_tree [concat [dict get $clk_parts behind_cells]] \
+  ungated_tree [concat [dict get $clk_parts ahead_cells] [expr {[dict exists $clk_parts ahead_flops] ? [dict get $clk_parts ahead_flops] : {}}]] \
+  hclk [concat [dict get $hclk_parts ahead_cells] [dict get $hclk_parts ahead_flops]]]
+dict for {group insts} $split_groups {
+  puts "idle_power: $corner $group holds [llength $insts] cells"
+}
+
+# Sum the dynamic power of a group of cells at the session's corner
+proc group_dynamic {insts} {
+  set scene [lindex [sta::scenes] 0]
+  set sum 0.0
+  foreach inst $insts {
+    lassign [sta::instance_power [get_cells [$inst getName]] $scene] internal switching leakage total
+    set sum [expr {$sum + $internal + $switching}]
+  }
+  return $sum
+}
+
 # Annotate a window and report its power
 # A clock gate's output carries the clock only in the cycles its enable is high, so each
 # gate output gets its own activity. The timer carries it on through the tree below the gate.
@@ -167,6 +220,14 @@ foreach window {load idle} {
   puts [format "idle_power: %s %s window: sequential %.3f, combinational %.3f, clock %.3f, macros %.3f mW" $corner $window \
     [expr {1e3 * [lindex [dict get $rows Sequential] 3]}] [expr {1e3 * [lindex [dict get $rows Combinational] 3]}] \
     [expr {1e3 * [lindex [dict get $rows Clock] 3]}] [expr {1e3 * [lindex [dict get $rows Macro] 3]}]]
+  set split [list leakage $cell_leakage]
+  dict for {group insts} $split_groups {
+    lappend split $group [group_dynamic $insts]
+  }
+  puts [format "idle_power: %s %s split: leakage %.3f, gated tree %.3f, ungated tree with the free-running group %.3f, HCLK %.3f, rest %.3f mW" \
+    $corner $window [expr {1e3 * [dict get $split leakage]}] [expr {1e3 * [dict get $split gated_tree]}] \
+    [expr {1e3 * [dict get $split ungated_tree]}] [expr {1e3 * [dict get $split hclk]}] \
+    [expr {1e3 * ($cell_total - [tcl::mathop::+ {*}[dict values $split]])}]]
   puts [format "idle_power: %s result %s_total %.9g" $corner $window $cell_total]
   puts [format "idle_power: %s result %s_leakage %.9g" $corner $window $cell_leakage]
 }
