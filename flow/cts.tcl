@@ -325,12 +325,24 @@ proc find_taps {{gated 1}} {
 # Return the tap whose arrival best lands a sink at the target
 # The sink's own buffers start at the tap's driver. Their delay is taken as a base, learnt
 # from the last measurement, plus the wire to the sink as an RC line on M5. Near taps are
-# preferred, at 0.05 ps/um.
+# preferred, at 0.05 ps/um, and taps over 80 um away are used only when no other is near,
+# because the line model reads long runs short and the learnt base then drove a macro to the
+# root net, 43 ps late.
 proc best_tap {taps term target base} {
   global units
   lassign [location $term] x y
   set best ""
   set best_cost inf
+  set near {}
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y
+    if {(abs($tap_x - $x) + abs($tap_y - $y)) / double($units) <= 80} {
+      lappend near $tap
+    }
+  }
+  if {[llength $near]} {
+    set taps $near
+  }
   foreach tap $taps {
     lassign $tap net tap_x tap_y arrival
     set length [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($units)}]

@@ -70,7 +70,11 @@ repair_design -slew_margin 10 -cap_margin 10
 hold_scan_enable
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 10
-detailed_placement
+
+# Legalize with a wider reach
+# A repair buffer on a net that crosses a macro row found no free site within the default
+# 27 um, so the search reaches twice as far.
+detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 set added 0
