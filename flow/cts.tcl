@@ -325,10 +325,11 @@ proc find_taps {{gated 1}} {
 # Return the tap whose arrival best lands a sink at the target
 # The sink's own buffers start at the tap's driver. Their delay is taken as a base, learnt
 # from the last measurement, plus the wire to the sink as an RC line on M5. Near taps are
-# preferred, at 0.05 ps/um, and taps over 80 um away are used only when no other is near,
-# because the line model reads long runs short and the learnt base then drove a macro to the
-# root net, 43 ps late.
-proc best_tap {taps term target base} {
+# preferred, at 0.05 ps/um. The line model reads long runs short, and the base learnt from one
+# drove a macro to the root net, 43 ps late, so the base stays within half and twice its start,
+# and a sink behind the activity gate takes a tap over 80 um away only when no other is near.
+# The free-running group has only the chain's taps, so it takes any.
+proc best_tap {taps term target base {reach 80}} {
   global units
   lassign [location $term] x y
   set best ""
@@ -336,7 +337,7 @@ proc best_tap {taps term target base} {
   set near {}
   foreach tap $taps {
     lassign $tap net tap_x tap_y
-    if {(abs($tap_x - $x) + abs($tap_y - $y)) / double($units) <= 80} {
+    if {(abs($tap_x - $x) + abs($tap_y - $y)) / double($units) <= $reach} {
       lappend near $tap
     }
   }
@@ -391,9 +392,10 @@ proc move_first {term tap} {
 proc hang_sinks {terms target cells base prefix {gated 1}} {
   global units
   set taps [find_taps $gated]
+  set reach [expr {$gated ? 80 : 1e9}]
   set chosen {}
   foreach term $terms {
-    set tap [best_tap $taps $term $target $base]
+    set tap [best_tap $taps $term $target $base $reach]
     dict set chosen $term $tap
     connect_pin [[lindex $tap 0] getName] [get_pins [pin_name $term]]
   }
@@ -433,7 +435,8 @@ proc hang_sinks {terms target cells base prefix {gated 1}} {
       }
       if {abs($error) <= 5 || $round == 4} continue
       set learnt [expr {$arrival - [lindex $old 3] - [wire_term $old $term]}]
-      set tap [best_tap $taps $term $target $learnt]
+      set learnt [expr {min(max($learnt, 0.5 * $base), 2.0 * $base)}]
+      set tap [best_tap $taps $term $target $learnt $reach]
       if {$tap eq $old} continue
       move_first $term $tap
       dict set chosen $term $tap

@@ -1,0 +1,106 @@
+Activity gate and designed trunk
+================================
+
+Runs: ``make groute`` of the RTL with the activity gate (commit 8c8857a) and the grid of 337b7bf,
+in build/giske_tas2, 8 threads, with flow/cts.tcl as committed in b29ea19 and d4c85d0. The tree
+variants below were tried first in probe sessions on a placed database of the RTL before the gate,
+with an ICGx8DC put by hand between clk and every sink but nine reset and synchronizer flops.
+
+Cause
+-----
+
+The last full run spent 94% of idle standard-cell power in the running trunk (runs/signoff.rst,
+idle_power 32.7% at SS), because leaf gates alone left the trunk to about 700 gate clock pins
+toggling. The RTL now has an activity gate at the root, and the tree stage has to put it at the
+trunk's first branch point without breaking the insertion and skew limits.
+
+Tree variants
+-------------
+
+All figures at SS on the calibrated placement estimate, straight after the tree was built and
+before setup repair. Gate clock pins is the arrival at the leaf gates, gate and leaf the delay from
+a leaf gate's clock pin to its flops.
+
+======= ========================================== =============== =============== ========= ====== ======
+Variant Trunk and leaves                           Gate clock pins Gate and leaf   Insertion Skew   SLVT
+                                                   mean / max      mean / max
+======= ========================================== =============== =============== ========= ====== ======
+1       16 taps of BUFx16f, RVT gate, builder       267.3 / 288.6   114.1 / 138.1   423.8     117.8  1.5%
+        leaves in LVT
+b       16 taps of BUFx24, SLVT gate, builder       235.7 / 256.0   101.5 / 123.3   370.1     98.0   4.6%
+        leaves in SLVT
+c       32 taps, one LVT buffer per ten flops       224.7 / 245.2   139.6 / 263.0   475.5     191.4  1.5%
+e       as c, leaf gates sized to their load,       240.2 / 259.7   111.8 / 209.4   453.0     158.9  1.7%
+        port buffer halfway to the gate
+f       builder's own tree under the gate, SLVT     288.0 / 352.3   87.8 / 106.2    393.0     59.0   5.3%
+g       as f in LVT                                 311.8 / 379.3   88.7 / 107.6    421.6     69.1   4.4%
+h       32 taps, builder leaves in SLVT, delay      234.2 / 303.6   91.2 / 116.2    370.1     90.0   4.6%
+        buffers that bring early leaf gates level
+======= ========================================== =============== =============== ========= ====== ======
+
+The designed trunk reaches the leaf gates 50 to 80 ps sooner than the builder's own tree (f), but
+the builder's leaf trees range from no buffer to two levels, which spreads the flops over 100 ps.
+Leaves of our own (c, e) were worse: an ICGx1 that drove two buffers 60 um apart reached 290 ps of
+slew, and sizing the gates by slew left gates at 209 ps. Variant h keeps the designed trunk and
+the builder's leaves, and adds about 20 ps of delay ahead of each leaf gate whose flops arrive
+early. Its flops spread over 52 ps, and the insertion of 370.1 ps came from one SRAM hung from
+the root net 43 ps late, at 469 ps of slew; hung sinks now keep to taps within 80 um.
+
+The SLVT share is set mostly by the setup repair that follows the tree: variant g, whose tree
+has no SLVT buffer, still ended at 4.4%.
+
+The RTL with the gate
+---------------------
+
+======================================== ====================================
+Figure (SS, estimate)                    Tree stage (variant h, first run)
+======================================== ====================================
+Activity gate clock pin                  63.1 ps (budget with the gate 50)
+Gate clock pins, mean / max              262.2 / 333.4 ps (budget 210)
+Gate and leaf, mean / max                89.9 / 107.9 ps (budget 90)
+Flops behind gates                       317.1 to 375.9 ps
+Free-running flops (12)                  336.4 to 358.9 ps
+SRAM clock pins against the flop mean    -45.8 to +20.4 ps (40 ps early allowed)
+Insertion / skew                         375.9 / 71.7 ps
+Setup before and after the tree's repair -336.3 / -29.3 ps
+Hold buffers (tree stage)                2,652
+======================================== ====================================
+
+Skew meets its 80 ps limit and insertion misses 350 ps by 26 ps on the estimate, before any
+extraction. The pin and the gate take 63 ps against 50: the port buffer drives 90 um of wire to
+the gate at the core centre (32 ps), and a port buffer halfway there was slower (variant e), since
+the port's driving cell then drives half the run. The trunk from the gate to the leaf gates takes
+about 170 ps against 160.
+
+Idle power on the tree
+----------------------
+
+scripts/idle_power.py on the first tree database (4_2_cts_hold.odb of the first run), placement
+estimates, activity from the workload run with the idle window after the last update:
+
+======== ============ ============ ======= =================================================
+Corner   Full load    Idle         Ratio   Idle split (leakage, gated tree, ungated tree and
+                                           free-running group, HCLK, rest)
+======== ============ ============ ======= =================================================
+SS       19.418 mW    2.800 mW     14.4%   2.220, 0.003, 0.156, 0.022, 0.399 mW
+TT       21.587 mW    1.019 mW     4.7%    0.296, 0.004, 0.189, 0.025, 0.506 mW
+======== ============ ============ ======= =================================================
+
+The gate takes idle power at SS from 32.7% to 14.4%, under the 15% limit by 0.6 points, and
+leakage is now 79% of what remains. The margin is too small for the kit-update ECO's larger
+cells, so leakage has to come down (the SLVT that the repairs add, and the hold buffers).
+
+Global route
+------------
+
+The first global-route stage routed with no overflow (M2 47.4%, M3 38.9%, M4 43.5%, M5 22.4%,
+M6 31.6%, M7 6.5%) and repaired setup from -149.0 to -37.2 ps on its estimate, the worst endpoints
+being the enables of the reference-estimate gates in u_window, whose clock pins arrive about
+90 ps before the flops that launch their enables. It then stopped in legalization (DPL-0036)
+on one repair buffer over a macro row; the stage now legalizes with twice the reach.
+
+Not done
+--------
+
+No detailed route of this design has run yet, so nothing here is extracted, and the insertion
+and skew figures are estimates. Idle power was measured on the tree database only.
