@@ -42,7 +42,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place repair cts groute route eco final gds views check_floorplan flow-ci
+.PHONY: synth floorplan global_place place repair cts groute route eco correlation final gds views check_floorplan flow-ci
 
 # Synthesis in ORFS
 synth:
@@ -97,6 +97,10 @@ route: groute
 eco: route
 	$(call stage,5_3_eco,$(BUILD)/5_2_detail_route.odb $(BUILD)/reports/5_2_drc.rpt flow/eco.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/5_3_eco.odb,\
 	  $(OPENROAD) flow/eco.tcl)
+
+# Wire estimate against extraction on the routed database
+correlation: route
+	CHECK_DB=$(BUILD)/5_2_detail_route.odb $(OPENROAD) flow/rc_correlation.tcl 2>&1 | tee $(BUILD)/logs/rc_correlation.log
 
 # Fill, final checks and the final database
 final: route

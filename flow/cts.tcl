@@ -495,8 +495,9 @@ hang_sinks $free_clocks $flop_mean $hang_cells 70 hang_free 0
 
 # Hang the macros early
 # The target is 20 ps ahead of the mean flop, in the middle of the 40 ps that a macro may be
-# early.
-hang_sinks $macro_clocks [expr {$flop_mean - 20}] {BUFx12_ASAP7_75t_L} 30 hang_macro
+# early. A second buffer beside each macro keeps its clock pin's slew low, since one buffer at
+# the tap left OB1's pin at 226 ps behind 60 um of wire.
+hang_sinks $macro_clocks [expr {$flop_mean - 20}] {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L} 55 hang_macro
 set_dont_use [get_lib_cells [concat $leaf_buffers $delay_cell $hang_cells $trunk_cell]]
 
 # Time against the tree

@@ -90,17 +90,54 @@ The gate takes idle power at SS from 32.7% to 14.4%, under the 15% limit by 0.6 
 leakage is now 79% of what remains. The margin is too small for the kit-update ECO's larger
 cells, so leakage has to come down (the SLVT that the repairs add, and the hold buffers).
 
-Global route
-------------
+Second run
+----------
 
-The first global-route stage routed with no overflow (M2 47.4%, M3 38.9%, M4 43.5%, M5 22.4%,
-M6 31.6%, M7 6.5%) and repaired setup from -149.0 to -37.2 ps on its estimate, the worst endpoints
-being the enables of the reference-estimate gates in u_window, whose clock pins arrive about
-90 ps before the flops that launch their enables. It then stopped in legalization (DPL-0036)
-on one repair buffer over a macro row; the stage now legalizes with twice the reach.
+The second run (commit 4b84fe1, from the placed database of the same RTL and grid) kept hung
+sinks on taps within 80 um and held the learnt hang delay within half and twice its start.
+
+======================================== ============== ============== ==============
+Figure at SS                             Tree stage     Hold stage     Global route
+======================================== ============== ============== ==============
+Flops behind gates                       322.3 - 374.8  -              336.2 - 419.0
+SRAM clock pins against the flop mean    -18.3 / +27.6  -              -40.4 / +108.8
+Gate clock pins, mean / max              261.6 / 331.7  -              277.5 / 354.7
+Gate and leaf, mean / max                90.0 / 108.1   -              99.1 / 132.5
+Insertion / skew                         376.7 / 54.4   386.3 / 56.1   482.9 / 149.2
+Setup                                    -21.5 ps       -21.5 ps       -58.4 ps
+Hold, worse corner                       -              +9.1 ps        +3.9 ps (FF)
+Hold buffers                             -              2,598          1,643 more
+SLVT share                               4.6%           4.5%           4.7%
+======================================== ============== ============== ==============
+
+The global route (stage 2,625 s, of which the router took 100 s and 4.8 GB at its peak) had no
+overflow (M2 47%, M3 39%, M4 44%, M5 22%, M6 32%, M7 6.5%, 1,643,833 um of wire). Before repair it
+read -124.1 ps of setup and -73.2 ps of hold at FF, the hold misses at the write-data pins of
+OB1, whose clock pin was hung 50 ps late behind 60 um of wire (226 ps of slew at the pin). The
+hold repair then cost setup: -38.8 ps after the setup repair, -58.4 ps after the hold repair.
+
+The estimate of the global route reads the clock about 12% heavier than extraction (the layer
+values carry the signal factor of 1.35), which adds about 16 ps to the gate clock pins and 9 ps
+to the leaves against the tree stage's estimate. OB1 alone takes the insertion to 482.9 ps.
+
+The worst setup path runs from u_ingress/stage5_month_select[3] to the enable of
+u_window/g_reference[12]'s gate (ICGx1, 72.6 ps of setup at SS): 949 ps of data through eight
+buffers across the band, with the gate's clock brought level with its flops by two delay
+buffers. The 16 reference gates and a few others make up the 18 endpoints that miss.
+
+A probe tree on the same placed database with a second buffer beside each SRAM (flow/cts.tcl
+after 4b84fe1) hung every SRAM within 15 ps of its target, 27.1 to 6.9 ps ahead of the flop mean,
+with 53.1 ps of skew and 375.2 ps of insertion.
+
+Idle power on the second tree database, placement estimates: 14.3% at SS (2.774 mW against
+19.395 mW, leakage 80.5% of idle) and 4.5% at TT. clock_skew on the same database read 70.4 ps of
+skew and 397.2 ps of insertion, the latest sink OB1's clock pin.
 
 Not done
 --------
 
 No detailed route of this design has run yet, so nothing here is extracted, and the insertion
-and skew figures are estimates. Idle power was measured on the tree database only.
+and skew figures are estimates. Idle power was measured on tree databases only. Insertion misses
+350 ps by about 25 ps on the tree stage's estimate, and the pin-to-gate (63 ps against 50) and
+trunk shares both run over. The enables of the reference gates need either a faster path from
+the ingress or a gate of lower setup time.

@@ -18,6 +18,10 @@ detail-route           stopped      -          -           -        0        39 
 detail-route (second)  routed, SS   +77.9 *    0.000 *     -32.2 *   0        23    32,924
 signoff                routed, SS   -115.7     -10.54      -4.7 ps  0        23    32,924
 eco (trial)            stopped      -          -           -        -        -     -
+activity-gate-tree     tree, hold   -29.2      -0.42       +8.8 ps  -        -     32,824
+activity-gate-tree     global route stopped    -           -        0        -     -
+gate-tree (second)     tree, hold   -21.5      -           +9.1 ps  -        -     33,023
+gate-tree (second)     global route -58.4      -           +3.9 ps  0        -     33,308
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except

@@ -14,41 +14,46 @@ drawn by `make picture` with flow/layout_picture.py.
 
 ## Targets and results
 
+The last full sign-off ran on commit c2232db. Since then the RTL gained an activity gate at the
+root of the clk tree and per-slice copies of the window's lookup selects, the outline was frozen
+from the specification's figures, and the power grid, the tree and the wire estimates changed.
+That design has run through the tree and the global route only, so its figures are estimates
+until it is routed and signed off again. Each row names the run and commit of its figure.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Delta throughput | one every 2 cycles | 2.000 cycles | sign-off bench, workload run, 08249c8 |
-| Full rebuild | 96 cycles | 72 cycles | sign-off bench, rebuild run, 08249c8 |
-| Delta to first update | 22 cycles | 20 cycles (worst, next-spread case) | sign-off bench, latency run, 08249c8 |
-| Line and branch coverage | 90% | 100% lines, 99.3% branches | sign-off coverage, ef7a92f |
-| Mutants caught | 85% all, 70% control | 96.7%, 95.0% (two survivors, below) | sign-off mutants, ef7a92f |
-| Size | about 50,000 instances, sign-off ceiling 150,000 | 104,646 synthesized cells at depth 6 | runs/retimed-placement.rst, 7f6a7fa |
-| Placed setup slack at SS, func | within 5% of the period (-55 ps) | -45 ps placed, -1.7 ps after placement repair | runs/retimed-placement.rst, 7f6a7fa |
-| clk 900 MHz, HCLK 250 MHz after routing | slack >= 0 | sign-off at SS with maximum RC: setup -115.7 ps (389 endpoints); hold -4.7 ps at FF (12 scan inputs); not met | runs/signoff.rst, c2232db |
-| Skew, insertion delay | 80 ps, 350 ps | 123.2 ps skew, 395.1 ps insertion at SS on extracted wires; not met (tree too deep, SRAM clock pins early) | runs/signoff.rst, c2232db |
-| SLVT share | 25% of cells | 4.67% on the final database | runs/signoff.rst, c2232db |
-| Idle power | 15% of full load | 32.7% at SS, 23.6% at TT on extracted wires, not met (5.3% and 2.9% placed with ideal clocks) | runs/signoff.rst, c2232db |
-| Static IR drop | 2.5% per rail | 3.62% VDD, 3.92% VSS at the SRAM pins, not met | runs/signoff.rst, c2232db |
+| Delta throughput | one every 2 cycles | 2.000 cycles | sign-off bench, workload run, 8c8857a |
+| Full rebuild | 96 cycles | 72 cycles | sign-off bench, rebuild run, 8c8857a |
+| Delta to first update | 22 cycles | 20 cycles (worst, next-spread case) | sign-off bench, latency run, 8c8857a |
+| Line and branch coverage | 90% | 100% lines, 99.3% branches | sign-off coverage, 8c8857a |
+| Mutants caught | 85% all, 70% control | 96.7%, 95.0% (two survivors, below) | sign-off mutants, 8c8857a |
+| Size | about 50,000 instances, sign-off ceiling 150,000 | 106,311 synthesized cells at depth 6 | ORFS synthesis, 8c8857a |
+| Outline | die 57,831 to 57,832 um2 | 313.146 x 184.680 um, 57,831.8 um2, cells at 52.34% of the core | floorplan stage, 8c8857a |
+| clk 900 MHz, HCLK 250 MHz after routing | slack >= 0 | last sign-off at SS with maximum RC: setup -115.7 ps, hold -4.7 ps at FF; not met. New design: -37.2 ps on the global-route estimate, not routed | runs/signoff.rst, c2232db; runs/activity-gate-tree.rst, b29ea19 |
+| Skew, insertion delay | 80 ps, 350 ps | last sign-off 123.2 ps and 395.1 ps on extracted wires; new tree 54.4 ps and 376.7 ps at SS on the estimate, insertion not met | runs/signoff.rst, c2232db; runs/activity-gate-tree.rst, 4b84fe1 |
+| SLVT share | 25% of cells | 4.6% after the tree | runs/activity-gate-tree.rst, 4b84fe1 |
+| Idle power | 15% of full load | 14.4% at SS, 4.7% at TT on the first tree with the gate (placement estimates); 32.7% at SS before the gate | runs/activity-gate-tree.rst, b29ea19; runs/signoff.rst, c2232db |
+| Static IR drop | 2.5% per rail | last sign-off 3.62% VDD, 3.92% VSS at the SRAM pins; about 0.6% with the new grid in an own analysis of the placed design, not the sign-off's | runs/signoff.rst, c2232db; 337b7bf |
 | Kit-update ECO | no banned cells, targets met | not started | open |
 
-The block is not signed off. The RTL is frozen at commit 7f6a7fa, and from there on an RTL
-change needs a reason from a report, a review or a failing test. The design is routed to GDS:
-detailed routing stopped at its limit of 20 iterations with 23 violations left, on M2 to M4
-(runs/detail-route.rst), and `make views` wrote the GDS, LEF abstract, Liberty at SS, TT and FF,
-netlist, SPEF and SDC. One `make signoff` of commit c2232db ran every check of `signoff run`
-in both modes at every corner and ended in SIGNOFF OPEN: 22 checks pass, and every item of the
-six that fail stands in signoff/pending (runs/signoff.rst). Function, goals, size, structure,
-crossings, equivalence, RTL match, placement, grid, macros, power, parasitics and corners pass.
-Setup misses at SS with maximum RC, hold misses by 4.7 ps at FF on scan inputs, slew and port
-buffering miss, static drop is 3.6 to 3.9% against 2.5%, and the routing check and LVS find
-the router's 23 violations, six shorts among them, beside the SRAM pins that u_ingress reads. DRC finds two rules broken at the supply straps' via stacks. Each miss
-stands in signoff/pending with its figure, as do the own
-checks that miss: clock skew and insertion delay (123.2 ps and 395.1 ps) and idle power. This is a
-flat block, so no flat timing across a hierarchy applies.
+The block is not signed off. The RTL froze at commit 7f6a7fa and changed once since, at
+8c8857a, with the idle-power report and the sign-off's worst setup path as its reasons. The
+outline is frozen at the specification's die of 313.146 x 184.680 um, and the floorplan stops
+when the cells need more than the starting utilization. The last complete pass, of commit
+c2232db, was routed to GDS (detailed routing stopped at its limit of 20 iterations with 23
+violations left, runs/detail-route.rst), wrote every view, and ran one `make signoff` of every
+check in both modes at every corner: SIGNOFF OPEN, 22 checks pass, and every item of the six
+that fail stands in signoff/pending (runs/signoff.rst). Those rows still carry that run's
+figures. The changes since aim at its misses: the activity gate at idle power, the selects at
+the worst setup path, the grid at the drop and at the M6 and V7 rule markers of the supply via
+stacks, port buffers after placement at the 62 unbuffered ports, wire estimates scaled to
+extraction at the slew and hold misses that the repairs did not see, and the tree at skew and
+insertion. Which of these hold must be shown by the next routed run and sign-off.
 
-`make eco` repairs ports, slew, setup and hold on the routed database's extracted wires, but the
-router, started on the routed database in a new session, works over the whole die and ran out of
-memory, so no repaired database exists and `make final` does not read the stage
-(runs/eco.rst).
+`make eco` repairs ports, slew, setup and hold on the routed database's extracted wires and
+routes the changed nets, now at 4 threads. On the last routed database its router, started in a
+new session, worked over the whole die and ran out of memory at 8 threads, so no repaired
+database exists yet and `make final` does not read the stage (runs/eco.rst).
 
 Two mutants survive the bench, both in logic that changes no output: a bit of the emitter's
 comparison against the second row-queue entry, which can only delay a book read by a cycle once the
@@ -91,10 +96,11 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean run of comm
 | `make synth` | ORFS synthesis at the slow corner |
 | `make place` | Floorplan, power grid, scan swap, global placement, scan stitching, detailed placement |
 | `make repair` | Setup repair at SS after placement, with SLVT offered to the repair only |
-| `make cts` | Clock tree, setup repair with propagated clocks, hold repair at FF |
+| `make cts` | Clock tree (activity gate at the core centre, designed trunk, leaf trees, balancing), setup repair with propagated clocks, hold repair at FF |
 | `make groute` | Global routing with the clock on M4 to M7, repair of slew, setup and hold on the routed wires, antenna repair |
 | `make route` | Detailed routing on M2 to M7, with M1 for pin access |
 | `make eco` | Repair on the routed database's extracted wires (ports, slew, setup, hold) and routing of the changed nets; not yet read by `make final` (runs/eco.rst) |
+| `make correlation` | Wire capacitance of sample nets on the global-route estimate against extraction of the routed database |
 | `make final` | Fill, final checks, final database, DEF and netlist |
 | `make gds` | GDS streamed by KLayout |
 | `make views` | Hand-off views in build/giske_tas/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC |
