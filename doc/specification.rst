@@ -456,7 +456,8 @@ Emitter                        a queue or skid entry is held, a changed-mask bit
 Transfer                       upd_valid and upd_ready are both high at the ports
 Register access                the synchronized request or the acknowledge of the clk half of
                                the AHB handshake is high
-Reset                          rst_n is low at the port, or a unit's rst_n register is low
+Reset                          rst_n is low at the port, a unit's rst_n register is low, or
+                               the synchronized HRESETn of the clk half is low
 ============================== ==============================================================
 
 ``activity_q`` is cleared only after no term has held for 4 cycles in a row. The drain covers

@@ -64,7 +64,6 @@ module tas_regs
     reset_q <= rst_n;
   end
 
-  assign in_reset = ~reset_q;
 
   // Synchronize the AHB reset and request ahead of the activity gate, so that a request wakes the block
   logic link_reset_n;
@@ -81,6 +80,10 @@ module tas_regs
     .data_in  (request),
     .data_out (request_seen)
   );
+
+  // Count the synchronized AHB reset as well, so that it wakes the block and the clk half of the
+  // handshake gets the edges that clear its acknowledge
+  assign in_reset = ~reset_q | ~link_reset_n;
 
   // Hold the request words in the clk domain
   //
