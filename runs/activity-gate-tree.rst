@@ -133,6 +133,23 @@ Idle power on the second tree database, placement estimates: 14.3% at SS (2.774 
 19.395 mW, leakage 80.5% of idle) and 4.5% at TT. clock_skew on the same database read 70.4 ps of
 skew and 397.2 ps of insertion, the latest sink OB1's clock pin.
 
+Scan shift and four-state reset with the gate
+---------------------------------------------
+
+scripts/scan_shift.py on the global-route database of the second run passed: 16 of 16 chains
+shift intact (87 to 1,209 flops) with scan_en on the activity gate's test enable, and no SRAM
+enabled in shift. scripts/reset_x.py on the same database failed both views. The RTL view did
+not compile in Icarus, which does not read the concurrent assertions in giske_tas, and the
+netlist view read delta_ready X in all 64 cycles after the minimum resets:
+
+  reset_x: netlist: output delta_ready: X in 64 of 64 clk cycles, high in 0
+
+The clk half's acknowledge is behind the gate and starts X, and HRESETn was not an enable term,
+so the gate's enable stayed X once rst_n's term fell. The synchronized HRESETn is now a term
+(commit 10a2b77) and the assertion an immediate one. On the scan-swapped netlist of that RTL
+both views pass (delta_ready known in every cycle, high in 4). The netlist after the tree has not
+been checked with the fix.
+
 Not done
 --------
 
