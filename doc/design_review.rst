@@ -215,7 +215,7 @@ only, and a frozen outline. The changed plan was read again by working cases thr
      - The emitter term covers queue and skid entries, set changed-mask bits and outstanding
        book reads.
      - gate/"gate: estimate burst past the row queue", gate/"gate: estimate burst held by
-       upd_ready low, then 1 in 3", and the RTL assertions in giske_tas (no term finds the gate
+       upd_ready low, then 1 in 3", and the RTL assertion in giske_tas (no term finds the gate
        shut)
    * - A3
      - One word waits in the output register while upd_ready is held low. An enable term of
