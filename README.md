@@ -22,11 +22,11 @@ until it is routed and signed off again. Each row names the run and commit of it
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Delta throughput | one every 2 cycles | 2.000 cycles | sign-off bench, workload run, 8c8857a |
-| Full rebuild | 96 cycles | 72 cycles | sign-off bench, rebuild run, 8c8857a |
-| Delta to first update | 22 cycles | 20 cycles (worst, next-spread case) | sign-off bench, latency run, 8c8857a |
-| Line and branch coverage | 90% | 100% lines, 99.3% branches | sign-off coverage, 8c8857a |
-| Mutants caught | 85% all, 70% control | 96.7%, 95.0% (two survivors, below) | sign-off mutants, 8c8857a |
+| Delta throughput | one every 2 cycles | 2.000 cycles | sign-off bench, workload run, 10a2b77 |
+| Full rebuild | 96 cycles | 72 cycles | sign-off bench, rebuild run, 10a2b77 |
+| Delta to first update | 22 cycles | 20 cycles (worst, next-spread case) | sign-off bench, latency run, 10a2b77 |
+| Line and branch coverage | 90% | 100% lines, 99.3% branches | sign-off coverage, 10a2b77 |
+| Mutants caught | 85% all, 70% control | 96.7%, 95.0% (two survivors, below) | sign-off mutants, 10a2b77 |
 | Size | about 50,000 instances, sign-off ceiling 150,000 | 106,311 synthesized cells at depth 6 | ORFS synthesis, 8c8857a |
 | Outline | die 57,831 to 57,832 um2 | 313.146 x 184.680 um, 57,831.8 um2, cells at 52.34% of the core | floorplan stage, 8c8857a |
 | clk 900 MHz, HCLK 250 MHz after routing | slack >= 0 | last sign-off at SS with maximum RC: setup -115.7 ps, hold -4.7 ps at FF; not met. New design: -58.4 ps at SS and +3.9 ps at FF on the global-route estimate, not routed | runs/signoff.rst, c2232db; runs/activity-gate-tree.rst, 4b84fe1 |
