@@ -89,7 +89,7 @@ It runs `signoff run signoff/giske_tas.toml --only lock,design,bench,coverage,mu
 flow from synthesis through detailed placement with its floorplan and scan check, and then
 `signoff run --early` on the placed database. `.ci/run` calls it. In this run global placement is
 not timing-driven (GPL_TIMING_DRIVEN=0), which saves about 35 minutes and leaves the checks of
-constraints, macros, supplies, floorplan and scan unchanged. A clean run of commit 7144901 passed in 24 minutes on 15 cores (synthesis 10, the source checks beside the flow, early sign-off 3).
+constraints, macros, supplies, floorplan and scan unchanged. A clean clone of commit 0f158fe, run by `.ci/run` with an empty HOME, passed in 13 min 27 s on 15 cores.
 
 | Command | What it does |
 |---|---|
