@@ -129,6 +129,28 @@ A probe tree on the same placed database with a second buffer beside each SRAM (
 after 4b84fe1) hung every SRAM within 15 ps of its target, 27.1 to 6.9 ps ahead of the flop mean,
 with 53.1 ps of skew and 375.2 ps of insertion.
 
+Third run
+---------
+
+The third run (commit a6a70e0, the same placed database, SRAMs hung behind two buffers) gave:
+
+======================================== ============== ============== ==============
+Figure at SS                             Tree stage     Hold stage     Global route
+======================================== ============== ============== ==============
+SRAM clock pins against the flop mean    -27.1 / -6.9   -              -34.8 / +3.6
+Insertion / skew                         375.2 / 53.1   381.6 / 51.4   415.8 / 81.6
+Setup                                    -              -              -54.3 ps
+Hold, worse corner                       -              +9.3 ps (FF)   +7.0 ps (FF)
+Hold buffers                             -              -              1,564 more
+SLVT share                               -              -              4.7%
+======================================== ============== ============== ==============
+
+Hold at FF before the global-route repair was -15.5 ps against -73.2 ps in the second run, and
+setup went from -122.0 ps to -32.6 ps in the setup repair and to -54.3 ps after the hold repair.
+The worst clock-pin slew after the hold stage was 102.5 ps at the activity gate's clock pin
+(SS), at the end of the 90 um run from the port buffer. The global-route estimate puts skew
+1.6 ps over 80 and insertion 65.8 ps over 350, with the clock wires read about 12% heavy.
+
 Idle power on the second tree database, placement estimates: 14.3% at SS (2.774 mW against
 19.395 mW, leakage 80.5% of idle) and 4.5% at TT. clock_skew on the same database read 70.4 ps of
 skew and 397.2 ps of insertion, the latest sink OB1's clock pin.

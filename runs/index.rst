@@ -22,6 +22,7 @@ activity-gate-tree     tree, hold   -29.2      -0.42       +8.8 ps  -        -  
 activity-gate-tree     global route stopped    -           -        0        -     -
 gate-tree (second)     tree, hold   -21.5      -           +9.1 ps  -        -     33,023
 gate-tree (second)     global route -58.4      -           +3.9 ps  0        -     33,308
+gate-tree (third)      global route -54.3      -           +7.0 ps  0        -     33,179
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except
