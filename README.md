@@ -29,8 +29,8 @@ until it is routed and signed off again. Each row names the run and commit of it
 | Mutants caught | 85% all, 70% control | 96.7%, 95.0% (two survivors, below) | sign-off mutants, 10a2b77 |
 | Size | about 50,000 instances, sign-off ceiling 150,000 | 106,311 synthesized cells at depth 6 | ORFS synthesis, 8c8857a |
 | Outline | die 57,831 to 57,832 um2 | 313.146 x 184.680 um, 57,831.8 um2, cells at 52.34% of the core | floorplan stage, 8c8857a |
-| clk 900 MHz, HCLK 250 MHz after routing | slack >= 0 | last sign-off at SS with maximum RC: setup -115.7 ps, hold -4.7 ps at FF; not met. New design: -58.4 ps at SS and +3.9 ps at FF on the global-route estimate, not routed | runs/signoff.rst, c2232db; runs/activity-gate-tree.rst, 4b84fe1 |
-| Skew, insertion delay | 80 ps, 350 ps | last sign-off 123.2 ps and 395.1 ps on extracted wires; new tree 54.4 ps and 376.7 ps at SS on the estimate, insertion not met | runs/signoff.rst, c2232db; runs/activity-gate-tree.rst, 4b84fe1 |
+| clk 900 MHz, HCLK 250 MHz after routing | slack >= 0 | last sign-off at SS with maximum RC: setup -115.7 ps, hold -4.7 ps at FF; not met. New design: -54.3 ps at SS and +7.0 ps at FF on the global-route estimate, not routed | runs/signoff.rst, c2232db; runs/activity-gate-tree.rst, a6a70e0 |
+| Skew, insertion delay | 80 ps, 350 ps | last sign-off 123.2 ps and 395.1 ps on extracted wires; new tree 53.1 ps and 375.2 ps at SS on the tree stage's estimate (81.6 ps and 415.8 ps on the global route's), not met | runs/signoff.rst, c2232db; runs/activity-gate-tree.rst, a6a70e0 |
 | SLVT share | 25% of cells | 4.6% after the tree | runs/activity-gate-tree.rst, 4b84fe1 |
 | Idle power | 15% of full load | 14.3% at SS, 4.5% at TT on the tree database with the gate (placement estimates), too little margin for the ECO; 32.7% at SS before the gate | runs/activity-gate-tree.rst, 4b84fe1; runs/signoff.rst, c2232db |
 | Static IR drop | 2.5% per rail | last sign-off 3.62% VDD, 3.92% VSS at the SRAM pins; about 0.6% with the new grid in an own analysis of the placed design, not the sign-off's | runs/signoff.rst, c2232db; 337b7bf |
