@@ -32,11 +32,13 @@ puts "Spacing rule taken off $ndr_nets clock nets"
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Reserve room for the detailed router
-# M2 and M3 keep a quarter of their tracks free for pin access. Over the SRAMs, which block M1 to
-# M4, M6 is the only horizontal layer left, and at a quarter it overflowed where their write data
-# cross, so M5 to M7 keep a tenth. M4 keeps 15%, because at 20% the read data of OB0 and TB1
+# M2 keeps 35% of its tracks free and M3 a quarter, for pin access. The first iteration of an
+# earlier detailed route found 23,004 end-of-line and 8,359 short markers, most of them on M2,
+# and at 35% the global router moved an eighth of its M2 demand up to M4 to M6 with no overflow.
+# Over the SRAMs, which block M1 to M4, M6 is the only horizontal layer left, and at a quarter it
+# overflowed where their write data cross, so M5 to M7 keep a tenth. M4 keeps 15%, because at 20% the read data of OB0 and TB1
 # overflowed it where they meet in the middle of the band.
-set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.1
