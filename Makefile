@@ -93,7 +93,6 @@ route: groute
 	  $(OPENROAD) flow/detail_route.tcl)
 
 # Repair on extracted wires and routing again of what changed
-# Not yet in the chain to the final database, which still reads the routed stage.
 eco: route
 	$(call stage,5_3_eco,$(BUILD)/5_2_detail_route.odb $(BUILD)/reports/5_2_drc.rpt flow/eco.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/5_3_eco.odb,\
 	  $(OPENROAD) flow/eco.tcl)
@@ -103,8 +102,8 @@ correlation: route
 	CHECK_DB=$(BUILD)/5_2_detail_route.odb $(OPENROAD) flow/rc_correlation.tcl 2>&1 | tee $(BUILD)/logs/rc_correlation.log
 
 # Fill, final checks and the final database
-final: route
-	$(call stage,6_final,$(BUILD)/5_2_detail_route.odb flow/finish.tcl $(STAGE_FILES),$(BUILD)/6_final.odb,\
+final: eco
+	$(call stage,6_final,$(BUILD)/5_3_eco.odb flow/finish.tcl $(STAGE_FILES),$(BUILD)/6_final.odb,\
 	  $(OPENROAD) flow/finish.tcl)
 
 # GDS streamed by KLayout

@@ -171,3 +171,17 @@ proc corner_slack {side corner} {
   }
   return $worst
 }
+
+# Swap the clock gates whose enables miss the margin to SLVT
+# Clock gates are barred from the resizer. The SLVT gate of the same drive and footprint takes
+# about 25 ps less setup at SS than the RVT one (ICGx1: 34 against 57 ps at the fastest slews).
+proc speed_up_late_gates {margin} {
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(ICGx\w+)_ASAP7_75t_[RL]$} [[$inst getMaster] getName] -> base]} continue
+    if {[get_property [get_pins [$inst getName]/ENA] slack_max] >= $margin} continue
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    incr swapped
+  }
+  puts "Clock gates swapped to SLVT for their enables: $swapped"
+}
