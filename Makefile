@@ -42,7 +42,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place repair cts groute route eco correlation final gds views check_floorplan flow-ci
+.PHONY: synth floorplan global_place place repair cts groute route eco correlation final gds kit_update views check_floorplan flow-ci
 
 # Synthesis in ORFS
 synth:
@@ -96,6 +96,11 @@ route: groute
 eco: route
 	$(call stage,5_3_eco,$(BUILD)/5_2_detail_route.odb $(BUILD)/reports/5_2_drc.rpt flow/eco.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/5_3_eco.odb,\
 	  $(OPENROAD) flow/eco.tcl)
+
+# Banned cells and wire capacitance of the kit update, derived from the installed kit
+kit_update:
+	$(call stage,kit_update,scripts/kit_update.py $(FLOW_HOME)/platforms/asap7/setRC.tcl $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,$(BUILD)/kit_update/dont_use.txt,\
+	  python3 scripts/kit_update.py $(BUILD)/kit_update)
 
 # Wire estimate against extraction on the routed database
 correlation: route

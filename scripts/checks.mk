@@ -5,8 +5,15 @@ OWN_BUILD ?= build/own_checks
 CASE_DB ?= $(FINAL_DB)
 CTS_DB ?= $(CASE_DB)
 OWN_CHECKS := scan_shift reset_x utilization clock_skew vt_share idle_power
-OWN_CASES := scan_stuck_chain reset_unknown_ready utilization_overfull skew_early_macro slvt_heavy power_gates_bypassed
+ECO_CHECKS := $(OWN_CHECKS) banned_cells frozen_layout
+OWN_CASES := scan_stuck_chain reset_unknown_ready utilization_overfull skew_early_macro slvt_heavy power_gates_bypassed \
+  banned_cell_kept frozen_layout_moved_macro frozen_layout_cut_strap
+CHECKS ?= $(OWN_CHECKS)
 export OWN_BUILD
+
+# Kit update beside the final database, and the database that the ECO starts from
+KIT_UPDATE ?= $(dir $(FINAL_DB))kit_update
+FROZEN_DB ?= $(CASE_DB)
 
 # Command of each check, given a database or netlist
 own_command_scan_shift = python3 scripts/scan_shift.py $(1)
@@ -15,6 +22,8 @@ own_command_utilization = CHECK_DB=$(1) openroad -no_init -exit scripts/utilizat
 own_command_clock_skew = CHECK_DB=$(1) openroad -no_init -exit scripts/clock_skew.tcl
 own_command_vt_share = CHECK_DB=$(1) openroad -no_init -exit scripts/vt_share.tcl
 own_command_idle_power = python3 scripts/idle_power.py $(1)
+own_command_banned_cells = CHECK_DB=$(1) BANNED=$(KIT_UPDATE)/dont_use.txt openroad -no_init -exit scripts/banned_cells.tcl
+own_command_frozen_layout = CHECK_DB=$(1) START_DB=$(FROZEN_DB) openroad -no_init -exit scripts/frozen_layout.tcl
 
 # Bad input of each check
 case_check_scan_stuck_chain := scan_shift
@@ -23,14 +32,17 @@ case_check_utilization_overfull := utilization
 case_check_skew_early_macro := clock_skew
 case_check_slvt_heavy := vt_share
 case_check_power_gates_bypassed := idle_power
+case_check_banned_cell_kept := banned_cells
+case_check_frozen_layout_moved_macro := frozen_layout
+case_check_frozen_layout_cut_strap := frozen_layout
 
 # Database that each Tcl case edits
 case_db = $(if $(filter skew_early_macro,$(1)),$(CTS_DB),$(CASE_DB))
 
-.PHONY: own-checks own-cases $(addprefix check_,$(OWN_CHECKS)) $(addprefix case_,$(OWN_CASES))
+.PHONY: own-checks own-cases $(addprefix check_,$(ECO_CHECKS)) $(addprefix case_,$(OWN_CASES))
 
 # One check on the final database
-$(addprefix check_,$(OWN_CHECKS)): check_%:
+$(addprefix check_,$(ECO_CHECKS)): check_%:
 	@mkdir -p $(OWN_BUILD)/logs
 	set -o pipefail; $(call own_command_$*,$(FINAL_DB)) 2>&1 | tee $(OWN_BUILD)/logs/$*.log
 
@@ -38,7 +50,7 @@ $(addprefix check_,$(OWN_CHECKS)): check_%:
 own-checks:
 	@mkdir -p $(OWN_BUILD)/logs
 	@passed=0; failed=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(CHECKS); do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check_$$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "own checks: $$check failed"; fi; \
 	done; \
