@@ -42,7 +42,7 @@ puts "Detailed route took $seconds s"
 puts [format "%-10s %10s %12s %12s" iteration violations elapsed "memory (MB)"]
 set iteration ""
 foreach line [split $text \n] {
-  if {[regexp {Start (\d+)\S* (?:optimization|guide-driven) iteration} $line -> number]} {
+  if {[regexp {Start (\d+)(?:st|nd|rd|th) .*iteration} $line -> number]} {
     set iteration $number
   } elseif {[regexp {Number of violations = (\d+)} $line -> count] && $iteration ne ""} {
     set violations($iteration) $count
