@@ -97,6 +97,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Hold repair added $hold_buffers cells, $near_macros of them within 10 um of a macro"
+
+# Swap late clock gates to SLVT
+# On the routed wires of a6a70e0, 18 gates missed the margin, the reference gates of the window
+# by up to 54 ps, and the swap alone took the worst setup slack to -20 ps. The swap closes the
+# stage, because a repair after it in the same session stops on EST-0104 (inconsistent
+# parasitics state).
+speed_up_late_gates 10
 report_vt_share
 report_design_area
 puts "Stage took [expr {[clock seconds] - $start}] s"

@@ -78,9 +78,6 @@ proc snapshot {} {
 
 lassign [snapshot] cells_before nets_before
 
-# Swap late clock gates to SLVT
-speed_up_late_gates 10
-
 # Buffer the ports
 global_route -start_incremental
 buffer_every_port

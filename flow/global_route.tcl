@@ -56,11 +56,6 @@ puts [format "Before repair: setup %.1f ps at the slow corner, hold %.1f ps slow
   [corner_slack max slow] [corner_slack min slow] [corner_slack min fast]]
 report_tns -max
 
-# Swap late clock gates to SLVT
-# On the routed wires of a6a70e0, 18 gates missed the margin, the reference gates of the window
-# by up to 54 ps, and the swap alone took the worst setup slack to -12 ps.
-speed_up_late_gates 10
-
 # Repair on the routed wires
 # Routed wires are longer than the placement's estimate, most on the long nets to the ports and
 # between the macro rows, so slew, setup and hold are repaired again at both corners. The
