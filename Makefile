@@ -42,7 +42,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place repair cts groute route eco correlation final gds kit_update views check_floorplan flow-ci
+.PHONY: synth floorplan global_place place repair cts groute route eco correlation final gds kit_update kit_eco kit_gds views check_floorplan flow-ci
 
 # Synthesis in ORFS
 synth:
@@ -94,13 +94,24 @@ route: groute
 
 # Repair on extracted wires and routing again of what changed
 eco: route
-	$(call stage,5_3_eco,$(BUILD)/5_2_detail_route.odb $(BUILD)/reports/5_2_drc.rpt flow/eco.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/5_3_eco.odb,\
+	$(call stage,5_3_eco,$(BUILD)/5_2_detail_route.odb $(BUILD)/reports/5_2_drc.rpt flow/eco.tcl flow/eco_lib.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/5_3_eco.odb,\
 	  $(OPENROAD) flow/eco.tcl)
 
 # Banned cells and wire capacitance of the kit update, derived from the installed kit
 kit_update:
 	$(call stage,kit_update,scripts/kit_update.py $(FLOW_HOME)/platforms/asap7/setRC.tcl $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules,$(BUILD)/kit_update/dont_use.txt,\
 	  python3 scripts/kit_update.py $(BUILD)/kit_update)
+
+# Kit-update ECO on the final database
+KIT_UPDATE_FILES := $(addprefix $(BUILD)/kit_update/,dont_use.txt layer_rc.tcl rcx_patterns.rules)
+
+kit_eco: final kit_update
+	$(call stage,7_kit_eco,$(BUILD)/6_final.odb $(KIT_UPDATE_FILES) flow/kit_eco.tcl flow/eco_lib.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/7_kit_eco.odb,\
+	  KIT_UPDATE=$(BUILD)/kit_update $(OPENROAD) flow/kit_eco.tcl)
+
+kit_gds: kit_eco
+	$(call stage,7_gds,$(BUILD)/7_kit_eco.def flow/gds.py,$(BUILD)/7_kit_eco.gds,\
+	  GDS_STAGE=7_kit_eco $(PYTHON_EXE) flow/gds.py)
 
 # Wire estimate against extraction on the routed database
 correlation: route
@@ -141,17 +152,20 @@ ci:
 	$(MAKE) -j2 signoff-sources flow-ci GPL_TIMING_DRIVEN=0
 	$(MAKE) early GPL_TIMING_DRIVEN=0
 
-# Full sign-off and the project's own checks
+# Full sign-off and the own checks of the original and the kit-update builds
 # The own checks run even when the sign-off fails, and either failure fails the target.
 include scripts/checks.mk
 
 # SIGNOFF_FLAGS passes options such as -j or --record to the sign-off.
 SIGNOFF_FLAGS ?= -j 12
 
-signoff: views
+signoff: gds views
 	status=0; \
 	signoff run signoff/giske_tas.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks FINAL_DB=$(BUILD)/6_final.odb || status=1; \
+	signoff run signoff/giske_tas_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks FINAL_DB=$(BUILD)/7_kit_eco.odb FROZEN_DB=$(BUILD)/6_final.odb \
+	  CHECKS="$(ECO_CHECKS)" OWN_BUILD=build/own_checks_eco || status=1; \
 	exit $$status
 
 .PHONY: signoff-sources early ci signoff

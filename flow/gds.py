@@ -11,8 +11,9 @@ import klayout.db as db
 design = "giske_tas"
 build = os.environ.get("BUILD", "build/giske_tas")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-def_file = os.path.join(build, "6_final.def")
-gds_file = os.path.join(build, "6_final.gds")
+stage = os.environ.get("GDS_STAGE", "6_final")
+def_file = os.path.join(build, stage + ".def")
+gds_file = os.path.join(build, stage + ".gds")
 start = time.time()
 
 # Take the reader's layer map from the platform's technology

@@ -7,7 +7,7 @@ CTS_DB ?= $(CASE_DB)
 OWN_CHECKS := scan_shift reset_x utilization clock_skew vt_share idle_power
 ECO_CHECKS := $(OWN_CHECKS) banned_cells frozen_layout
 OWN_CASES := scan_stuck_chain reset_unknown_ready utilization_overfull skew_early_macro slvt_heavy power_gates_bypassed \
-  banned_cell_kept frozen_layout_moved_macro frozen_layout_cut_strap
+  banned_cell_kept kit_banned_cells frozen_layout_moved_macro frozen_layout_cut_strap
 CHECKS ?= $(OWN_CHECKS)
 export OWN_BUILD
 
@@ -33,6 +33,7 @@ case_check_skew_early_macro := clock_skew
 case_check_slvt_heavy := vt_share
 case_check_power_gates_bypassed := idle_power
 case_check_banned_cell_kept := banned_cells
+case_check_kit_banned_cells := banned_cells
 case_check_frozen_layout_moved_macro := frozen_layout
 case_check_frozen_layout_cut_strap := frozen_layout
 
