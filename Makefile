@@ -128,9 +128,12 @@ gds: final
 	  $(PYTHON_EXE) flow/gds.py)
 
 # Hand-off views
-views: gds
-	$(call stage,7_views,$(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/views.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/views/giske_tas_ff.lib,\
-	  $(OPENROAD) flow/views.tcl)
+# The views are written from the database and layout of VIEWS_START, the post-ECO stage.
+VIEWS_START ?= 7_kit_eco
+
+views: kit_gds
+	$(call stage,7_views,$(BUILD)/$(VIEWS_START).odb $(BUILD)/$(VIEWS_START).gds $(BUILD)/kit_update/rcx_patterns.rules flow/views.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/views/giske_tas_ff.lib,\
+	  VIEWS_START=$(VIEWS_START) $(OPENROAD) flow/views.tcl)
 
 # Floorplan and scan targets on the placed design
 check_floorplan: place

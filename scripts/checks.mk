@@ -5,9 +5,9 @@ OWN_BUILD ?= build/own_checks
 CASE_DB ?= $(FINAL_DB)
 CTS_DB ?= $(CASE_DB)
 OWN_CHECKS := scan_shift reset_x utilization clock_skew vt_share idle_power
-ECO_CHECKS := $(OWN_CHECKS) banned_cells frozen_layout
+ECO_CHECKS := $(OWN_CHECKS) banned_cells frozen_layout views
 OWN_CASES := scan_stuck_chain reset_unknown_ready utilization_overfull skew_early_macro slvt_heavy power_gates_bypassed \
-  banned_cell_kept kit_banned_cells frozen_layout_moved_macro frozen_layout_cut_strap
+  banned_cell_kept kit_banned_cells frozen_layout_moved_macro frozen_layout_cut_strap views_missing_pin views_shifted_arc
 CHECKS ?= $(OWN_CHECKS)
 export OWN_BUILD
 
@@ -23,6 +23,7 @@ own_command_clock_skew = CHECK_DB=$(1) openroad -no_init -exit scripts/clock_ske
 own_command_vt_share = CHECK_DB=$(1) openroad -no_init -exit scripts/vt_share.tcl
 own_command_idle_power = python3 scripts/idle_power.py $(1)
 own_command_banned_cells = CHECK_DB=$(1) BANNED=$(KIT_UPDATE)/dont_use.txt openroad -no_init -exit scripts/banned_cells.tcl
+own_command_views = CHECK_DB=$(1) openroad -no_init -exit scripts/check_views.tcl
 own_command_frozen_layout = CHECK_DB=$(1) START_DB=$(FROZEN_DB) openroad -no_init -exit scripts/frozen_layout.tcl
 
 # Bad input of each check
@@ -35,6 +36,8 @@ case_check_power_gates_bypassed := idle_power
 case_check_banned_cell_kept := banned_cells
 case_check_kit_banned_cells := banned_cells
 case_check_frozen_layout_moved_macro := frozen_layout
+case_check_views_missing_pin := views
+case_check_views_shifted_arc := views
 case_check_frozen_layout_cut_strap := frozen_layout
 
 # Database that each Tcl case edits
