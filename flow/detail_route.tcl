@@ -14,9 +14,9 @@ if {![grt::have_routes]} {
   error "5_1_global_route holds no global routes"
 }
 
-# The router runs on 12 threads, pinned so that a rerun repeats exactly. At 8 threads it took
-# about 5 h 20 min and 45 GB at its peak; 12 threads leave cores for other work.
-set_thread_count 12
+# The router runs on 14 threads, pinned so that a rerun repeats exactly. At 8 threads it took
+# about 5 h 20 min and at 12 threads 3 h 49 min, with 45 GB at its peak either way.
+set_thread_count 14
 
 # Keep to the global router's layers
 set_routing_layers -signal M2-M7 -clock M4-M7
