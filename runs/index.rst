@@ -23,6 +23,8 @@ activity-gate-tree     global route stopped    -           -        0        -  
 gate-tree (second)     tree, hold   -21.5      -           +9.1 ps  -        -     33,023
 gate-tree (second)     global route -58.4      -           +3.9 ps  0        -     33,308
 gate-tree (third)      global route -54.3      -           +7.0 ps  0        -     33,179
+gated-route            tree, hold   -33.9      -           +8.3 ps  -        -     32,987
+gated-route            global route -19.3      -           +1.3 ps  0        -     33,214
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except
