@@ -94,7 +94,7 @@ route: groute
 
 # Repair on extracted wires and routing again of what changed
 eco: route
-	$(call stage,5_3_eco,$(BUILD)/5_2_detail_route.odb $(BUILD)/reports/5_2_drc.rpt flow/eco.tcl flow/eco_lib.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/5_3_eco.odb,\
+	$(call stage,5_3_eco,$(BUILD)/5_2_detail_route.odb $(BUILD)/reports/5_2_drc.rpt flow/eco.tcl flow/eco_lib.tcl flow/vt_recover.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/5_3_eco.odb,\
 	  $(OPENROAD) flow/eco.tcl)
 
 # Banned cells and wire capacitance of the kit update, derived from the installed kit
@@ -106,7 +106,7 @@ kit_update:
 KIT_UPDATE_FILES := $(addprefix $(BUILD)/kit_update/,dont_use.txt layer_rc.tcl rcx_patterns.rules)
 
 kit_eco: final kit_update
-	$(call stage,7_kit_eco,$(BUILD)/6_final.odb $(KIT_UPDATE_FILES) flow/kit_eco.tcl flow/eco_lib.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/7_kit_eco.odb,\
+	$(call stage,7_kit_eco,$(BUILD)/6_final.odb $(KIT_UPDATE_FILES) flow/kit_eco.tcl flow/eco_lib.tcl flow/vt_recover.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/7_kit_eco.odb,\
 	  KIT_UPDATE=$(BUILD)/kit_update $(OPENROAD) flow/kit_eco.tcl)
 
 kit_gds: kit_eco

@@ -79,6 +79,14 @@ save_stage 5_3_eco
 # Report timing on the new wires
 read_extraction 5_3_after $platform/rcx_patterns.rules
 report_slacks "After repair"
+
+# Raise thresholds on paths with slack
+# The swaps follow the route and its extraction, because a cell with a new master counts as
+# changed and would have its nets routed again. The three flavours share their layout, so the
+# wires stay, and the database is written again.
+source flow/vt_recover.tcl
+recover_leakage 10 5
+save_stage 5_3_eco
 report_worst_paths
 foreach corner {slow fast} {
   report_tree $corner

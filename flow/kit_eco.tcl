@@ -374,6 +374,23 @@ global_connect
 check_supplies
 check_banned_cells $banned
 save_stage 7_kit_eco
+
+# Report timing after the change
+if {$detail_route} {
+  read_extraction 7_kit_eco_after $rules
+} else {
+  estimate_parasitics -global_routing
+}
+report_slacks "After the kit ECO"
+
+# Raise thresholds on paths with slack
+# The swaps keep every wire, so they follow the route and read its extraction. On estimated
+# wires a swap drops the estimate of its nets, so the test mode leaves them out.
+if {$detail_route} {
+  source flow/vt_recover.tcl
+  recover_leakage 10 5
+  save_stage 7_kit_eco
+}
 write_def $build/7_kit_eco.def
 
 # Write the netlist without fillers and taps, which have no function
@@ -386,14 +403,6 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells [dict keys $physical] $build/7_kit_eco.v
 puts "Wrote $build/7_kit_eco.v"
-
-# Report timing after the change
-if {$detail_route} {
-  read_extraction 7_kit_eco_after $rules
-} else {
-  estimate_parasitics -global_routing
-}
-report_slacks "After the kit ECO"
 report_worst_paths
 foreach corner {slow fast} {
   report_tree $corner

@@ -99,13 +99,16 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean clone of co
 | `make cts` | Clock tree (activity gate at the core centre, designed trunk, leaf trees, balancing), setup repair with propagated clocks, hold repair at FF |
 | `make groute` | Global routing with the clock on M4 to M7, repair of slew, setup and hold on the routed wires, antenna repair |
 | `make route` | Detailed routing on M2 to M7, with M1 for pin access |
-| `make eco` | Repair on the routed database's extracted wires (ports, slew, setup, hold) and routing of the changed nets; not yet read by `make final` (runs/eco.rst) |
+| `make eco` | Repair on the routed database's extracted wires (ports, slew, setup, hold), routing of the changed nets, and leakage recovery by threshold swaps on paths with slack |
 | `make correlation` | Wire capacitance of sample nets on the global-route estimate against extraction of the routed database |
 | `make final` | Fill, final checks, final database, DEF and netlist |
 | `make gds` | GDS streamed by KLayout |
-| `make views` | Hand-off views in build/giske_tas/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC |
-| `make signoff` | Everything above, then the full `signoff run` (options in SIGNOFF_FLAGS, -j 12 by default) and the project's own checks |
-| `make own-checks` | Scan shift, four-state reset, utilization, skew and insertion, SLVT share, idle power on FINAL_DB |
+| `make kit_update` | Banned cells, layer RC and OpenRCX rules of the kit update, derived from the installed kit into build/giske_tas/kit_update |
+| `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, repairs on the updated wire capacitance, changed nets routed again |
+| `make kit_gds` | GDS of the post-ECO database |
+| `make views` | Hand-off views of the post-ECO database in build/giske_tas/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC |
+| `make signoff` | Everything above, then the full `signoff run` and own checks of the original build, and the same for the kit-update build (options in SIGNOFF_FLAGS, -j 12 by default) |
+| `make own-checks` | Scan shift, four-state reset, utilization, skew and insertion, SLVT share, idle power on FINAL_DB; with CHECKS="$(ECO_CHECKS)" also banned cells, frozen layout and views |
 | `make own-cases` | Each own check on its bad input in tests/cases, which it must fail |
 | `make check_floorplan` | Utilization, keep-outs, pin sides, macro orientation by row, chains, layers |
 | `make picture` | Layout picture of the placed design |
