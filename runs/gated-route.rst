@@ -54,4 +54,33 @@ second gate output stage are the next changes to the tree.
 Detailed route
 --------------
 
-Started at 05:56 on 14 threads; the record of its iterations follows when it ends.
+The router ended with no violation after its 14th iteration, in 5,456 s (1 h 31 min) against
+3 h 43 min and 23 violations left in the last run at 12 threads. Pin access took 4 min 40 s.
+Memory peaked at 47.6 GB in the second iteration, so a 24 GB swap file on the cache disk stood
+by and about 4 GB of it was used. The stage's table::
+
+  iteration  violations      elapsed  memory (MB)
+  0               71008     00:17:11     41761.75
+  1               22982     00:22:28     42038.84
+  2               21475     00:15:47     40566.71
+  3                3431     00:09:41     39447.82
+  4                1209     00:03:33     38784.05
+  5                 523     00:01:53     38742.15
+  6                 327     00:01:55     38742.15
+  7                 214     00:01:50     38742.16
+  8                 160     00:01:49     38742.16
+  9                 111     00:01:52     38742.16
+  10                 47     00:01:39     38742.29
+  11                 11     00:01:37     38742.67
+  12                 10     00:00:38     38742.68
+  13                 10     00:00:32     38742.68
+  14                  0     01:25:30     38749.13
+
+The last row's elapsed time is the router's total, since the 14th iteration prints no time of
+its own; by the difference it took about 3 minutes. Against the last run, the first iteration
+found 71,008 markers instead of 81,193 and the fourth 3,431 instead of 4,541, and each of the
+first three iterations took about half as long. Total wire length is 1,414,824 um with
+1,639,163 vias, and check_antennas finds no violation.
+
+Timed in the stage at SS on its extraction read through a SPEF: worst setup slack +33.1 ps
+with no negative slack, and hold +20.6 ps at SS. FF is timed by the repair stage that follows.
