@@ -25,11 +25,11 @@ gate-tree (second)     global route -58.4      -           +3.9 ps  0        -  
 gate-tree (third)      global route -54.3      -           +7.0 ps  0        -     33,179
 gated-route            tree, hold   -33.9      -           +8.3 ps  -        -     32,987
 gated-route            global route -19.3      -           +1.3 ps  0        -     33,214
-gated-route            routed, SS   +33.1      0.000       +20.6 *  0        0     33,214
+gated-route            routed, SS   +33.1      0.000       +20.6 ps 0        0     33,214
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except
-in the detail-route row, where the stage timed SS only. The signoff row is the sign-off's timing
+in the detail-route rows, where the stage timed SS only. The signoff row is the sign-off's timing
 at SS with maximum RC (setup) and FF (hold); the others use the flow's nominal extraction or
 estimates.
 
