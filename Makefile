@@ -93,6 +93,8 @@ route: groute
 	  $(OPENROAD) flow/detail_route.tcl)
 
 # Repair on extracted wires and routing again of what changed
+# Not in the chain to the final database: its router, started in a new session, works over the
+# whole die and found 2.7 million markers in the first 30% of its first iteration.
 eco: route
 	$(call stage,5_3_eco,$(BUILD)/5_2_detail_route.odb $(BUILD)/reports/5_2_drc.rpt flow/eco.tcl flow/eco_lib.tcl flow/vt_recover.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/5_3_eco.odb,\
 	  $(OPENROAD) flow/eco.tcl)
@@ -118,8 +120,8 @@ correlation: route
 	CHECK_DB=$(BUILD)/5_2_detail_route.odb $(OPENROAD) flow/rc_correlation.tcl 2>&1 | tee $(BUILD)/logs/rc_correlation.log
 
 # Fill, final checks and the final database
-final: eco
-	$(call stage,6_final,$(BUILD)/5_3_eco.odb flow/finish.tcl $(STAGE_FILES),$(BUILD)/6_final.odb,\
+final: route
+	$(call stage,6_final,$(BUILD)/5_2_detail_route.odb flow/finish.tcl $(STAGE_FILES),$(BUILD)/6_final.odb,\
 	  $(OPENROAD) flow/finish.tcl)
 
 # GDS streamed by KLayout

@@ -2,7 +2,7 @@
 
 source flow/stage.tcl
 read_slow_corner
-open_stage 5_3_eco
+open_stage 5_2_detail_route
 file mkdir $build/reports
 
 # Fill the rows

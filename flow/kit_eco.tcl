@@ -14,10 +14,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set stage_start [clock seconds]
 
-# Repair and route on 4 threads
-# The router's memory grows with the thread count, and a routed-database session at 8 threads
-# ran out of memory.
-set_thread_count 4
+# Repair and route on 14 threads
+# The router started on a routed database works over the whole die in its first iteration and
+# takes about 48 GB whatever its thread count, as the full route did at 8, 12 and 14 threads, so
+# the stage needs swap beside the machine's 47 GB and gains from every thread.
+set_thread_count 14
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Test switch for a start database that is only globally routed

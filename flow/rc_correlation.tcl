@@ -20,12 +20,13 @@ if {![grt::have_routes]} {
 # Pick the sample nets
 # The longest signal nets and the clock nets with the most wire carry most of the error that
 # matters, and every tenth of the rest keeps short nets in view.
+# The wire's own length reaches Tcl as a pointer, so the span of the net's pins stands for it.
 proc wire_length {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
+  if {[$net getWire] eq "NULL"} {
     return 0
   }
-  return [$wire getLength]
+  set box [$net getTermBBox]
+  return [expr {[$box dx] + [$box dy]}]
 }
 
 set signal {}
@@ -62,10 +63,12 @@ proc wire_cap {name} {
   utl::teeStringBegin
   report_net -digits 4 $name
   set text [utl::teeStringEnd]
-  if {![regexp -line {Wire capacitance:\s*([-\d.eE+]+)} $text -> cap]} {
+  # A net with parasitics from a SPEF reports a range, of which the larger figure is taken.
+  set number {[0-9.]+(?:[eE][-+]?[0-9]+)?}
+  if {![regexp -line "Wire capacitance:\\s*($number)(?:-($number))?" $text -> low high]} {
     error "No wire capacitance for $name in the net report"
   }
-  return $cap
+  return [expr {$high eq "" ? $low : $high}]
 }
 
 set estimate [dict create]
