@@ -84,3 +84,39 @@ first three iterations took about half as long. Total wire length is 1,414,824 u
 
 Timed in the stage at SS on its extraction read through a SPEF: worst setup slack +33.1 ps
 with no negative slack, and hold +20.6 ps at SS. FF is timed by the repair stage that follows.
+
+Estimate against extraction
+---------------------------
+
+``make correlation`` on the routed database (commit a59ecf0) compares each sample net's wire
+capacitance on the global-route estimate of flow/layer_rc.tcl with the kit's extraction. The
+estimate is now the heavier of the two:
+
+============ ======== ======================================= =====================================
+Nets         Sampled  Extracted over estimate                 Longest 20
+============ ======== ======================================= =====================================
+Signal       61       min 0.130, median 0.749, max 1.148      min 0.583, median 0.845, max 1.148
+Clock        20       min 0.539, median 0.834, max 0.918      (all 20 are the longest)
+============ ======== ======================================= =====================================
+
+The factors of 1.35 and 1.21 were taken from the first routed database, where the estimate was
+the lighter by those factors. With M2 kept 35% free, the global router's wires lie higher and
+straighter, and the factors now overshoot by about a quarter on signals and a sixth on the
+clock. The repairs therefore err on the safe side, and the stage's setup of +33.1 ps after
+routing against -19.3 ps on the global route's estimate is the same effect. The factors are left
+as they are in this run. Setting them to about 1.0 and 1.0 would move every stage from placement
+on, and is for the next pass of the flow.
+
+Routed repair
+-------------
+
+``make eco`` (flow/eco.tcl as of 106a93d) read the extraction at both corners (setup +33.0 ps at
+SS, hold +20.6 ps at SS and -3.0 ps at FF), buffered no port and changed or added 84 cells for
+hold, took the wires off 166 nets and cleared the guides of the 120,089 nets that kept theirs.
+Its router, started in this new session on 4 threads, then worked over the whole die: after
+13 min it stood at 30% of its first iteration with 2,769,093 markers and 46 GB of memory, with
+13.6 GB of swap in use, and it was stopped. The repair stage has now failed in this way on two
+routed databases, so the final database is again built from the routed stage, and the hold miss
+of 3.0 ps at FF on nominal extraction is left for the sign-off to judge. A repair that routes
+every net again from its guides (about 1 h 30 min at 14 threads) is the next form of the stage
+to try.
