@@ -175,9 +175,8 @@ signoff: gds views
 
 .PHONY: signoff-sources early ci signoff
 
-# Layout picture of the placed design
-picture: place
-	BUILD=$(BUILD) $(OPENROAD) flow/write_def.tcl
-	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/3_3_detail_place.def runs/placed.png
+# Layout picture of the routed design
+picture: final
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/6_final.def runs/routed.png
 
 .PHONY: picture

@@ -7,7 +7,7 @@ outright book of every month and the implied book of every adjacent calendar spr
 each changed level to the trigger block. It is one flat ASAP7 block, `giske_tas`, clocked at
 900 MHz with a 250 MHz AHB-Lite register port. The chip holds four copies.
 
-![Placed design](runs/placed.png)
+![Routed design](runs/routed.png)
 
 The picture is the placed design of the run in runs/retimed-placement.rst (RTL of commit 7f6a7fa),
 drawn by `make picture` with flow/layout_picture.py.
