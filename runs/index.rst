@@ -26,6 +26,7 @@ gate-tree (third)      global route -54.3      -           +7.0 ps  0        -  
 gated-route            tree, hold   -33.9      -           +8.3 ps  -        -     32,987
 gated-route            global route -19.3      -           +1.3 ps  0        -     33,214
 gated-route            routed, SS   +33.1      0.000       +20.6 ps 0        0     33,214
+signoff (third)        routed, SS   +33.0      0.000       -9.5 ps  0        0     33,214
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except

@@ -9,51 +9,48 @@ each changed level to the trigger block. It is one flat ASAP7 block, `giske_tas`
 
 ![Routed design](runs/routed.png)
 
-The picture is the placed design of the run in runs/retimed-placement.rst (RTL of commit 7f6a7fa),
-drawn by `make picture` with flow/layout_picture.py.
+The picture is the final database of the gated design (runs/gated-route.rst, final stage of
+commit a59ecf0), drawn by `make picture` with flow/layout_picture.py: standard cells in grey
+from their M1 shapes, the ten SRAMs outlined and named, and each signal pin as a red mark on
+the die's edge.
 
 ## Targets and results
 
-The last full sign-off ran on commit c2232db. Since then the RTL gained an activity gate at the
-root of the clk tree and per-slice copies of the window's lookup selects, the outline was frozen
-from the specification's figures, and the power grid, the tree and the wire estimates changed.
-That design has run through the tree and the global route only, so its figures are estimates
-until it is routed and signed off again. Each row names the run and commit of its figure.
+The figures come from one `signoff run signoff/giske_tas.toml -j 10 --record` of the final
+database of commit a59ecf0 (runs/signoff.rst, third run), and from the project's own checks on
+the same database, unless a row names another run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Delta throughput | one every 2 cycles | 2.000 cycles | sign-off bench, workload run, 10a2b77 |
-| Full rebuild | 96 cycles | 72 cycles | sign-off bench, rebuild run, 10a2b77 |
-| Delta to first update | 22 cycles | 20 cycles (worst, next-spread case) | sign-off bench, latency run, 10a2b77 |
-| Line and branch coverage | 90% | 100% lines, 99.3% branches | sign-off coverage, 10a2b77 |
-| Mutants caught | 85% all, 70% control | 96.7%, 95.0% (two survivors, below) | sign-off mutants, 10a2b77 |
+| Delta throughput, rebuild, latency | 2, 96, 22 cycles | interval 2, rebuild 72, latency 20 cycles; first delta after idle woken in 2 | sign-off bench, a59ecf0 |
+| Line and branch coverage | 90% | 100% lines, 99.3% branches | sign-off coverage, a59ecf0 |
+| Mutants caught | 85% all, 70% control | 96.7% all, 95.0% control (two survivors, below) | sign-off mutants, a59ecf0 |
 | Size | about 50,000 instances, sign-off ceiling 150,000 | 106,311 synthesized cells at depth 6 | ORFS synthesis, 8c8857a |
-| Outline | die 57,831 to 57,832 um2 | 313.146 x 184.680 um, 57,831.8 um2, cells at 52.34% of the core | floorplan stage, 8c8857a |
-| clk 900 MHz, HCLK 250 MHz after routing | slack >= 0 | last sign-off at SS with maximum RC: setup -115.7 ps, hold -4.7 ps at FF; not met. New design: -54.3 ps at SS and +7.0 ps at FF on the global-route estimate, not routed | runs/signoff.rst, c2232db; runs/activity-gate-tree.rst, a6a70e0 |
-| Skew, insertion delay | 80 ps, 350 ps | last sign-off 123.2 ps and 395.1 ps on extracted wires; new tree 53.1 ps and 375.2 ps at SS on the tree stage's estimate (81.6 ps and 415.8 ps on the global route's), not met | runs/signoff.rst, c2232db; runs/activity-gate-tree.rst, a6a70e0 |
-| SLVT share | 25% of cells | 4.6% after the tree | runs/activity-gate-tree.rst, 4b84fe1 |
-| Idle power | 15% of full load | 14.3% at SS, 4.5% at TT on the tree database with the gate (placement estimates), too little margin for the ECO; 32.7% at SS before the gate | runs/activity-gate-tree.rst, 4b84fe1; runs/signoff.rst, c2232db |
-| Static IR drop | 2.5% per rail | last sign-off 3.62% VDD, 3.92% VSS at the SRAM pins; about 0.6% with the new grid in an own analysis of the placed design, not the sign-off's | runs/signoff.rst, c2232db; 337b7bf |
-| Kit-update ECO | no banned cells, targets met | not started | open |
+| Outline | die 57,831 to 57,832 um2 | 313.146 x 184.680 um, 57,831.8 um2, cells at 52.34% of the core at the start | floorplan stage, 8c8857a |
+| clk 900 MHz, HCLK 250 MHz after routing | slack >= 0 | setup +33.0 ps at SS with maximum RC, met; hold -9.5 ps at FF on 3 scan_in paths, not met | sign-off slack, a59ecf0 |
+| Slew | 320 ps | 50 pins over at SS, worst 347.4 ps; not met | sign-off electrical, a59ecf0 |
+| Clock-pin slew | 60 ps at TT | 8 of 18,217 pins over, worst 98.3 ps; not met | sign-off clocks, a59ecf0 |
+| Skew, insertion delay | 80 ps, 350 ps at SS | 94.1 ps and 413.7 ps over 18,140 sinks on extracted wires; not met | own clock_skew, a59ecf0 |
+| SLVT share | 25% of cells | 4.60% | own vt_share, a59ecf0 |
+| Idle power | 15% of full load | 14.1% at SS, 4.6% at TT, leakage 80% of idle at SS; met with little margin | own idle_power, a59ecf0 |
+| Static IR drop | 2.5% per rail | 0.52% VDD, 0.57% VSS, worst at the TAS SRAM pins; met | sign-off ir, a59ecf0 |
+| DRC, routing | no marker, no open or short | DRC clean on the judged rules (the supply via stacks' M6.W.2 and V7.M7.EN.1 markers are gone); routing with no violation, open or short | sign-off drc and routing, a59ecf0 |
+| Kit-update ECO | no banned cells, targets met | 48 banned dummy loads found in the final netlist and swapped in a trial; setup at SS +6.6 ps under the new capacitance before repair; the ECO's reroute does not work yet, so no post-ECO database | runs/kit-update.rst, a59ecf0 |
 
-The block is not signed off. The RTL froze at commit 7f6a7fa and changed once since, at
-8c8857a, with the idle-power report and the sign-off's worst setup path as its reasons. The
-outline is frozen at the specification's die of 313.146 x 184.680 um, and the floorplan stops
-when the cells need more than the starting utilization. The last complete pass, of commit
-c2232db, was routed to GDS (detailed routing stopped at its limit of 20 iterations with 23
-violations left, runs/detail-route.rst), wrote every view, and ran one `make signoff` of every
-check in both modes at every corner: SIGNOFF OPEN, 22 checks pass, and every item of the six
-that fail stands in signoff/pending (runs/signoff.rst). Those rows still carry that run's
-figures. The changes since aim at its misses: the activity gate at idle power, the selects at
-the worst setup path, the grid at the drop and at the M6 and V7 rule markers of the supply via
-stacks, port buffers after placement at the 62 unbuffered ports, wire estimates scaled to
-extraction at the slew and hold misses that the repairs did not see, and the tree at skew and
-insertion. Which of these hold must be shown by the next routed run and sign-off.
+The block is not signed off. The sign-off ended in SIGNOFF FAIL: 21 checks pass; slack, electrical and clocks fail on open items, and routing, ir, drc and lvs failed only because the pending list still held rows of the earlier run under which nothing fails now. Those rows are removed, and every item that fails stands in signoff/pending with its figure. The clock-pin slew rows are new, so a rerun with this list should end in SIGNOFF OPEN; it has not been run. Against the last full pass of c2232db, setup at SS went from
+-115.7 ps to met, the static drop from 3.62% and 3.92% to within 2.5%, the 62 unbuffered ports
+to none, the router's 23 violations and 6 shorts to none, and idle power from 32.7% to 14.1% at
+SS. What stands open is a hold miss of 9.5 ps at FF on three scan input paths, 50 pins over the
+slew limit, the clock tree's insertion delay and skew and 8 clock pins over 60 ps of slew, and
+the whole kit-update ECO.
 
-`make eco` repairs ports, slew, setup and hold on the routed database's extracted wires and
-routes the changed nets, now at 4 threads. On the last routed database its router, started in a
-new session, worked over the whole die and ran out of memory at 8 threads, so no repaired
-database exists yet and `make final` does not read the stage (runs/eco.rst).
+The routed repair stage (`make eco`) adds the hold buffers and the slew repairs, but its router,
+started in a new session on the routed database, works over the whole die: on this database it
+found 2.7 million markers in the first 30% of its first iteration at 48 GB, and was stopped
+(runs/gated-route.rst). The final database is therefore built from the routed stage, and the
+kit-update ECO, which routes its changes the same way, has not run end to end
+(runs/kit-update.rst). A repair that routes every net again from the global router's guides, as
+the routed stage does in about 1 h 30 min at 14 threads, is the next form of both stages.
 
 Two mutants survive the bench, both in logic that changes no output: a bit of the emitter's
 comparison against the second row-queue entry, which can only delay a book read by a cycle once the
@@ -67,11 +64,11 @@ UNDERFLOWS counter's clock-gate enable, which leaves the gate open but the regis
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, with the SRAM, clock-gate and synchronizer wrappers |
 | tb/ | Self-checking testbench, reference model and the SRAM's behavioural model |
-| doc/ | Specification, interface guide and design review |
+| doc/ | Specification, interface guide, integration guide and design review |
 | constraints/ | func and shift constraints |
 | flow/ | ORFS synthesis settings and the project's own OpenROAD stages |
 | signoff/ | Sign-off configuration, the locked limits and the pending list |
-| scripts/ | The project's own checks: scan shift, four-state reset, utilization, skew and insertion, SLVT share, idle power |
+| scripts/ | The project's own checks (scan shift, four-state reset, utilization, skew and insertion, SLVT share, idle power, banned cells, frozen layout, views) and the kit-update derivation |
 | runs/ | Run table and run records |
 | tests/cases/ | Bad inputs that the project's own checks are seen to fail on |
 
@@ -99,7 +96,7 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean clone of co
 | `make cts` | Clock tree (activity gate at the core centre, designed trunk, leaf trees, balancing), setup repair with propagated clocks, hold repair at FF |
 | `make groute` | Global routing with the clock on M4 to M7, repair of slew, setup and hold on the routed wires, antenna repair |
 | `make route` | Detailed routing on M2 to M7, with M1 for pin access |
-| `make eco` | Repair on the routed database's extracted wires (ports, slew, setup, hold), routing of the changed nets, and leakage recovery by threshold swaps on paths with slack |
+| `make eco` | Repair on the routed database's extracted wires (ports, slew, setup, hold), routing of the changed nets, and leakage recovery by threshold swaps on paths with slack; not read by `make final`, since its router works over the whole die (runs/gated-route.rst) |
 | `make correlation` | Wire capacitance of sample nets on the global-route estimate against extraction of the routed database |
 | `make final` | Fill, final checks, final database, DEF and netlist |
 | `make gds` | GDS streamed by KLayout |
@@ -111,7 +108,7 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean clone of co
 | `make own-checks` | Scan shift, four-state reset, utilization, skew and insertion, SLVT share, idle power on FINAL_DB; with CHECKS="$(ECO_CHECKS)" also banned cells, frozen layout and views |
 | `make own-cases` | Each own check on its bad input in tests/cases, which it must fail |
 | `make check_floorplan` | Utilization, keep-outs, pin sides, macro orientation by row, chains, layers |
-| `make picture` | Layout picture of the placed design |
+| `make picture` | Layout picture of the routed design |
 
 Each stage writes its database under build/giske_tas/ and runs again only when the content of its
 inputs changes. build/ may be a link to a cache folder.
