@@ -92,12 +92,15 @@ route: groute
 	$(call stage,5_2_detail_route,$(BUILD)/5_1_global_route.odb flow/detail_route.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/5_2_detail_route.odb,\
 	  $(OPENROAD) flow/detail_route.tcl)
 
-# Repair on extracted wires and routing again of what changed
-# Not in the chain to the final database: its router, started in a new session, works over the
-# whole die and found 2.7 million markers in the first 30% of its first iteration.
+# Repair on extracted wires, then a detailed route of every signal net from its guides, and
+# threshold recovery on the saved route with the SPEF that its session extracted
+ECO_FILES := flow/eco_lib.tcl flow/vt_recover.tcl flow/corners.tcl $(STAGE_FILES)
+
 eco: route
-	$(call stage,5_3_eco,$(BUILD)/5_2_detail_route.odb $(BUILD)/reports/5_2_drc.rpt flow/eco.tcl flow/eco_lib.tcl flow/vt_recover.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/5_3_eco.odb,\
+	$(call stage,5_3_eco_route,$(BUILD)/5_2_detail_route.odb flow/eco.tcl $(ECO_FILES),$(BUILD)/5_3_eco_route.odb,\
 	  $(OPENROAD) flow/eco.tcl)
+	$(call stage,5_4_recover,$(BUILD)/5_3_eco_route.odb $(BUILD)/reports/5_3_after.spef flow/recover.tcl $(ECO_FILES),$(BUILD)/5_4_recover.odb,\
+	  RECOVER_FROM=5_3_eco_route RECOVER_SPEF=$(BUILD)/reports/5_3_after.spef RECOVER_TO=5_4_recover $(OPENROAD) flow/recover.tcl)
 
 # Banned cells and wire capacitance of the kit update, derived from the installed kit
 kit_update:
@@ -108,8 +111,11 @@ kit_update:
 KIT_UPDATE_FILES := $(addprefix $(BUILD)/kit_update/,dont_use.txt layer_rc.tcl rcx_patterns.rules)
 
 kit_eco: final kit_update
-	$(call stage,7_kit_eco,$(BUILD)/6_final.odb $(KIT_UPDATE_FILES) flow/kit_eco.tcl flow/eco_lib.tcl flow/vt_recover.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/7_kit_eco.odb,\
+	$(call stage,7_kit_eco_route,$(BUILD)/6_final.odb $(KIT_UPDATE_FILES) flow/kit_eco.tcl $(ECO_FILES),$(BUILD)/7_kit_eco_route.odb,\
 	  KIT_UPDATE=$(BUILD)/kit_update $(OPENROAD) flow/kit_eco.tcl)
+	$(call stage,7_kit_eco,$(BUILD)/7_kit_eco_route.odb $(BUILD)/reports/7_kit_eco_after.spef $(BUILD)/kit_update/dont_use.txt flow/recover.tcl $(ECO_FILES),$(BUILD)/7_kit_eco.odb,\
+	  RECOVER_FROM=7_kit_eco_route RECOVER_SPEF=$(BUILD)/reports/7_kit_eco_after.spef RECOVER_TO=7_kit_eco \
+	  RECOVER_WRITE_VIEWS=1 BANNED_CELLS=$(BUILD)/kit_update/dont_use.txt $(OPENROAD) flow/recover.tcl)
 
 kit_gds: kit_eco
 	$(call stage,7_gds,$(BUILD)/7_kit_eco.def flow/gds.py,$(BUILD)/7_kit_eco.gds,\
@@ -120,8 +126,8 @@ correlation: route
 	CHECK_DB=$(BUILD)/5_2_detail_route.odb $(OPENROAD) flow/rc_correlation.tcl 2>&1 | tee $(BUILD)/logs/rc_correlation.log
 
 # Fill, final checks and the final database
-final: route
-	$(call stage,6_final,$(BUILD)/5_2_detail_route.odb flow/finish.tcl $(STAGE_FILES),$(BUILD)/6_final.odb,\
+final: eco
+	$(call stage,6_final,$(BUILD)/5_4_recover.odb flow/finish.tcl $(STAGE_FILES),$(BUILD)/6_final.odb,\
 	  $(OPENROAD) flow/finish.tcl)
 
 # GDS streamed by KLayout

@@ -75,12 +75,15 @@ proc bar_banned_cells {banned} {
 # repaired at the slow corner with SLVT offered as after placement, and the margin covers the
 # change from the estimate of new and moved nets to their extraction. SLVT is offered before the
 # barred patterns are set again, so that the barred SLVT cells stay barred. Hold is repaired at
-# both corners without SLVT.
+# both corners without SLVT. The hold margin covers the gap between the flow's extraction and
+# the sign-off's at FF: on the routed stage the flow read -3.0 ps where the sign-off read
+# -9.5 ps on a scan input path (runs/signoff.rst). The slew margin covers the change of the
+# rerouted wires.
 proc repair_on_wires {{banned {}}} {
   bar_cells
   bar_banned_cells $banned
   free_scan_enable
-  repair_design -slew_margin 5 -cap_margin 5
+  repair_design -slew_margin 10 -cap_margin 10
   hold_scan_enable
 
   # Swap late clock gates to SLVT
@@ -97,7 +100,7 @@ proc repair_on_wires {{banned {}}} {
 
   bar_cells
   bar_banned_cells $banned
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 12
 }
 
 # Legalize the new and changed cells
@@ -173,35 +176,83 @@ proc destroy_wires {nets} {
   puts "Wires taken off [dict size $nets] nets, $destroyed of which had wires"
 }
 
-# Keep the routed nets out of the router's work
-# In a new session the router routes every net that has guides, wired or not: with all guides
-# kept, it took every guide of the design into track assignment. Nets that keep their wires
-# lose their guides, so that only the open nets are routed.
-proc clear_routed_guides {} {
-  set cleared 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-      incr cleared
+# Route every signal net again from its guides
+# A router started in a new session on a routed database works over the whole die at the pace
+# and memory of a route from nothing, whether the unchanged nets keep their guides or not
+# (runs/eco.rst, runs/gated-route.rst). So every signal wire is taken off and the router
+# starts from the guides: the unchanged nets keep those of the global-route stage, and the
+# changed ones have those of the incremental global route. Supply nets keep their wires.
+# The router runs on 14 pinned threads as in the routing stage, so that a rerun repeats.
+# The reports are named after the prefix, as prefix_drc.rpt and prefix_antennas.rpt.
+proc reroute_from_guides {prefix} {
+  global build
+  set block [ord::get_db_block]
+  set destroyed 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+      lappend unguided [$net getName]
     }
   }
-  puts "Guides cleared on $cleared routed nets"
-}
-
-# Route the open nets and check them
-# The reports are named after the prefix, as prefix_drc.rpt and prefix_antennas.rpt.
-proc route_open_nets {prefix} {
-  global build
+  puts "Wires taken off $destroyed signal nets"
+  if {[llength $unguided]} {
+    error "[llength $unguided] nets with two or more pins have no guides: [join [lrange $unguided 0 9] {, }]"
+  }
+  set_thread_count 14
   set start [clock seconds]
-  detailed_route -output_drc $build/reports/${prefix}_drc.rpt -droute_end_iter 20 -verbose 1
-  puts "Detailed routing took [expr {[clock seconds] - $start}] s"
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $build/reports/${prefix}_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  set seconds [expr {[clock seconds] - $start}]
+  if {$failed} {
+    error "Detailed routing stopped after $seconds s: $message"
+  }
+  puts "Detailed routing took $seconds s"
+  puts [format "%-10s %10s %12s %12s" iteration violations elapsed "memory (MB)"]
+  set iteration ""
+  foreach line [split $text \n] {
+    if {[regexp {Start (\d+)(?:st|nd|rd|th) .*iteration} $line -> number]} {
+      set iteration $number
+    } elseif {[regexp {Number of violations = (\d+)} $line -> count] && $iteration ne ""} {
+      set violations($iteration) $count
+    } elseif {[regexp {elapsed time = ([0-9:]+), memory = ([0-9.]+) \(MB\)} $line -> elapsed memory] && $iteration ne ""} {
+      set times($iteration) [list $elapsed $memory]
+    }
+  }
+  foreach iteration [lsort -integer [array names violations]] {
+    lassign [expr {[info exists times($iteration)] ? $times($iteration) : {- -}}] elapsed memory
+    puts [format "%-10s %10d %12s %12s" $iteration $violations($iteration) $elapsed $memory]
+  }
   set left [detailed_route_num_drvs]
   puts "Routing violations left: $left, listed in $build/reports/${prefix}_drc.rpt"
   if {![design_is_routed]} {
     error "Some nets are not routed"
   }
   check_antennas -report_file $build/reports/${prefix}_antennas.rpt
+}
+
+# List the clock pins whose slew at a corner is over a limit, in ps
+proc report_clock_pin_slew {limit {corner slow}} {
+  set over {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      lappend over [list [get_full_name $pin] $slew]
+    }
+  }
+  puts "Clock pins over $limit ps of slew: [llength $over]"
+  foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 19] {
+    puts [format "  %-60s %7.1f" {*}$entry]
+  }
 }
 
 # Read the kit update's banned cells, one master a line

@@ -2,7 +2,7 @@
 
 source flow/stage.tcl
 read_slow_corner
-open_stage 5_2_detail_route
+open_stage 5_4_recover
 file mkdir $build/reports
 
 # Fill the rows

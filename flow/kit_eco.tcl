@@ -15,9 +15,9 @@ set db [ord::get_db]
 set stage_start [clock seconds]
 
 # Repair and route on 14 threads
-# The router started on a routed database works over the whole die in its first iteration and
-# takes about 48 GB whatever its thread count, as the full route did at 8, 12 and 14 threads, so
-# the stage needs swap beside the machine's 47 GB and gains from every thread.
+# The router routes every signal net again from its guides and takes about 48 GB whatever its
+# thread count, as the full route did at 8, 12 and 14 threads, so the stage needs swap beside
+# the machine's 47 GB and gains from every thread.
 set_thread_count 14
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -364,17 +364,16 @@ if {[dict size $fillers]} {
   filler_placement [dict keys $fillers]
 }
 
-# Route the open nets
+# Route every signal net in detail from its guides
 if {$detail_route} {
-  clear_routed_guides
-  route_open_nets 7_kit_eco
+  reroute_from_guides 7_kit_eco
 } else {
   puts "Detailed routing left out (ECO_SKIP_DETAIL_ROUTE)"
 }
 global_connect
 check_supplies
 check_banned_cells $banned
-save_stage 7_kit_eco
+save_stage 7_kit_eco_route
 
 # Report timing after the change
 if {$detail_route} {
@@ -384,26 +383,9 @@ if {$detail_route} {
 }
 report_slacks "After the kit ECO"
 
-# Raise thresholds on paths with slack
-# The swaps keep every wire, so they follow the route and read its extraction. On estimated
-# wires a swap drops the estimate of its nets, so the test mode leaves them out.
-if {$detail_route} {
-  source flow/vt_recover.tcl
-  recover_leakage 10 5
-  save_stage 7_kit_eco
-}
-write_def $build/7_kit_eco.def
-
-# Write the netlist without fillers and taps, which have no function
-set physical [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-    dict set physical [$master getName] 1
-  }
-}
-write_verilog -remove_cells [dict keys $physical] $build/7_kit_eco.v
-puts "Wrote $build/7_kit_eco.v"
+# The extraction rewrote the wires in memory, so the database is not saved again. The
+# threshold recovery reads the saved stage with the SPEF just written (flow/recover.tcl),
+# and writes the post-ECO database, DEF and netlist.
 report_worst_paths
 foreach corner {slow fast} {
   report_tree $corner
