@@ -120,3 +120,80 @@ routed databases, so the final database is again built from the routed stage, an
 of 3.0 ps at FF on nominal extraction is left for the sign-off to judge. A repair that routes
 every net again from its guides (about 1 h 30 min at 14 threads) is the next form of the stage
 to try.
+
+Routed repair, routed again from the guides (commit 7b0ab73)
+------------------------------------------------------------
+
+``make eco`` as of commit 7b0ab73 (flow/eco.tcl, flow/eco_lib.tcl) starts from the routed stage
+above. It read the extraction at both corners (setup +33.0 ps at SS, hold +20.6 ps at SS and
+-3.0 ps at FF, the same figures as the last attempt), buffered no port, repaired slew on
+11 nets with 11 buffers at a slew margin of 10%, found no setup miss, and inserted 1,928 hold
+buffers for 1,909 endpoints at a hold margin of 12 ps (the flow's worst of -3.0 ps at FF sat
+6.5 ps above the sign-off's -9.5 ps on a scan input path). The hold buffers added 0.4% of
+area; 1,939 cells were added or changed in all and none was removed, and the legaliser moved
+none of the locked cells. The incremental global route then gave guides to the 3,864 changed
+nets, and every one of the 118,025 signal wires was taken off, so that the router started from
+the guides of every signal net, as the routing stage does. No net with two or more pins was
+left without guides.
+
+The router, at 14 threads, ended after its 20th iteration with 6 violations, in 6,271 s
+(1 h 45 min); memory peaked at 47.8 GB in the first iteration, with about 6 GB of swap in use.
+Its table (the last row's time is the router's total, as in the routing stage)::
+
+  iteration  violations      elapsed  memory (MB)
+  0               71743     00:15:38     44474.86
+  1               23386     00:20:31     41899.79
+  2               20921     00:15:55     39278.89
+  3                3578     00:09:16     39587.39
+  4                1419     00:03:01     39151.50
+  5                 776     00:02:18     38743.67
+  6                 493     00:02:07     38245.06
+  7                 388     00:01:59     38245.09
+  8                 320     00:03:28     38245.09
+  9                 248     00:03:36     38245.09
+  10                147     00:04:03     38245.37
+  11                 91     00:03:39     38245.37
+  12                 64     00:02:39     38245.61
+  13                 42     00:01:48     38245.63
+  14                 29     00:01:09     38245.63
+  15                 11     00:00:52     38245.64
+  16                 11     00:00:33     38245.64
+  17                 10     00:05:05     38053.98
+  18                  6     00:00:29     38053.98
+  19                  6     00:00:27     38053.98
+  20                  6     01:39:23     37921.28
+
+The six left (build/giske_tas/reports/5_3_drc.rpt) are three M2 shorts and three spacing
+markers to the supply on M3 and M4, five of them at x 109 to 110 um, y 106 to 115 um, beside
+the SRAM pins that u_ingress reads, where the first route of the ungated design left its 23,
+and one in u_rebuild at (163.5, 86.5) um. The routing stage's route of the same placement
+without the hold buffers ended with none, so the 1,928 buffers are the likely cause of the
+added crowding there. The remedy that the stage does not have yet is a second detailed route
+in the same session, after taking off the wires of the nets in the markers, which the router
+then routes incrementally.
+
+Timed in the stage at both corners on the extraction of the new wires, read through a SPEF:
+setup +4.7 ps at SS (the worst path now u_rebuild capture_task to a u_window captured bitmap
+register), hold +27.0 ps at SS and +5.5 ps at FF, and one pin over the slew limit at SS
+(u_ingress/_14526_/A at 322.9 ps). The tree reads 412.8 ps of insertion and 93.1 ps of skew at
+SS, as before the repair. 213 clock pins read over 55 ps of slew at SS, the worst the clock pins
+of the trunk's gate copies at 121 to 125 ps.
+
+Extraction rewrites the wires in memory: on the routed stage, 7,702,510 wire entries became
+1,449,027 after extract_parasitics (a probe that counted them before and after), the router's
+patches among them. A session that extracts therefore saves nothing after the extraction, and
+the threshold recovery of flow/vt_recover.tcl now runs as a stage of its own (flow/recover.tcl,
+5_4_recover), on the saved route and the SPEF of its session. The earlier form of the repair
+saved again after its extraction, and so did the kit-update ECO; neither was ever used for a
+final database.
+
+Recovery on the saved route (5_4_recover) read setup +4.7 ps at SS and hold +5.5 ps at FF
+from the SPEF, swapped cells in three passes and single trials, and cut leakage at SS from
+2.9948 to 2.8232 mW (the cells' share from 1.7058 to 1.5342 mW, 10.1% less), ending at setup
++5.1 ps. The final stage then filled the rows and found no antenna violation.
+
+Own checks on that final database (make own-checks, commit 7b0ab73): scan_shift passes (16 of
+16 chains), reset_x passes, utilization 43.19% of the core outside the macros, vt_share 3.20%
+SLVT, idle_power 13.5% at SS and 4.5% at TT (leakage 78.4% of idle at SS), all passing;
+clock_skew fails with 93.1 ps of skew and 412.8 ps of insertion over 18,140 sinks. No sign-off
+has run on this database.

@@ -27,6 +27,7 @@ gated-route            tree, hold   -33.9      -           +8.3 ps  -        -  
 gated-route            global route -19.3      -           +1.3 ps  0        -     33,214
 gated-route            routed, SS   +33.1      0.000       +20.6 ps 0        0     33,214
 signoff (third)        routed, SS   +33.0      0.000       -9.5 ps  0        0     33,214
+gated-route (eco)      routed, SS   +4.7       0.000       +5.5 ps  0        6     33,357
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except

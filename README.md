@@ -9,8 +9,8 @@ each changed level to the trigger block. It is one flat ASAP7 block, `giske_tas`
 
 ![Routed design](runs/routed.png)
 
-The picture is the final database of the gated design (runs/gated-route.rst, final stage of
-commit a59ecf0), drawn by `make picture` with flow/layout_picture.py: standard cells in grey
+The picture is the final database of the gated design after the routed repair
+(runs/gated-route.rst, final stage of commit 7b0ab73), drawn by `make picture` with flow/layout_picture.py: standard cells in grey
 from their M1 shapes, the ten SRAMs outlined and named, and each signal pin as a red mark on
 the die's edge.
 
@@ -35,7 +35,7 @@ the same database, unless a row names another run.
 | Idle power | 15% of full load | 14.1% at SS, 4.6% at TT, leakage 80% of idle at SS; met with little margin | own idle_power, a59ecf0 |
 | Static IR drop | 2.5% per rail | 0.52% VDD, 0.57% VSS, worst at the TAS SRAM pins; met | sign-off ir, a59ecf0 |
 | DRC, routing | no marker, no open or short | DRC clean on the judged rules (the supply via stacks' M6.W.2 and V7.M7.EN.1 markers are gone); routing with no violation, open or short | sign-off drc and routing, a59ecf0 |
-| Kit-update ECO | no banned cells, targets met | 48 banned dummy loads found in the final netlist and swapped in a trial; setup at SS +6.6 ps under the new capacitance before repair; the ECO's reroute does not work yet, so no post-ECO database | runs/kit-update.rst, a59ecf0 |
+| Kit-update ECO | no banned cells, targets met | 48 banned dummy loads found in the final netlist and swapped in a trial; setup at SS +6.6 ps under the new capacitance before repair; the ECO has not run end to end, so there is no post-ECO database (its reroute form ran in the routed repair of 7b0ab73) | runs/kit-update.rst, a59ecf0 |
 
 The block is not signed off. The sign-off ended in SIGNOFF FAIL: 21 checks pass; slack, electrical and clocks fail on open items, and routing, ir, drc and lvs failed only because the pending list still held rows of the earlier run under which nothing fails now. Those rows are removed, and every item that fails stands in signoff/pending with its figure. The clock-pin slew rows are new, so a rerun with this list should end in SIGNOFF OPEN; it has not been run. Against the last full pass of c2232db, setup at SS went from
 -115.7 ps to met, the static drop from 3.62% and 3.92% to within 2.5%, the 62 unbuffered ports
@@ -44,13 +44,18 @@ SS. What stands open is a hold miss of 9.5 ps at FF on three scan input paths, 5
 slew limit, the clock tree's insertion delay and skew and 8 clock pins over 60 ps of slew, and
 the whole kit-update ECO.
 
-The routed repair stage (`make eco`) adds the hold buffers and the slew repairs, but its router,
-started in a new session on the routed database, works over the whole die: on this database it
-found 2.7 million markers in the first 30% of its first iteration at 48 GB, and was stopped
-(runs/gated-route.rst). The final database is therefore built from the routed stage, and the
-kit-update ECO, which routes its changes the same way, has not run end to end
-(runs/kit-update.rst). A repair that routes every net again from the global router's guides, as
-the routed stage does in about 1 h 30 min at 14 threads, is the next form of both stages.
+The routed repair stage (`make eco`) now takes every signal wire off after its repair and routes
+again from the guides, and the final database is built from it. On commit 7b0ab73 it added
+1,928 hold buffers at a 12 ps margin and 11 slew buffers, and its router ended after 20
+iterations in 1 h 45 min with 6 violations, five of them beside the SRAM pins that u_ingress
+reads. On its own extraction the flow then read setup +4.7 ps at SS, hold +27.0 ps at SS and
++5.5 ps at FF, and one pin at 322.9 ps of slew; threshold recovery then cut the cells' leakage
+at SS by 10.1% (runs/gated-route.rst). The own checks on it pass except clock_skew (93.1 ps
+and 412.8 ps), with idle power at 13.5% at SS and 4.5% at TT. This final database has not been through the sign-off:
+the figures in the table above are those of a59ecf0, whose final database was built from the
+routed stage without the repair. The sign-off's routing check will fail on its 6 router
+markers, which have no pending row, since no sign-off has named them yet. The kit-update ECO routes its changes the same way but has not
+run end to end (runs/kit-update.rst).
 
 Two mutants survive the bench, both in logic that changes no output: a bit of the emitter's
 comparison against the second row-queue entry, which can only delay a book read by a cycle once the
@@ -96,12 +101,12 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean clone of co
 | `make cts` | Clock tree (activity gate at the core centre, designed trunk, leaf trees, balancing), setup repair with propagated clocks, hold repair at FF |
 | `make groute` | Global routing with the clock on M4 to M7, repair of slew, setup and hold on the routed wires, antenna repair |
 | `make route` | Detailed routing on M2 to M7, with M1 for pin access |
-| `make eco` | Repair on the routed database's extracted wires (ports, slew, setup, hold), routing of the changed nets, and leakage recovery by threshold swaps on paths with slack; not read by `make final`, since its router works over the whole die (runs/gated-route.rst) |
+| `make eco` | Repair on the routed database's extracted wires (ports, slew, setup, hold), global routing of the changed nets and a detailed route of every signal net from its guides (5_3_eco_route), then leakage recovery by threshold swaps on paths with slack (5_4_recover, flow/recover.tcl) |
 | `make correlation` | Wire capacitance of sample nets on the global-route estimate against extraction of the routed database |
 | `make final` | Fill, final checks, final database, DEF and netlist |
 | `make gds` | GDS streamed by KLayout |
 | `make kit_update` | Banned cells, layer RC and OpenRCX rules of the kit update, derived from the installed kit into build/giske_tas/kit_update |
-| `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, repairs on the updated wire capacitance, changed nets routed again |
+| `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, repairs on the updated wire capacitance, every signal net routed again from its guides (7_kit_eco_route), then leakage recovery (7_kit_eco) |
 | `make kit_gds` | GDS of the post-ECO database |
 | `make views` | Hand-off views of the post-ECO database in build/giske_tas/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC |
 | `make signoff` | Everything above, then the full `signoff run` and own checks of the original build, and the same for the kit-update build (options in SIGNOFF_FLAGS, -j 12 by default) |
