@@ -111,7 +111,7 @@ kit_update:
 KIT_UPDATE_FILES := $(addprefix $(BUILD)/kit_update/,dont_use.txt layer_rc.tcl rcx_patterns.rules)
 
 kit_eco: final kit_update
-	$(call stage,7_kit_eco_route,$(BUILD)/6_final.odb $(KIT_UPDATE_FILES) flow/kit_eco.tcl $(ECO_FILES),$(BUILD)/7_kit_eco_route.odb,\
+	$(call stage,7_kit_eco_route,$(BUILD)/6_final.odb $(KIT_UPDATE_FILES) flow/kit_eco.tcl flow/route_markers.tcl $(ECO_FILES),$(BUILD)/7_kit_eco_route.odb,\
 	  KIT_UPDATE=$(BUILD)/kit_update $(OPENROAD) flow/kit_eco.tcl)
 	$(call stage,7_kit_eco,$(BUILD)/7_kit_eco_route.odb $(BUILD)/reports/7_kit_eco_after.spef $(BUILD)/kit_update/dont_use.txt flow/recover.tcl $(ECO_FILES),$(BUILD)/7_kit_eco.odb,\
 	  RECOVER_FROM=7_kit_eco_route RECOVER_SPEF=$(BUILD)/reports/7_kit_eco_after.spef RECOVER_TO=7_kit_eco \
@@ -142,6 +142,16 @@ VIEWS_START ?= 7_kit_eco
 views: kit_gds
 	$(call stage,7_views,$(BUILD)/$(VIEWS_START).odb $(BUILD)/$(VIEWS_START).gds $(BUILD)/kit_update/rcx_patterns.rules flow/views.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/views/giske_tas_ff.lib,\
 	  VIEWS_START=$(VIEWS_START) $(OPENROAD) flow/views.tcl)
+
+# Copy the abstract and the timing models to views/, where they are committed
+# The sign-off of the kit-update build compares the committed files with the ones just built.
+VIEW_MODELS := giske_tas.lef giske_tas_ss.lib giske_tas_tt.lib giske_tas_ff.lib
+
+views-commit: views
+	mkdir -p views
+	cp $(addprefix $(BUILD)/views/,$(VIEW_MODELS)) views/
+
+.PHONY: views-commit
 
 # Floorplan and scan targets on the placed design
 check_floorplan: place

@@ -4,6 +4,7 @@ source flow/stage.tcl
 source flow/corners.tcl
 source flow/layer_rc.tcl
 source flow/eco_lib.tcl
+source flow/route_markers.tcl
 read_corners {slow fast}
 set start_stage [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "6_final"}]
 open_stage $start_stage
@@ -365,8 +366,15 @@ if {[dict size $fillers]} {
 }
 
 # Route every signal net in detail from its guides
+# Violations that the route leaves get a second route of their nets in the same session. The
+# first route is saved beforehand as 7_kit_eco_route_first, so that it stays at hand if the
+# second one stops.
 if {$detail_route} {
   reroute_from_guides 7_kit_eco
+  if {[detailed_route_num_drvs] > 0} {
+    save_stage 7_kit_eco_route_first
+    reroute_marker_nets $build/reports/7_kit_eco_drc.rpt 7_kit_eco_second
+  }
 } else {
   puts "Detailed routing left out (ECO_SKIP_DETAIL_ROUTE)"
 }

@@ -34,3 +34,12 @@ start = "build/giske_tas/6_final.odb"
 keep = ["pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "the kit update is absorbed by an ECO on the signed-off database, which keeps the outline, the pins and the supply-only layers"
+
+# Committed hand-off views, written by flow/views.tcl and copied by make views-commit
+[[rebuilt]]
+committed = "views/giske_tas.lef"
+built = "build/giske_tas/views/giske_tas.lef"
+
+[[rebuilt]]
+committed = "views/giske_tas_*.lib"
+built = "build/giske_tas/views/giske_tas_*.lib"
