@@ -113,8 +113,11 @@ KIT_UPDATE_FILES := $(addprefix $(BUILD)/kit_update/,dont_use.txt layer_rc.tcl r
 kit_eco: final kit_update
 	$(call stage,7_kit_eco_route,$(BUILD)/6_final.odb $(KIT_UPDATE_FILES) flow/kit_eco.tcl flow/route_markers.tcl $(ECO_FILES),$(BUILD)/7_kit_eco_route.odb,\
 	  KIT_UPDATE=$(BUILD)/kit_update $(OPENROAD) flow/kit_eco.tcl)
-	$(call stage,7_kit_eco,$(BUILD)/7_kit_eco_route.odb $(BUILD)/reports/7_kit_eco_after.spef $(BUILD)/kit_update/dont_use.txt flow/recover.tcl $(ECO_FILES),$(BUILD)/7_kit_eco.odb,\
-	  RECOVER_FROM=7_kit_eco_route RECOVER_SPEF=$(BUILD)/reports/7_kit_eco_after.spef RECOVER_TO=7_kit_eco \
+	$(call stage,7_kit_eco_speed,$(BUILD)/7_kit_eco_route.odb $(BUILD)/reports/7_kit_eco_after.spef $(BUILD)/kit_update/dont_use.txt flow/kit_speed.tcl $(ECO_FILES),$(BUILD)/7_kit_eco_speed.odb,\
+	  SPEED_FROM=7_kit_eco_route SPEED_SPEF=$(BUILD)/reports/7_kit_eco_after.spef SPEED_TO=7_kit_eco_speed \
+	  BANNED_CELLS=$(BUILD)/kit_update/dont_use.txt $(OPENROAD) flow/kit_speed.tcl)
+	$(call stage,7_kit_eco,$(BUILD)/7_kit_eco_speed.odb $(BUILD)/reports/7_kit_eco_after.spef $(BUILD)/kit_update/dont_use.txt flow/recover.tcl $(ECO_FILES),$(BUILD)/7_kit_eco.odb,\
+	  RECOVER_FROM=7_kit_eco_speed RECOVER_SPEF=$(BUILD)/reports/7_kit_eco_after.spef RECOVER_TO=7_kit_eco \
 	  RECOVER_WRITE_VIEWS=1 BANNED_CELLS=$(BUILD)/kit_update/dont_use.txt $(OPENROAD) flow/recover.tcl)
 
 kit_gds: kit_eco

@@ -1,0 +1,162 @@
+# Giske-TAS threshold speed-up on the routed kit-update ECO database
+#
+# The ECO's repairs time new nets without wires (EST-0027), so a slew buffer can land on a long
+# net that it cannot drive, and after the route the slow corner misses setup and slew on such
+# nets. This stage lowers the threshold of the cells on each failing setup path and of the
+# drivers of each net over the slew limit, to SLVT. A threshold swap keeps the footprint, the
+# pins and every wire, so the route and its SPEF stay valid and nothing is routed again. Swaps
+# that make a hold endpoint at either corner end below its starting slack or zero, whichever is
+# lower, are undone.
+#
+# Environment: SPEED_FROM (stage read), SPEED_SPEF (its SPEF), SPEED_TO (stage written) and
+# BANNED_CELLS (masters that must not appear).
+
+source flow/stage.tcl
+source flow/corners.tcl
+source flow/eco_lib.tcl
+source flow/vt_recover.tcl
+foreach name {SPEED_FROM SPEED_SPEF SPEED_TO BANNED_CELLS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+read_corners {slow fast}
+open_stage $::env(SPEED_FROM)
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set stage_start [clock seconds]
+set_thread_count 4
+if {![file exists $::env(SPEED_SPEF)]} {
+  error "No SPEF at $::env(SPEED_SPEF)"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEED_SPEF)
+}
+set banned [read_banned_cells $::env(BANNED_CELLS)]
+set barred [dict create]
+foreach name $banned {
+  dict set barred $name 1
+}
+report_slacks "Before the speed-up"
+
+# Setup margin, as in the threshold recovery that follows
+set margin 10.0
+
+set clock [clock_cells]
+set original [dict create]
+
+# Swap one cell to SLVT, unless it carries a clock, is a macro or a clock gate, or its SLVT
+# master is barred. Returns 1 on a swap.
+proc speed_cell {name} {
+  global clock original barred
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [dict exists $clock $name] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] ne "CORE" || [string match ICG* $master] ||
+      ![regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> base]} {
+    return 0
+  }
+  set faster ${base}SL
+  if {[dict exists $barred $faster] || [[ord::get_db] findMaster $faster] eq "NULL"} {
+    return 0
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $faster]} {
+      return 0
+    }
+  }
+  if {![dict exists $original $name]} {
+    dict set original $name $master
+  }
+  swap_master $name $faster
+  return 1
+}
+
+# Return the cells on the worst path of each endpoint found by find_timing_paths
+proc path_cells {args} {
+  set cells [dict create]
+  foreach end [find_timing_paths {*}$args -group_path_count 100000 -endpoint_path_count 1] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $cells]
+}
+
+# Return the drivers of the nets whose pins are over the slew limit at the slow corner
+proc slew_drivers {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+
+set hold_before [dict create]
+foreach corner {slow fast} {
+  dict set hold_before $corner [endpoint_slacks min $corner 50.0]
+}
+set slew_before [sta::max_slew_violation_count]
+
+# Speed up in rounds until no failing path or slew driver has a cell left to change
+for {set round 1} {$round <= 10} {incr round} {
+  set swapped 0
+  foreach name [concat [path_cells -path_delay max -scenes slow -slack_max $margin] [slew_drivers]] {
+    incr swapped [speed_cell $name]
+  }
+  puts [format "Speed-up round %d: %d cells to SLVT, setup %.1f ps at the slow corner, %d slew violations" \
+    $round $swapped [corner_slack max slow] [sta::max_slew_violation_count]]
+  if {!$swapped} break
+}
+
+# Undo the swaps on hold paths that end worse than they started
+for {set round 1} {$round <= 5} {incr round} {
+  set undone 0
+  foreach corner {slow fast} {
+    set starts [dict get $hold_before $corner]
+    foreach end [find_timing_paths -path_delay min -scenes $corner -slack_max 50.0 -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_full_name [[$end vertex] pin]]
+      set slack [sta::time_sta_ui [$end slack]]
+      set start [expr {[dict exists $starts $pin] ? min(0.0, [dict get $starts $pin]) : 0.0}]
+      if {$slack >= $start - 0.01} continue
+      foreach point [get_property $end points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin is_port]} continue
+        set name [get_full_name [get_cells -of_objects $point_pin]]
+        set inst [[ord::get_db_block] findInst $name]
+        if {[dict exists $original $name] && [[$inst getMaster] getName] ne [dict get $original $name]} {
+          swap_master $name [dict get $original $name]
+          incr undone
+        }
+      }
+    }
+  }
+  puts "Hold round $round: $undone swaps undone"
+  if {!$undone} break
+}
+
+set changed 0
+dict for {name master} $original {
+  if {[[[[ord::get_db_block] findInst $name] getMaster] getName] ne $master} {
+    incr changed
+  }
+}
+puts "Speed-up changed $changed cells to SLVT; slew violations at the slow corner $slew_before before, [sta::max_slew_violation_count] after"
+report_slacks "After the speed-up"
+report_worst_paths
+check_banned_cells $banned
+save_stage $::env(SPEED_TO)
+report_vt_share
+puts "Stage took [expr {[clock seconds] - $stage_start}] s"
