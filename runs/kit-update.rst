@@ -69,8 +69,87 @@ Updated kit              +6.6 ps      +22.9 ps     -2.9 ps
 The update takes 26 ps of setup at SS before any repair and leaves hold where it was. The hold
 miss at FF is the original build's own (runs/gated-route.rst).
 
+ECO end to end (commits 4c85323 and 1450dd2)
+--------------------------------------------
+
+``make kit_eco`` of commit 4c85323, on the final database of commit 7b0ab73 (runs/gated-route.rst,
+routed repair), then the threshold speed-up stage of commit 1450dd2 and ``make kit_gds``. All
+stages ran alone on the machine, the router at 14 threads.
+
+Start, timed on the derived rules in the stage: setup -27.9 ps at SS, hold +29.6 ps at SS and
++5.4 ps at FF. On the kit's rules the same database read +4.7 ps at SS, so the update costs it
+about 33 ps.
+
+Banned cells in this final database: 48, all dummy loads on clock nets, 31 CKINVDCx5p33_R and 17
+CKINVDCx6p67_R, and no adder. The stage swapped them for INVx6_R and INVx8_R.
+
+Repair on the updated capacitance (7_kit_eco_route): 34 slew buffers; setup from 670 endpoints
+with 277 cells resized (273 of them threshold swaps), 2 buffers that split loads and 2 pin
+swaps, to +10.0 ps on the stage's timing; then 289 hold buffers. In all, 325 instances added,
+none removed, 355 resized and none of the old ones moved. The legaliser placed the new cells,
+the incremental global route gave guides to the 1,471 changed nets, and every one of the
+120,850 signal wires was taken off for the detailed route from the guides.
+
+The router ended after 20 iterations in 7,546 s with 4 violations, peak memory 47.8 GB::
+
+  iteration  violations      elapsed  memory (MB)
+  0               72776     00:18:06     44053.45
+  1               23600     00:22:52     42354.78
+  2               21191     00:17:14     40339.17
+  3                4032     00:10:22     39565.96
+  4                1670     00:03:58     38576.82
+  5                1063     00:03:11     38587.09
+  6                 636     00:02:54     38249.09
+  7                 391     00:02:40     38248.98
+  8                 329     00:03:22     38248.98
+  9                 286     00:04:17     38248.99
+  10                254     00:05:27     38249.43
+  11                139     00:04:44     38249.44
+  12                 98     00:03:53     37932.33
+  13                 13     00:02:55     37932.73
+  14                 10     00:00:28     37932.73
+  15                  9     00:00:25     37932.84
+  16                  9     00:00:18     37932.84
+  17                  9     00:07:38     37932.84
+  18                  9     00:00:16     37932.84
+  19                  4     00:04:02     37932.84
+  20                  4     01:59:33     37933.05
+
+The four are two shorts and two spacing markers to the supply on M3 and M4, three of them in
+u_window at (88, 61) and (93, 67) um and one in u_rebuild at (169, 88) um; one of the nets is the
+clock net clknet_0_gate_copy_clk_232. The stage then took the wires off those four nets and
+routed again in the same session (flow/route_markers.tcl). That second route skipped pin access
+and track assignment, spent 1,868 s over the whole die at up to 49.0 GB, and ended with the same
+markers (its report lists 5 entries, one of them twice), so it gained nothing. It is the third
+form of the routed repair's router tried on this design, after the new-session route of the
+changed nets and the route of every net from the guides.
+
+Timed on the new wires, extracted with the derived rules: setup -134.8 ps at SS, hold +27.5 ps
+at SS and -0.7 ps at FF, 52 pins over 320 ps of slew at SS, the worst 462.7 ps. The cause is in
+the repair, not the route: repair_design put a BUFx2 (u_ingress/wire33843) in the middle of
+u_ingress/net18050, a net of 51.5 fF of wire, because the nets that the repair creates have no
+wires to time (EST-0027) until they are routed. Routed, the buffer drives 44.5 fF at 271 ps of
+slew, and the AND2x4 behind it takes 182 ps. The other slew misses are loads in u_ingress on
+nets that the same repair split.
+
+Threshold speed-up (7_kit_eco_speed, flow/kit_speed.tcl): in 9 rounds, 547 cells on failing
+setup paths and driving nets over the slew limit went to SLVT, with no wire changed, which took
+setup at SS to +7.9 ps and the slew misses from 52 to 27; no hold endpoint got worse, so no swap
+was undone. The leakage recovery that follows (7_kit_eco) tried 2,705 cells but left hold at
+FF at -0.9 ps and 55 slew misses, so it undid every swap: the post-ECO database is the sped-up
+one, with cell leakage at SS of 1.6070 mW (2.8960 mW with the SRAMs).
+
+The tree after the ECO, at SS: insertion 423.2 ps and skew 94.3 ps (the stage's own report).
+Cell area 33,371 um2.
+
+The remedy that the stage needs is a repair whose new nets are timed on wires: an estimate of
+the global route for the changed nets before repair_design runs, or a second repair on the
+routed database's extraction limited to swaps that keep every footprint, as the speed-up now
+does.
+
 Open
 ----
+
 
 - The ECO's repair and reroute: flow/kit_eco.tcl routes the changed nets in a new session, and
   on this database the routed repair stage's router found 2.7 million markers in the first 30%
