@@ -11,7 +11,9 @@ ports and registers are described in the interface guide.
 Views
 -----
 
-The views are written from the block's final database.
+The views are written by ``make views`` (flow/views.tcl) from the post-ECO database, the final
+database after the kit-update ECO, with its wires extracted on the updated kit's capacitance.
+The abstract and the three timing models are also kept in the repository under views/.
 
 ======================= ===========================================================================
 File                    Contents
@@ -69,7 +71,20 @@ clk          M7, south edge centre  350 ps                        80 ps
 HCLK         south edge             none set                      none set
 ============ ====================== ============================= ================
 
-The insertion delay of each clock at each corner is given by the models. ``min_clock_tree_path``
+The insertion delay of each clock at each corner is given by the models. The released models
+(post-ECO database, runs/kit-update.rst) give:
+
+====== ======================= ======================= ===========================
+Corner clk earliest / latest   HCLK earliest / latest  Mean arrival at the budgets'
+                                                       reference, clk / HCLK
+====== ======================= ======================= ===========================
+SS     286.6 / 391.1 ps        96.3 / 116.8 ps         341.5 / 124.3 ps
+TT     220.1 / 324.2 ps        75.5 / 89.3 ps          272.9 / 93.1 ps
+FF     179.0 / 289.4 ps        64.0 / 74.3 ps          237.4 / 76.1 ps
+====== ======================= ======================= ===========================
+
+The models' figures are those of ``min_clock_tree_path`` and ``max_clock_tree_path``; the mean
+arrivals are those that flow/views.tcl printed when it chose the reference registers. ``min_clock_tree_path``
 is the earliest arrival at the block's registers and SRAM clock pins and ``max_clock_tree_path``
 the latest, for the rising and the falling clock edge. With propagated clocks,
 ``report_clock_latency -include_internal_latency`` in OpenSTA prints both for the top.
@@ -179,22 +194,21 @@ released views is given in the sign-off run record of the final database.
 Misses that stand
 -----------------
 
-The block is not signed off yet. The sign-off run record of the final database will list every
-miss that stands at hand-off, with its figure and what it means for you. Until then, treat these
-limits as open:
+The block is not signed off. These misses of the post-ECO build, from which the views are
+written, stand at hand-off (sign-off run record, fourth run, and the kit-update run record):
 
 =========================== ====================== ===================================================
-Target                      Limit                  State
+Target                      Limit                  State in the post-ECO build
 =========================== ====================== ===================================================
-Setup at SS, hold at SS     Slack of at least zero Setup at SS and hold at FF were missed on the last
-and FF                                             routed design. The RTL, the tree and the repairs
-                                                   have changed since.
-clk insertion delay and     350 ps and 80 ps at SS Missed on the last routed design. The tree has been
-skew                                               built again since.
-Static IR drop              2.5% per rail          Missed at the SRAM pins on the last routed design.
-                                                   The grid has been built again since.
+Hold at FF                  Slack of at least zero -0.7 ps on 2 scan endpoints inside u_window (shift
+                                                   path of the chain). No port is involved.
+Slew                        320 ps                 27 pins over at SS, worst 442.8 ps, inside
+                                                   u_ingress. No port is involved.
+clk insertion delay and     350 ps and 80 ps at SS 409.2 ps and 90.9 ps over 18,140 sinks. Balance
+skew                                               your tree with the models' figures above.
+Routing, LVS                No open or short       The router left 4 violations; LVS finds one short
+                                                   to VDD inside u_window.
 =========================== ====================== ===================================================
 
-A miss of insertion delay or skew changes the clock balance that you build, and a miss of setup
-or hold at the ports changes the budgets that you can rely on, so take both from the sign-off run
-record before you close the top's timing.
+Setup passes at every corner, and every port budget is met. A miss of insertion delay or skew
+changes the clock balance that you build, so take the clock figures from the models.

@@ -28,6 +28,8 @@ gated-route            global route -19.3      -           +1.3 ps  0        -  
 gated-route            routed, SS   +33.1      0.000       +20.6 ps 0        0     33,214
 signoff (third)        routed, SS   +33.0      0.000       -9.5 ps  0        0     33,214
 gated-route (eco)      routed, SS   +4.7       0.000       +5.5 ps  0        6     33,357
+kit-eco (route)        routed, SS   -134.8     -2.444      -0.7 ps  0        4     33,371
+kit-eco (speed-up)     routed, SS   +7.9       0.000       -0.7 ps  0        4     33,371
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except
@@ -37,5 +39,7 @@ estimates.
 
 \* Timed with each net's pin load alone: the stage's extraction never reached the timer
 (runs/detail-route.rst). The signoff row times the same database on its wires.
+
+The kit-eco rows are timed on extraction with the kit update's derived rules (runs/kit-update.rst).
 
 Each run has a record beside this table.

@@ -2,9 +2,9 @@ Kit update
 ==========
 
 Runs: ``make kit_update`` and probes of the kit-update ECO on the final database of the gated
-design (runs/gated-route.rst, final stage of commit a59ecf0), in build/giske_tas2. The ECO has
-not run end to end: its stage, flow/kit_eco.tcl, stops where the routed repair stage stopped,
-at the router started in a new session.
+design (runs/gated-route.rst, final stage of commit a59ecf0), in build/giske_tas2; then the ECO
+end to end on the final database of commit 7b0ab73 (below), its views and its sign-off
+(runs/signoff.rst, fourth run).
 
 Derived kit
 -----------
@@ -150,9 +150,10 @@ does.
 Open
 ----
 
-
-- The ECO's repair and reroute: flow/kit_eco.tcl routes the changed nets in a new session, and
-  on this database the routed repair stage's router found 2.7 million markers in the first 30%
-  of its first iteration. Until the reroute works, there is no post-ECO database, so no post-ECO
-  sign-off, views, idle power or changed-instance count from the sign-off's frozen figures.
-- signoff/giske_tas_eco.toml is written and validated, and has not run.
+- Post-ECO sign-off misses: hold -0.7 ps at FF on 2 scan endpoints in u_window, 27 slew pins
+  at SS (worst 442.8 ps), and one LVS short from the router's 4 violations; the skew and
+  insertion of the tree (90.9 ps and 409.2 ps) as in the original build.
+- The repair's new nets are timed without wires (EST-0027). The stage needs them timed on the
+  global route's estimate before repair_design, or a second repair on the routed extraction.
+- Idle power on the post-ECO database: 13.7% at SS and 4.5% at TT of full load (own idle_power,
+  commit b36bd15), within the 15% limit.

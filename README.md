@@ -16,46 +16,57 @@ the die's edge.
 
 ## Targets and results
 
-The figures come from one `signoff run signoff/giske_tas.toml -j 10 --record` of the final
-database of commit a59ecf0 (runs/signoff.rst, third run), and from the project's own checks on
-the same database, unless a row names another run.
+The original build's figures come from one `signoff run signoff/giske_tas.toml -j 10 --record`
+on the final database of commit 7b0ab73 (runs/signoff.rst, fourth run); the post-ECO figures from
+`signoff run signoff/giske_tas_eco.toml -j 6 --record` on the post-ECO database of commits
+4c85323 and 1450dd2, started on commit b36bd15 (runs/kit-update.rst); and the own checks from
+`make own-checks` on each database. A row that names another run says so.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Original build (7b0ab73) | Post-ECO build (b36bd15) |
 |---|---|---|---|
-| Delta throughput, rebuild, latency | 2, 96, 22 cycles | interval 2, rebuild 72, latency 20 cycles; first delta after idle woken in 2 | sign-off bench, a59ecf0 |
-| Line and branch coverage | 90% | 100% lines, 99.3% branches | sign-off coverage, a59ecf0 |
-| Mutants caught | 85% all, 70% control | 96.7% all, 95.0% control (two survivors, below) | sign-off mutants, a59ecf0 |
-| Size | about 50,000 instances, sign-off ceiling 150,000 | 106,311 synthesized cells at depth 6 | ORFS synthesis, 8c8857a |
-| Outline | die 57,831 to 57,832 um2 | 313.146 x 184.680 um, 57,831.8 um2, cells at 52.34% of the core at the start | floorplan stage, 8c8857a |
-| clk 900 MHz, HCLK 250 MHz after routing | slack >= 0 | setup +33.0 ps at SS with maximum RC, met; hold -9.5 ps at FF on 3 scan_in paths, not met | sign-off slack, a59ecf0 |
-| Slew | 320 ps | 50 pins over at SS, worst 347.4 ps; not met | sign-off electrical, a59ecf0 |
-| Clock-pin slew | 60 ps at TT | 8 of 18,217 pins over, worst 98.3 ps; not met | sign-off clocks, a59ecf0 |
-| Skew, insertion delay | 80 ps, 350 ps at SS | 94.1 ps and 413.7 ps over 18,140 sinks on extracted wires; not met | own clock_skew, a59ecf0 |
-| SLVT share | 25% of cells | 4.60% | own vt_share, a59ecf0 |
-| Idle power | 15% of full load | 14.1% at SS, 4.6% at TT, leakage 80% of idle at SS; met with little margin | own idle_power, a59ecf0 |
-| Static IR drop | 2.5% per rail | 0.52% VDD, 0.57% VSS, worst at the TAS SRAM pins; met | sign-off ir, a59ecf0 |
-| DRC, routing | no marker, no open or short | DRC clean on the judged rules (the supply via stacks' M6.W.2 and V7.M7.EN.1 markers are gone); routing with no violation, open or short | sign-off drc and routing, a59ecf0 |
-| Kit-update ECO | no banned cells, targets met | 48 banned dummy loads found in the final netlist and swapped in a trial; setup at SS +6.6 ps under the new capacitance before repair; the ECO has not run end to end, so there is no post-ECO database (its reroute form ran in the routed repair of 7b0ab73) | runs/kit-update.rst, a59ecf0 |
+| Delta throughput, rebuild, latency | 2, 96, 22 cycles | interval 2, rebuild 72, latency 20 cycles; first delta after idle woken in 2 (sign-off bench) | the same bench passes |
+| Line and branch coverage | 90% | 100% lines, 99.3% branches (sign-off coverage of a59ecf0; the RTL is unchanged since) | passes |
+| Mutants caught | 85% all, 70% control | 96.7% all, 95.0% control, two survivors (below) | passes |
+| Size | about 50,000 instances, ceiling 150,000 | 106,311 synthesized cells (ORFS synthesis, 8c8857a) | passes |
+| Outline | die 57,831 to 57,832 um2 | 313.146 x 184.680 um, 57,831.8 um2 (floorplan stage, 8c8857a) | kept (sign-off frozen) |
+| clk 900 MHz, HCLK 250 MHz | slack >= 0 | setup +5.1 ps at SS, hold +5.5 ps at FF; met | setup met; hold -0.7 ps at FF on 2 scan endpoints; not met |
+| Slew | 320 ps | 1 pin over at SS, 322.8 ps; TT and FF met; not met | 27 pins over at SS, worst 442.8 ps; not met |
+| Clock-pin slew | 60 ps at TT | 6 of 18,217 pins over, worst 98.5 ps; not met | not judged in this session |
+| Skew, insertion delay | 80 ps, 350 ps at SS | 93.1 ps and 412.8 ps (own clock_skew); not met | 90.9 ps and 409.2 ps; not met |
+| SLVT share | 25% of cells | 3.20% (own vt_share) | 3.89% |
+| Idle power | 15% of full load | 13.5% at SS, 4.5% at TT (own idle_power) | 13.7% at SS, 4.5% at TT; met |
+| Static IR drop | 2.5% per rail | 0.52% VDD, 0.57% VSS; met | not judged in this session |
+| DRC | no marker | clean on the judged rules | clean on the judged rules |
+| LVS, routing | no open or short | LVS: 3 shorts, the router's 3 M2 shorts; routing: the router left 6 violations | LVS: 1 short (VDD); the router left 4 violations |
+| Kit update | no banned cell, layout frozen | 48 banned dummy loads in the final database | none left; 10 macros and 129,042 supply shapes unchanged; views match the netlist and the block's timing |
 
-The block is not signed off. The sign-off ended in SIGNOFF FAIL: 21 checks pass; slack, electrical and clocks fail on open items, and routing, ir, drc and lvs failed only because the pending list still held rows of the earlier run under which nothing fails now. Those rows are removed, and every item that fails stands in signoff/pending with its figure. The clock-pin slew rows are new, so a rerun with this list should end in SIGNOFF OPEN; it has not been run. Against the last full pass of c2232db, setup at SS went from
--115.7 ps to met, the static drop from 3.62% and 3.92% to within 2.5%, the 62 unbuffered ports
-to none, the router's 23 violations and 6 shorts to none, and idle power from 32.7% to 14.1% at
-SS. What stands open is a hold miss of 9.5 ps at FF on three scan input paths, 50 pins over the
-slew limit, the clock tree's insertion delay and skew and 8 clock pins over 60 ps of slew, and
-the whole kit-update ECO.
+Changed instances in the kit-update ECO, counted by the stage against the final database: 325
+added (34 slew, 2 load-splitting and 289 hold buffers), none removed, 355 resized (48 banned
+cells swapped, 277 setup repairs, and the rest the stage's own clock-gate swaps), none of the
+old cells moved; then 547 cells swapped to SLVT by the speed-up. Every signal net was routed
+again.
 
-The routed repair stage (`make eco`) now takes every signal wire off after its repair and routes
-again from the guides, and the final database is built from it. On commit 7b0ab73 it added
-1,928 hold buffers at a 12 ps margin and 11 slew buffers, and its router ended after 20
-iterations in 1 h 45 min with 6 violations, five of them beside the SRAM pins that u_ingress
-reads. On its own extraction the flow then read setup +4.7 ps at SS, hold +27.0 ps at SS and
-+5.5 ps at FF, and one pin at 322.9 ps of slew; threshold recovery then cut the cells' leakage
-at SS by 10.1% (runs/gated-route.rst). The own checks on it pass except clock_skew (93.1 ps
-and 412.8 ps), with idle power at 13.5% at SS and 4.5% at TT. This final database has not been through the sign-off:
-the figures in the table above are those of a59ecf0, whose final database was built from the
-routed stage without the repair. The sign-off's routing check will fail on its 6 router
-markers, which have no pending row, since no sign-off has named them yet. The kit-update ECO routes its changes the same way but has not
-run end to end (runs/kit-update.rst).
+The block is not signed off, and release 1.0 is not tagged. The original build's sign-off fails
+on LVS (3 shorts) and routing, both from the 6 violations that the routed repair's router left
+beside the SRAM pins that u_ingress reads and in u_rebuild; one slew pin 2.8 ps over; 6 clock
+pins over 60 ps at TT; and, in the own checks, the tree's skew and insertion. Hold at FF and
+slew at TT and FF now pass. In the post-ECO build, the repair's new nets were timed without
+wires, so after the route a slew buffer on a long net cost 135 ps of setup; a threshold speed-up
+on the routed database won that back (+7.9 ps) without touching a wire, but 27 slew pins, a
+0.7 ps hold miss and the router's 4 violations stand (runs/kit-update.rst). The routing and
+clocks checks of both builds did not end before the session's runs were stopped; their last
+recorded figures are those above. Every open item is in signoff/pending with its figure.
+
+Where the three-attempt rule stands: the tree's skew and insertion missed on three recorded
+trunk variants and on the routed designs built from them (runs/activity-gate-tree.rst,
+runs/gated-route.rst); the routed repair's router has been tried in three forms (a new-session
+route of the changed nets, a route of every net from the guides, and a second route of the
+violations' nets in the same session), and each left or would have left violations.
+
+Hand-off views of the post-ECO database are written by `make views` (GDS, netlist, LEF abstract,
+Liberty at SS, TT and FF, SPEF, stand-alone SDC); the abstract and the three models are
+committed under views/ and compared by the kit-update sign-off. doc/integration.rst gives the
+clock latencies, port budgets, resets, scan and supply rules that the top needs.
 
 Two mutants survive the bench, both in logic that changes no output: a bit of the emitter's
 comparison against the second row-queue entry, which can only delay a book read by a cycle once the
@@ -76,6 +87,7 @@ UNDERFLOWS counter's clock-gate enable, which leaves the gate open but the regis
 | scripts/ | The project's own checks (scan shift, four-state reset, utilization, skew and insertion, SLVT share, idle power, banned cells, frozen layout, views) and the kit-update derivation |
 | runs/ | Run table and run records |
 | tests/cases/ | Bad inputs that the project's own checks are seen to fail on |
+| views/ | Hand-off abstract and timing models of the post-ECO database, generated by flow/views.tcl |
 
 ## Tools
 
@@ -106,9 +118,10 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean clone of co
 | `make final` | Fill, final checks, final database, DEF and netlist |
 | `make gds` | GDS streamed by KLayout |
 | `make kit_update` | Banned cells, layer RC and OpenRCX rules of the kit update, derived from the installed kit into build/giske_tas/kit_update |
-| `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, repairs on the updated wire capacitance, every signal net routed again from its guides (7_kit_eco_route), then leakage recovery (7_kit_eco) |
+| `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, repairs on the updated wire capacitance, every signal net routed again from its guides with a second route of any violations' nets (7_kit_eco_route), threshold speed-up of failing paths and slew drivers (7_kit_eco_speed), then leakage recovery (7_kit_eco) |
 | `make kit_gds` | GDS of the post-ECO database |
 | `make views` | Hand-off views of the post-ECO database in build/giske_tas/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC |
+| `make views-commit` | The views above, with the abstract and the timing models copied to views/ for committing |
 | `make signoff` | Everything above, then the full `signoff run` and own checks of the original build, and the same for the kit-update build (options in SIGNOFF_FLAGS, -j 12 by default) |
 | `make own-checks` | Scan shift, four-state reset, utilization, skew and insertion, SLVT share, idle power on FINAL_DB; with CHECKS="$(ECO_CHECKS)" also banned cells, frozen layout and views |
 | `make own-cases` | Each own check on its bad input in tests/cases, which it must fail |
