@@ -1,6 +1,70 @@
 Sign-off of the routed design
 =============================
 
+Fourth run, and the first run of the kit-update build
+-----------------------------------------------------
+
+Original build: ``signoff run signoff/giske_tas.toml -j 10 --record`` (signoff 1.6d), started on
+commit 4c85323, on the final database and GDS of the routed repair (runs/gated-route.rst,
+stages of commit 7b0ab73, every later stage kept by its hash). It ran beside the kit-update
+stages and the kit-update sign-off, so its check times are longer than the third run's.
+
+=============== ======================================== ==========================================
+Check           Third run (a59ecf0)                      Fourth run (7b0ab73 database)
+=============== ======================================== ==========================================
+setup, SS       +33.0 ps                                 +5.1 ps (func)
+hold, FF        -9.5 ps, 3 endpoints from scan_in[4]     +5.5 ps, met in both modes
+slew, SS        50 pins over, worst 347.4 ps             1 pin over, 322.8 ps at u_ingress/_14526_/A
+slew, TT and FF 13 and 32 pins over                      met
+clock slew, TT  8 of 18,217 pins over 60 ps, 98.3 ps     6 of 18,217 over, worst 98.5 ps
+IR drop         0.52% VDD, 0.57% VSS                     0.52% VDD, 0.57% VSS
+DRC             pass on the judged rules                 pass on the judged rules
+routing         pass                                     3 M2 shorts, 3 spacing markers to supply
+LVS             pass                                     3 shorts, the router's 3 M2 shorts
+power           59.9 mW on the workload                  59.8 mW on the workload
+=============== ======================================== ==========================================
+
+The flow's own extraction in the routed repair read setup +5.1 ps at SS after recovery and hold
++5.5 ps at FF, the same as the sign-off to within 0.1 ps. The routing check (5,628 s) found the
+router's 6 violations: 3 M2 shorts (rules/Short/M2, and the same 3 under shorts), 2 spacing
+markers to VSS on M3 and 1 to VDD on M4, the markers that the router reported
+(runs/gated-route.rst). Its last line::
+
+  SIGNOFF FAIL giske_tas (not signed off): 23 passed; failed: routing, lvs, slack, electrical;
+  open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote 20 figures to runs/signoff.csv. slack and electrical failed on pending rows under which
+nothing fails any more (hold at FF, slew at TT and FF), which are removed, and on the one slew
+pin at SS; routing and LVS failed on the markers, which now have rows. A rerun with the renewed
+list should end in SIGNOFF OPEN; it has not been run.
+
+Kit-update build: ``signoff run signoff/giske_tas_eco.toml -j 6 --record`` on commit b36bd15, on
+the post-ECO database and GDS (runs/kit-update.rst) with the derived extraction rules at every
+corner. lock, rebuilt (the committed abstract and three timing models equal the ones just
+built), size, structure, design, bench, coverage, equiv, frozen (outline, pins, pin order and the
+supply-only layers kept), mutants, placement, crossings, grid, gatesim, rtl, drc, macros,
+parasitics, corners, exceptions, constrained, sdc, power and ir (0.53% VDD, 0.57% VSS) passed.
+Setup passed at every corner. It failed on:
+
+- slack: hold -0.7 ps at FF in both modes, 2 of 39,502 endpoints, on a scan path inside
+  u_window (captured_outright_bitmap[15] QN to [16] SI), where the flow read -0.7 ps too;
+- electrical: 27 pins over 320 ps at SS, 21 at TT and 22 at FF, worst 442.8 ps at
+  u_ingress/_12388_/B1, the loads of nets that the ECO's slew repair split (runs/kit-update.rst);
+- lvs: 1 short, VDD to u_window/net16849, one of the router's four markers;
+- clocks: 7 of 18,217 clock pins over 60 ps at TT, worst 76.0 ps at an occupancy flop in
+  u_window.
+
+Its routing check had not ended after 77 minutes when the run was stopped at the end of the
+session, so the run has no last line and recorded no figures; the post-ECO routing markers have
+no pending rows, since no sign-off has named them.
+
+Own checks on the post-ECO database (``make own-checks`` with the kit-update list, commit
+b36bd15): scan_shift (16 of 16 chains), reset_x, utilization (43.23% of the core outside the
+macros), vt_share (3.89% SLVT), idle_power (13.7% at SS, 4.5% at TT, leakage 78.9% of idle at
+SS), banned_cells (none of the 120 banned masters), frozen_layout (10 macros and 129,042 supply
+shapes unchanged) and views (18 checks) pass; clock_skew fails with 90.9 ps of skew and 409.2 ps
+of insertion over 18,140 sinks.
+
 Third run
 ---------
 

@@ -31,13 +31,13 @@ on the final database of commit 7b0ab73 (runs/signoff.rst, fourth run); the post
 | Outline | die 57,831 to 57,832 um2 | 313.146 x 184.680 um, 57,831.8 um2 (floorplan stage, 8c8857a) | kept (sign-off frozen) |
 | clk 900 MHz, HCLK 250 MHz | slack >= 0 | setup +5.1 ps at SS, hold +5.5 ps at FF; met | setup met; hold -0.7 ps at FF on 2 scan endpoints; not met |
 | Slew | 320 ps | 1 pin over at SS, 322.8 ps; TT and FF met; not met | 27 pins over at SS, worst 442.8 ps; not met |
-| Clock-pin slew | 60 ps at TT | 6 of 18,217 pins over, worst 98.5 ps; not met | not judged in this session |
+| Clock-pin slew | 60 ps at TT | 6 of 18,217 pins over, worst 98.5 ps; not met | 7 of 18,217 pins over, worst 76.0 ps; not met |
 | Skew, insertion delay | 80 ps, 350 ps at SS | 93.1 ps and 412.8 ps (own clock_skew); not met | 90.9 ps and 409.2 ps; not met |
 | SLVT share | 25% of cells | 3.20% (own vt_share) | 3.89% |
 | Idle power | 15% of full load | 13.5% at SS, 4.5% at TT (own idle_power) | 13.7% at SS, 4.5% at TT; met |
-| Static IR drop | 2.5% per rail | 0.52% VDD, 0.57% VSS; met | not judged in this session |
+| Static IR drop | 2.5% per rail | 0.52% VDD, 0.57% VSS; met | 0.53% VDD, 0.57% VSS; met |
 | DRC | no marker | clean on the judged rules | clean on the judged rules |
-| LVS, routing | no open or short | LVS: 3 shorts, the router's 3 M2 shorts; routing: the router left 6 violations | LVS: 1 short (VDD); the router left 4 violations |
+| LVS, routing | no open or short | 3 M2 shorts and 3 spacing markers to the supply on M3 and M4 (sign-off routing), the same 3 shorts in LVS; not met | LVS: 1 short (VDD); the router left 4 violations; the routing check did not end in this session |
 | Kit update | no banned cell, layout frozen | 48 banned dummy loads in the final database | none left; 10 macros and 129,042 supply shapes unchanged; views match the netlist and the block's timing |
 
 Changed instances in the kit-update ECO, counted by the stage against the final database: 325
@@ -53,9 +53,12 @@ pins over 60 ps at TT; and, in the own checks, the tree's skew and insertion. Ho
 slew at TT and FF now pass. In the post-ECO build, the repair's new nets were timed without
 wires, so after the route a slew buffer on a long net cost 135 ps of setup; a threshold speed-up
 on the routed database won that back (+7.9 ps) without touching a wire, but 27 slew pins, a
-0.7 ps hold miss and the router's 4 violations stand (runs/kit-update.rst). The routing and
-clocks checks of both builds did not end before the session's runs were stopped; their last
-recorded figures are those above. Every open item is in signoff/pending with its figure.
+0.7 ps hold miss and the router's 4 violations stand (runs/kit-update.rst). The original's
+sign-off ended in SIGNOFF FAIL (23 passed; routing, lvs, slack and electrical failed, clocks
+open): slack and electrical failed partly on pending rows under which nothing fails any more,
+which are now removed, and routing and LVS on the router's markers, which now have rows; a rerun
+with this list should end in SIGNOFF OPEN, and has not been run. The kit-update sign-off's
+routing check did not end before its run was stopped at the end of the session. Every open item that a sign-off has named is in signoff/pending with its figure.
 
 Where the three-attempt rule stands: the tree's skew and insertion missed on three recorded
 trunk variants and on the routed designs built from them (runs/activity-gate-tree.rst,
