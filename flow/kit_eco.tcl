@@ -351,8 +351,28 @@ if {!$detail_route} {
   report_slacks "After the swap, before repair"
 }
 
+# Estimate the wires of the nets that the repair changes
+# The extraction times the nets that keep their wires. A net that the repair creates or changes
+# has no wire until it is routed, and with the extraction alone the timer saw its pins only
+# (EST-0027): a slew buffer then went on a net of 51.5 fF of wire that it could not drive, and
+# after the route setup at SS was -134.8 ps (runs/kit-update.rst). So every net first gets the
+# placement estimate on the updated layer values and the project's factors, and the extraction
+# is read over it; the resizer estimates each net again as it changes it. The estimate is made
+# after the swap, because after an estimate the resizer stops on nets that were edited outside
+# it (EST-0104).
+if {$detail_route} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/reports/7_kit_eco_before.spef
+  }
+  report_slacks "After the swap, on the extraction"
+}
+
 # Repair on the new capacitance
 repair_on_wires $banned
+if {$detail_route} {
+  report_slacks "After the repair, on the extraction and on estimates for the changed nets"
+}
 
 # Legalize and take the wires off the changed nets
 place_changed_cells [lindex $before 0]
@@ -366,12 +386,13 @@ if {[dict size $fillers]} {
 }
 
 # Route every signal net in detail from its guides
-# Violations that the route leaves get a second route of their nets in the same session. The
-# first route is saved beforehand as 7_kit_eco_route_first, so that it stays at hand if the
-# second one stops.
+# A second route of the nets of any violations left, in the same session (flow/route_markers.tcl),
+# ran for 31 min on the first form of this stage and ended with the same markers
+# (runs/kit-update.rst), so the stage no longer runs it; the procedure stays for a database
+# whose violations it can clear. ECO_SECOND_ROUTE=1 runs it.
 if {$detail_route} {
   reroute_from_guides 7_kit_eco
-  if {[detailed_route_num_drvs] > 0} {
+  if {[detailed_route_num_drvs] > 0 && [info exists ::env(ECO_SECOND_ROUTE)] && $::env(ECO_SECOND_ROUTE)} {
     save_stage 7_kit_eco_route_first
     reroute_marker_nets $build/reports/7_kit_eco_drc.rpt 7_kit_eco_second
   }

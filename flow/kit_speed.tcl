@@ -6,7 +6,8 @@
 # drivers of each net over the slew limit, to SLVT. A threshold swap keeps the footprint, the
 # pins and every wire, so the route and its SPEF stay valid and nothing is routed again. Swaps
 # that make a hold endpoint at either corner end below its starting slack or zero, whichever is
-# lower, are undone.
+# lower, are undone. Hold misses that remain then get cells on their paths raised by one
+# threshold step where setup allows.
 #
 # Environment: SPEED_FROM (stage read), SPEED_SPEF (its SPEF), SPEED_TO (stage written) and
 # BANNED_CELLS (masters that must not appear).
@@ -146,6 +147,78 @@ for {set round 1} {$round <= 5} {incr round} {
   puts "Hold round $round: $undone swaps undone"
   if {!$undone} break
 }
+
+# Slow down cells on hold paths that still miss
+# A hold miss that the route leaves, such as a scan path from one flop's output to the next
+# flop's scan input, is mended by raising the threshold of a cell on its data path by one step
+# (SLVT to LVT, LVT to RVT), which keeps the footprint and the wires as the speed-up does. A cell
+# is raised only where the worst setup path through it keeps the margin afterwards, and a raise
+# that takes setup at the slow corner below the margin, or below its value before, is undone.
+set slower_step {SL L L R}
+set slowed [dict create]
+proc setup_through {name} {
+  set worst inf
+  foreach pin [get_pins -quiet $name/* -filter "direction==output"] {
+    foreach path [find_timing_paths -path_delay max -scenes slow -through $pin -group_path_count 1] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+  }
+  return $worst
+}
+proc slow_cell {name} {
+  global clock slower_step slowed margin
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [dict exists $clock $name] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] ne "CORE" || [string match ICG* $master] ||
+      ![regexp {^(.+_ASAP7_75t_)(SL|L)$} $master -> base threshold]} {
+    return 0
+  }
+  set slower $base[dict get $slower_step $threshold]
+  if {[[ord::get_db] findMaster $slower] eq "NULL" || [setup_through $name] < 2.0 * $margin} {
+    return 0
+  }
+  swap_master $name $slower
+  if {[setup_through $name] < $margin} {
+    swap_master $name $master
+    return 0
+  }
+  if {![dict exists $slowed $name]} {
+    dict set slowed $name $master
+  }
+  return 1
+}
+set setup_before_hold [corner_slack max slow]
+for {set round 1} {$round <= 5} {incr round} {
+  set raised 0
+  set missed 0
+  foreach corner {fast slow} {
+    foreach end [find_timing_paths -path_delay min -scenes $corner -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1] {
+      incr missed
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        if {[slow_cell [get_full_name [get_cells -of_objects $pin]]]} {
+          incr raised
+          break
+        }
+      }
+    }
+  }
+  puts [format "Hold step round %d: %d endpoints below zero, %d cells one threshold step up; hold %.1f ps slow and %.1f ps fast, setup %.1f ps" \
+    $round $missed $raised [corner_slack min slow] [corner_slack min fast] [corner_slack max slow]]
+  if {!$raised} break
+}
+if {[corner_slack max slow] < min($margin, $setup_before_hold) - 0.01} {
+  dict for {name master} $slowed {
+    swap_master $name $master
+  }
+  puts "Setup went below [format %.1f [expr {min($margin, $setup_before_hold)}]] ps after the hold step: its [dict size $slowed] changes are undone"
+  set slowed [dict create]
+}
+puts "Hold step raised the threshold of [dict size $slowed] cells"
 
 set changed 0
 dict for {name master} $original {
