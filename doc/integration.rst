@@ -72,15 +72,15 @@ HCLK         south edge             none set                      none set
 ============ ====================== ============================= ================
 
 The insertion delay of each clock at each corner is given by the models. The released models
-(post-ECO database, runs/kit-update.rst) give:
+(post-ECO database of the second form of the ECO, runs/kit-update.rst) give:
 
 ====== ======================= ======================= ===========================
 Corner clk earliest / latest   HCLK earliest / latest  Mean arrival at the budgets'
                                                        reference, clk / HCLK
 ====== ======================= ======================= ===========================
-SS     286.6 / 391.1 ps        96.3 / 116.8 ps         341.5 / 124.3 ps
-TT     220.1 / 324.2 ps        75.5 / 89.3 ps          272.9 / 93.1 ps
-FF     179.0 / 289.4 ps        64.0 / 74.3 ps          237.4 / 76.1 ps
+SS     286.4 / 391.3 ps        96.3 / 117.1 ps         341.7 / 124.4 ps
+TT     220.3 / 324.2 ps        75.5 / 89.5 ps          272.9 / 93.2 ps
+FF     179.1 / 289.1 ps        64.0 / 74.5 ps          237.3 / 76.1 ps
 ====== ======================= ======================= ===========================
 
 The models' figures are those of ``min_clock_tree_path`` and ``max_clock_tree_path``; the mean
@@ -195,20 +195,24 @@ Misses that stand
 -----------------
 
 The block is not signed off. These misses of the post-ECO build, from which the views are
-written, stand at hand-off (sign-off run record, fourth run, and the kit-update run record):
+written, stand at hand-off (sign-off run record, fifth run, and the kit-update run record,
+second form of the ECO):
 
 =========================== ====================== ===================================================
 Target                      Limit                  State in the post-ECO build
 =========================== ====================== ===================================================
-Hold at FF                  Slack of at least zero -0.7 ps on 2 scan endpoints inside u_window (shift
-                                                   path of the chain). No port is involved.
-Slew                        320 ps                 27 pins over at SS, worst 442.8 ps, inside
-                                                   u_ingress. No port is involved.
-clk insertion delay and     350 ps and 80 ps at SS 409.2 ps and 90.9 ps over 18,140 sinks. Balance
+Setup at SS                 Slack of at least zero -42.7 ps on 16 of 39,585 endpoints in func mode;
+                                                   the worst path runs from u_ingress to a u_window
+                                                   clock gate's enable, inside the block. The 16
+                                                   endpoints were not all read for ports.
+Slew                        320 ps                 60 pins over at SS, 58 at TT, 60 at FF, worst
+                                                   856.9 ps, inside u_ingress.
+Clock-pin slew              60 ps at TT            9 of 18,217 pins over, worst 108.3 ps.
+clk insertion delay and     350 ps and 80 ps at SS 409.8 ps and 91.1 ps over 18,140 sinks. Balance
 skew                                               your tree with the models' figures above.
-Routing, LVS                No open or short       The router left 4 violations; LVS finds one short
-                                                   to VDD inside u_window.
 =========================== ====================== ===================================================
 
-Setup passes at every corner, and every port budget is met. A miss of insertion delay or skew
+Hold passes at every corner, and the routing check and LVS pass. The timing models hold the
+block's interface arcs only, so a top timed with them does not see a miss between two of the
+block's own registers. A miss of insertion delay or skew
 changes the clock balance that you build, so take the clock figures from the models.

@@ -30,6 +30,8 @@ signoff (third)        routed, SS   +33.0      0.000       -9.5 ps  0        0  
 gated-route (eco)      routed, SS   +4.7       0.000       +5.5 ps  0        6     33,357
 kit-eco (route)        routed, SS   -134.8     -2.444      -0.7 ps  0        4     33,371
 kit-eco (speed-up)     routed, SS   +7.9       0.000       -0.7 ps  0        4     33,371
+kit-eco (second)       routed, SS   -124.1     -1.626      +1.7 ps  0        0     33,379
+kit-eco (second, fast) routed, SS   -42.7      -0.421      +1.7 ps  0        0     33,379
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except
@@ -40,6 +42,8 @@ estimates.
 \* Timed with each net's pin load alone: the stage's extraction never reached the timer
 (runs/detail-route.rst). The signoff row times the same database on its wires.
 
-The kit-eco rows are timed on extraction with the kit update's derived rules (runs/kit-update.rst).
+The kit-eco rows are timed on extraction with the kit update's derived rules (runs/kit-update.rst);
+"second" is the second form of the ECO (commits 2f7ae04 and b0a95db), and "fast" its threshold
+speed-up.
 
 Each run has a record beside this table.

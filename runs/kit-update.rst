@@ -4,7 +4,8 @@ Kit update
 Runs: ``make kit_update`` and probes of the kit-update ECO on the final database of the gated
 design (runs/gated-route.rst, final stage of commit a59ecf0), in build/giske_tas2; then the ECO
 end to end on the final database of commit 7b0ab73 (below), its views and its sign-off
-(runs/signoff.rst, fourth run).
+(runs/signoff.rst, fourth run); then the second form of the ECO (commits 2f7ae04 and b0a95db,
+below) on the same database.
 
 Derived kit
 -----------
@@ -147,13 +148,104 @@ the global route for the changed nets before repair_design runs, or a second rep
 routed database's extraction limited to swaps that keep every footprint, as the speed-up now
 does.
 
+Second form of the ECO (commits 2f7ae04 and b0a95db)
+----------------------------------------------------
+
+``make kit_eco`` then ``make views-commit``, on the same final database of commit 7b0ab73, alone
+on the machine up to the end of the route; the original build's sign-off ran beside the
+speed-up, recovery, GDS and view stages. Three changes against the first form:
+
+- Before the repair, every net gets the placement estimate on the updated layer values and the
+  project's factors (0.0244 kohm/um and 0.2533 fF/um for signals), and the extraction is read over
+  it, so that the nets that the repair creates or changes are timed on an estimate and not on
+  their pins alone. A probe on the final database confirmed the order: the extraction read after
+  the estimate gives back the extracted values (55.91 fF on u_ingress/net18050, against 62.64 fF
+  estimated), and repair_design no longer warns EST-0027.
+- The setup repair keeps its buffers (-skip_buffer_removal). The first try of the new order
+  stopped in the setup repair's first pass with GRT-0703 (no route segment at a pin's position),
+  where taking a buffer out merged two nets' routes under the open incremental global route.
+- The second route of the violations' nets is left out (it gained nothing in the first form),
+  and the speed-up stage gained a hold step that raises a cell on a failing hold path by one
+  threshold step where setup allows.
+
+Repair: 35 slew buffers on 34 nets; setup from 679 endpoints (-36.5 ps with the changed nets on
+estimates) with 420 cells resized (411 threshold swaps, 9 up), 38 buffers and 5 pin swaps, to
++4.8 ps on the stage's timing; 294 hold buffers, to +12.0 ps at FF. In all, 367 instances added,
+none removed, 490 resized and none of the old ones moved; 1,827 changed nets.
+
+The router ended after 20 iterations in 7,897 s with no violation, peak memory 48.9 GB
+(stage 8,834 s)::
+
+  iteration  violations      elapsed  memory (MB)
+  0               73205     00:17:56     44403.78
+  1               23377     00:21:55     42208.74
+  2               20341     00:17:42     39944.45
+  3                3568     00:11:15     38283.03
+  4                1376     00:03:49     38030.85
+  5                 879     00:03:00     37922.39
+  6                 616     00:03:18     37819.06
+  7                 466     00:02:17     37755.32
+  8                 400     00:03:27     37628.28
+  9                 219     00:03:34     37628.28
+  10                100     00:03:40     37628.52
+  11                 67     00:05:58     37628.96
+  12                 63     00:03:18     37628.99
+  13                 63     00:03:43     37628.99
+  14                  9     00:06:46     37629.00
+  15                  9     00:00:52     37629.12
+  16                  7     00:05:19     37629.12
+  17                  7     00:04:31     37629.12
+  18                  2     00:00:08     37629.12
+  19                  0     02:04:50     37629.28
+
+(The last row's elapsed time is the router's total.)
+
+Timed on the new wires, extracted with the derived rules: setup -124.1 ps at SS (TNS -1.626 ns),
+hold +30.5 ps at SS and +1.7 ps at FF, 70 pins over 320 ps of slew at SS, the worst 864.7 ps.
+The speed-up swapped 628 cells to SLVT in 10 rounds, to setup -42.7 ps (TNS -0.421 ns) and 62
+slew pins (worst 856.9 ps); no hold endpoint was below zero, so its hold step changed nothing
+and has not yet been seen to act. The recovery left 70 slew pins against 62 and undid every
+swap. Tree at SS: insertion 423.8 ps, skew 94.3 ps. Cell area 33,379 um2.
+
+The cause lies in the wires that the repair could not foresee. The same nets of the post-ECO
+database, with the stage's placement estimate and with the extraction (probe sessions, SS):
+
+=================================== ========= ================= ================ ======
+Net (driver)                        Loads     Estimate, wire fF Extracted wire fF Ratio
+=================================== ========= ================= ================ ======
+u_ingress/net33853 (rebuffer33872)  2         22.85             47.51            2.08
+u_ingress/net33832 (load_slew33851) 27        23.04             73.58            3.19
+u_ingress/net33831 (load_slew33850) 24        22.74             70.09            3.08
+=================================== ========= ================= ================ ======
+
+The setup repair put a BUFx24 (rebuffer33872) at its driver, at (118, 71) um, for two MAJx2 loads
+at (37, 81) um; on the estimate the MAJx2 stage took 64 ps, on the routed wire 184 ps. The two
+load-splitting buffers of repair_design drive the select inputs of AO22 cells spread over
+x 89 to 122 um and y 101 to 115 um, the crowded spot beside the SRAM pins that u_ingress reads,
+where the routed nets are three times the estimate and the far pins see up to 865 ps of slew.
+A placement estimate, however scaled, sees neither the detours of that spot nor the length of a
+long net's route, so the repair that these nets need is one on the routed extraction, followed by
+a route of the nets that it changes.
+
+Against the first form: the route is clean (0 violations against 4), setup is worse (-42.7 ps
+against +7.9 ps after the speed-up), slew pins 62 against 27, hold at FF +1.7 ps against -0.7 ps.
+The post-ECO database, the views and the kit-update sign-off now come from this form, since the
+committed flow builds it; the first form's database is kept outside the repository for
+comparison only.
+
 Open
 ----
 
-- Post-ECO sign-off misses: hold -0.7 ps at FF on 2 scan endpoints in u_window, 27 slew pins
-  at SS (worst 442.8 ps), and one LVS short from the router's 4 violations; the skew and
-  insertion of the tree (90.9 ps and 409.2 ps) as in the original build.
-- The repair's new nets are timed without wires (EST-0027). The stage needs them timed on the
-  global route's estimate before repair_design, or a second repair on the routed extraction.
-- Idle power on the post-ECO database: 13.7% at SS and 4.5% at TT of full load (own idle_power,
-  commit b36bd15), within the 15% limit.
+- Post-ECO sign-off misses (runs/signoff.rst, fifth run): setup -42.7 ps at SS on 16 endpoints,
+  60 slew pins at SS (worst 849.9 ps; 856.9 ps at FF), 9 clock pins over 60 ps at TT (worst
+  108.3 ps); the skew and insertion of the tree (91.1 ps and 409.8 ps, own clock_skew) as in the
+  original build.
+- The repair's changed nets are now timed on the placement estimate, and the routed wires of
+  long nets and of nets in the crowded spot beside the u_ingress SRAM pins still come out 2 to 3
+  times the estimate. The stage needs a repair on the routed extraction followed by a route of
+  the nets that it changes; on this machine a router started on a routed database in a new
+  session works over the whole die (runs/eco.rst), so each such round costs about two hours.
+- The speed-up's hold step found no failing hold endpoint on this database, so it has not been
+  seen to act.
+- Idle power on the post-ECO database: 13.8% at SS and 4.5% at TT of full load (own idle_power,
+  commit b0a95db), within the 15% limit.

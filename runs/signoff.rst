@@ -1,6 +1,64 @@
 Sign-off of the routed design
 =============================
 
+Fifth run: the original build again, and the second form of the kit-update build
+---------------------------------------------------------------------------------
+
+Original build: ``signoff run signoff/giske_tas.toml -j 8 --record`` (signoff 1.6d) on commit
+b0a95db, on the same final database and GDS as the fourth run (stages of commit 7b0ab73, kept by
+their hashes), with the pending list of commit 4cd6240. It ran beside the kit-update stages and
+the kit-update sign-off. Every check that failed in the fourth run failed again with the same
+figures, and each now lies under its pending row; the rows that the fourth run found stale are
+gone, so nothing failed outside the list. Its last line::
+
+  SIGNOFF OPEN giske_tas (not signed off): 24 passed; open: routing, lvs, clocks, electrical;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Open: routing (3 M2 shorts, 2 spacing markers on M3 and 1 on M4, 4,927 s), LVS (the same 3
+shorts), clocks (6 of 18,217 clock pins over 60 ps at TT, worst 98.5 ps) and electrical (1 pin at
+322.8 ps at SS). Setup +5.1 ps at SS and hold +5.5 ps at FF passed. It wrote the same 20 figures
+to runs/signoff.csv, which did not change.
+
+Kit-update build: ``signoff run signoff/giske_tas_eco.toml -j 7`` (without --record) on commit
+b0a95db, on the post-ECO database and GDS of the second form of the ECO (runs/kit-update.rst),
+with the views just rebuilt from it and copied to views/. lock, rebuilt, size, structure, design,
+bench, coverage, equiv, frozen, mutants, placement, grid, gatesim, rtl, power, parasitics,
+corners, macros, DRC, IR (0.53% VDD, 0.57% VSS), crossings, exceptions, constrained, sdc and
+routing (no marker) passed; power read 60.2 mW on the workload. Against the first
+form's run:
+
+=============== ======================================== ==========================================
+Check           Fourth run (first form, b36bd15)         Fifth run (second form)
+=============== ======================================== ==========================================
+setup, SS       met                                      -42.7 ps, 16 of 39,585 endpoints (func)
+hold, FF        -0.7 ps, 2 scan endpoints                met
+slew            27 / 21 / 22 pins at SS / TT / FF,       60 / 58 / 60 pins, worst 856.9 ps at FF
+                worst 442.8 ps
+clock slew, TT  7 pins over 60 ps, worst 76.0 ps         9 pins over, worst 108.3 ps
+LVS             1 short to VDD                           no short: the pending row is stale
+routing         check not ended                          pass (4,211 s)
+=============== ======================================== ==========================================
+
+The setup figure equals the flow's own after the speed-up (-42.7 ps). The flow counted 62 slew
+pins at SS with the scan enable free, 15 of them clock gates' scan-enable pins, against the
+sign-off's 60; the two lists were not compared pin by pin.
+slack and lvs also failed on the pending rows of the first form under which nothing fails any
+more (hold at FF, the LVS short); those rows are removed, and the new misses have rows.
+Its last line::
+
+  SIGNOFF FAIL giske_tas_eco (not signed off): 26 passed; failed: lvs, slack, record; open:
+  clocks, electrical; not applicable: antenna, levels, faults
+
+record failed because runs/signoff.csv had no rows for giske_tas_eco: each configuration keeps
+its own rows, and this run was started without --record. RECORD_RUN
+
+Own checks on the post-ECO database (``make own-checks`` with the kit-update list, commit
+b0a95db): scan_shift (16 of 16 chains), reset_x, utilization (43.25% of the core outside the
+macros), vt_share (4.07% SLVT), idle_power (13.8% at SS, 4.5% at TT, leakage 79.1% of idle at
+SS), banned_cells (none of the 120 banned masters), frozen_layout (10 macros and 129,042 supply
+shapes unchanged) and views (18 checks) passed; clock_skew failed (91.1 ps skew, 409.8 ps
+insertion).
+
 Fourth run, and the first run of the kit-update build
 -----------------------------------------------------
 

@@ -16,55 +16,59 @@ the die's edge.
 
 ## Targets and results
 
-The original build's figures come from one `signoff run signoff/giske_tas.toml -j 10 --record`
-on the final database of commit 7b0ab73 (runs/signoff.rst, fourth run); the post-ECO figures from
-`signoff run signoff/giske_tas_eco.toml -j 6 --record` on the post-ECO database of commits
-4c85323 and 1450dd2, started on commit b36bd15 (runs/kit-update.rst); and the own checks from
-`make own-checks` on each database. A row that names another run says so.
+The original build's figures come from `signoff run signoff/giske_tas.toml -j 10 --record` on
+the final database of commit 7b0ab73 (runs/signoff.rst, fourth run), repeated with the same
+figures by `signoff run signoff/giske_tas.toml -j 8 --record` on commit b0a95db (fifth run); the
+post-ECO figures from `signoff run signoff/giske_tas_eco.toml -j 7` on commit b0a95db, on the
+post-ECO database of the second form of the ECO (commits 2f7ae04 and b0a95db, runs/kit-update.rst;
+runs/signoff.rst, fifth run); and the own checks from `make own-checks` on each database, the
+post-ECO one on commit b0a95db. A row that names another run says so.
 
-| Target | Limit | Original build (7b0ab73) | Post-ECO build (b36bd15) |
+| Target | Limit | Original build (7b0ab73) | Post-ECO build (b0a95db) |
 |---|---|---|---|
 | Delta throughput, rebuild, latency | 2, 96, 22 cycles | interval 2, rebuild 72, latency 20 cycles; first delta after idle woken in 2 (sign-off bench) | the same bench passes |
 | Line and branch coverage | 90% | 100% lines, 99.3% branches (sign-off coverage of a59ecf0; the RTL is unchanged since) | passes |
 | Mutants caught | 85% all, 70% control | 96.7% all, 95.0% control, two survivors (below) | passes |
 | Size | about 50,000 instances, ceiling 150,000 | 106,311 synthesized cells (ORFS synthesis, 8c8857a) | passes |
 | Outline | die 57,831 to 57,832 um2 | 313.146 x 184.680 um, 57,831.8 um2 (floorplan stage, 8c8857a) | kept (sign-off frozen) |
-| clk 900 MHz, HCLK 250 MHz | slack >= 0 | setup +5.1 ps at SS, hold +5.5 ps at FF; met | setup met; hold -0.7 ps at FF on 2 scan endpoints; not met |
-| Slew | 320 ps | 1 pin over at SS, 322.8 ps; TT and FF met; not met | 27 pins over at SS, worst 442.8 ps; not met |
-| Clock-pin slew | 60 ps at TT | 6 of 18,217 pins over, worst 98.5 ps; not met | 7 of 18,217 pins over, worst 76.0 ps; not met |
-| Skew, insertion delay | 80 ps, 350 ps at SS | 93.1 ps and 412.8 ps (own clock_skew); not met | 90.9 ps and 409.2 ps; not met |
-| SLVT share | 25% of cells | 3.20% (own vt_share) | 3.89% |
-| Idle power | 15% of full load | 13.5% at SS, 4.5% at TT (own idle_power) | 13.7% at SS, 4.5% at TT; met |
+| clk 900 MHz, HCLK 250 MHz | slack >= 0 | setup +5.1 ps at SS, hold +5.5 ps at FF; met | setup -42.7 ps at SS on 16 of 39,585 endpoints; hold met; not met |
+| Slew | 320 ps | 1 pin over at SS, 322.8 ps; TT and FF met; not met | 60 pins over at SS, 58 at TT, 60 at FF, worst 856.9 ps; not met |
+| Clock-pin slew | 60 ps at TT | 6 of 18,217 pins over, worst 98.5 ps; not met | 9 of 18,217 pins over, worst 108.3 ps; not met |
+| Skew, insertion delay | 80 ps, 350 ps at SS | 93.1 ps and 412.8 ps (own clock_skew); not met | 91.1 ps and 409.8 ps; not met |
+| SLVT share | 25% of cells | 3.20% (own vt_share) | 4.07% |
+| Idle power | 15% of full load | 13.5% at SS, 4.5% at TT (own idle_power) | 13.8% at SS, 4.5% at TT; met |
 | Static IR drop | 2.5% per rail | 0.52% VDD, 0.57% VSS; met | 0.53% VDD, 0.57% VSS; met |
 | DRC | no marker | clean on the judged rules | clean on the judged rules |
-| LVS, routing | no open or short | 3 M2 shorts and 3 spacing markers to the supply on M3 and M4 (sign-off routing), the same 3 shorts in LVS; not met | LVS: 1 short (VDD); the router left 4 violations; the routing check did not end in this session |
+| LVS, routing | no open or short | 3 M2 shorts and 3 spacing markers to the supply on M3 and M4 (sign-off routing), the same 3 shorts in LVS; not met | LVS: no short; routing check clean; met |
 | Kit update | no banned cell, layout frozen | 48 banned dummy loads in the final database | none left; 10 macros and 129,042 supply shapes unchanged; views match the netlist and the block's timing |
 
-Changed instances in the kit-update ECO, counted by the stage against the final database: 325
-added (34 slew, 2 load-splitting and 289 hold buffers), none removed, 355 resized (48 banned
-cells swapped, 277 setup repairs, and the rest the stage's own clock-gate swaps), none of the
-old cells moved; then 547 cells swapped to SLVT by the speed-up. Every signal net was routed
-again.
+Changed instances in the kit-update ECO, counted by the stage against the final database: 367
+added (35 slew, 38 setup and 294 hold buffers), none removed, 490 resized (the 48 banned cells,
+the setup repair's 420 and the stage's 33 clock-gate swaps, a few cells counted in two of
+these), none of the old cells moved; then 628 cells swapped to SLVT by the speed-up. Every
+signal net was routed again.
 
-The block is not signed off, and release 1.0 is not tagged. The original build's sign-off fails
-on LVS (3 shorts) and routing, both from the 6 violations that the routed repair's router left
-beside the SRAM pins that u_ingress reads and in u_rebuild; one slew pin 2.8 ps over; 6 clock
-pins over 60 ps at TT; and, in the own checks, the tree's skew and insertion. Hold at FF and
-slew at TT and FF now pass. In the post-ECO build, the repair's new nets were timed without
-wires, so after the route a slew buffer on a long net cost 135 ps of setup; a threshold speed-up
-on the routed database won that back (+7.9 ps) without touching a wire, but 27 slew pins, a
-0.7 ps hold miss and the router's 4 violations stand (runs/kit-update.rst). The original's
-sign-off ended in SIGNOFF FAIL (23 passed; routing, lvs, slack and electrical failed, clocks
-open): slack and electrical failed partly on pending rows under which nothing fails any more,
-which are now removed, and routing and LVS on the router's markers, which now have rows; a rerun
-with this list should end in SIGNOFF OPEN, and has not been run. The kit-update sign-off's
-routing check did not end before its run was stopped at the end of the session. Every open item that a sign-off has named is in signoff/pending with its figure.
+The block is not signed off, and release 1.0 is not tagged. The original build's sign-off ends
+in SIGNOFF OPEN (fifth run: 24 passed; routing, LVS, clocks and electrical open, each under its
+pending row): 3 M2 shorts and 3 spacing markers from the routed repair's router beside the SRAM
+pins that u_ingress reads and in u_rebuild, one slew pin 2.8 ps over, 6 clock pins over 60 ps at
+TT, and, in the own checks, the tree's skew and insertion. The post-ECO build routes clean and
+meets hold, but misses setup by 42.7 ps and slew on 60 pins: its repair timed the nets that it
+changed on a placement estimate, and the routed wires of a long net and of two load-splitting
+nets in the crowded spot beside the u_ingress SRAM pins came out 2 to 3 times longer in
+capacitance; a threshold speed-up on the routed database took setup back from -124.1 ps. The
+first form of the ECO, which timed those nets on their pins alone, met setup after the speed-up
+but left 27 slew pins, a 0.7 ps hold miss and 4 routing violations (runs/kit-update.rst). What
+the ECO needs is a repair on the routed extraction followed by a route of the nets that it
+changes. Every open item that a sign-off has named is in signoff/pending with its figure.
 
 Where the three-attempt rule stands: the tree's skew and insertion missed on three recorded
 trunk variants and on the routed designs built from them (runs/activity-gate-tree.rst,
 runs/gated-route.rst); the routed repair's router has been tried in three forms (a new-session
 route of the changed nets, a route of every net from the guides, and a second route of the
-violations' nets in the same session), and each left or would have left violations.
+violations' nets in the same session), and each left or would have left violations. The
+kit-update ECO's repair has been tried in two forms (new nets timed on their pins alone, and on
+the placement estimate), and neither met setup and slew together after the route.
 
 Hand-off views of the post-ECO database are written by `make views` (GDS, netlist, LEF abstract,
 Liberty at SS, TT and FF, SPEF, stand-alone SDC); the abstract and the three models are
@@ -121,7 +125,7 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean clone of co
 | `make final` | Fill, final checks, final database, DEF and netlist |
 | `make gds` | GDS streamed by KLayout |
 | `make kit_update` | Banned cells, layer RC and OpenRCX rules of the kit update, derived from the installed kit into build/giske_tas/kit_update |
-| `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, repairs on the updated wire capacitance, every signal net routed again from its guides with a second route of any violations' nets (7_kit_eco_route), threshold speed-up of failing paths and slew drivers (7_kit_eco_speed), then leakage recovery (7_kit_eco) |
+| `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, repairs on the updated wire capacitance with the changed nets on the placement estimate, every signal net routed again from its guides (7_kit_eco_route; ECO_SECOND_ROUTE=1 adds a second route of any violations' nets), threshold speed-up of failing paths and slew drivers and a threshold step up on failing hold paths (7_kit_eco_speed), then leakage recovery (7_kit_eco) |
 | `make kit_gds` | GDS of the post-ECO database |
 | `make views` | Hand-off views of the post-ECO database in build/giske_tas/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC |
 | `make views-commit` | The views above, with the abstract and the timing models copied to views/ for committing |
