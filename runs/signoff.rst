@@ -50,7 +50,13 @@ Its last line::
   clocks, electrical; not applicable: antenna, levels, faults
 
 record failed because runs/signoff.csv had no rows for giske_tas_eco: each configuration keeps
-its own rows, and this run was started without --record. RECORD_RUN
+its own rows, and this run was started without --record. A second run,
+``signoff run signoff/giske_tas_eco.toml -j 14 --record --only
+bench,size,structure,design,placement,parasitics,power,slack,corners,exceptions,constrained``
+on commit 3270d1c, wrote 19 figures under giske_tas_eco to runs/signoff.csv with the same
+results (slack open on its pending row, setup -42.7 ps; power 60.2 mW). wire_length_um is not
+among them, since the routing check was not in that run; a full run with --record would add it
+and compare the rest.
 
 Own checks on the post-ECO database (``make own-checks`` with the kit-update list, commit
 b0a95db): scan_shift (16 of 16 chains), reset_x, utilization (43.25% of the core outside the
