@@ -42,7 +42,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place repair cts groute route eco correlation final gds kit_update kit_eco kit_gds views check_floorplan flow-ci
+.PHONY: synth floorplan global_place place repair cts groute route eco correlation final gds kit_update kit_eco kit_fix kit_gds views check_floorplan flow-ci
 
 # Synthesis in ORFS
 synth:
@@ -108,9 +108,8 @@ kit_update:
 	  python3 scripts/kit_update.py $(BUILD)/kit_update)
 
 # Kit-update ECO on the final database
-# First round (swap, repair on estimates for the changed nets, route), threshold speed-up, a
-# repair round on the first round's extraction with its own route, a second speed-up, and the
-# threshold recovery that writes the post-ECO database.
+# First round (swap, repair on estimates for the changed nets, route), threshold speed-up, and
+# the threshold recovery that writes the post-ECO database.
 KIT_UPDATE_FILES := $(addprefix $(BUILD)/kit_update/,dont_use.txt layer_rc.tcl rcx_patterns.rules)
 
 kit_eco: final kit_update
@@ -119,15 +118,21 @@ kit_eco: final kit_update
 	$(call stage,7_kit_eco_speed,$(BUILD)/7_kit_eco_route.odb $(BUILD)/reports/7_kit_eco_after.spef $(BUILD)/kit_update/dont_use.txt flow/kit_speed.tcl $(ECO_FILES),$(BUILD)/7_kit_eco_speed.odb,\
 	  SPEED_FROM=7_kit_eco_route SPEED_SPEF=$(BUILD)/reports/7_kit_eco_after.spef SPEED_TO=7_kit_eco_speed \
 	  BANNED_CELLS=$(BUILD)/kit_update/dont_use.txt $(OPENROAD) flow/kit_speed.tcl)
+	$(call stage,7_kit_eco,$(BUILD)/7_kit_eco_speed.odb $(BUILD)/reports/7_kit_eco_after.spef $(BUILD)/kit_update/dont_use.txt flow/recover.tcl $(ECO_FILES),$(BUILD)/7_kit_eco.odb,\
+	  RECOVER_FROM=7_kit_eco_speed RECOVER_SPEF=$(BUILD)/reports/7_kit_eco_after.spef RECOVER_TO=7_kit_eco \
+	  RECOVER_WRITE_VIEWS=1 BANNED_CELLS=$(BUILD)/kit_update/dont_use.txt $(OPENROAD) flow/recover.tcl)
+
+# Repair round on the first round's extraction, with its own route, and a threshold speed-up
+# A trial target beside the post-ECO chain: its one run was stopped in the route with 889
+# violations in one dense spot (runs/kit-update.rst, third form), so the post-ECO database is
+# still written from 7_kit_eco_speed.
+kit_fix: kit_eco
 	$(call stage,7_kit_fix_route,$(BUILD)/7_kit_eco_speed.odb $(BUILD)/reports/7_kit_eco_after.spef $(KIT_UPDATE_FILES) flow/kit_fix.tcl flow/kit_lib.tcl $(ECO_FILES),$(BUILD)/7_kit_fix_route.odb,\
 	  FIX_FROM=7_kit_eco_speed FIX_SPEF=$(BUILD)/reports/7_kit_eco_after.spef FIX_TO=7_kit_fix_route \
 	  KIT_UPDATE=$(BUILD)/kit_update $(OPENROAD) flow/kit_fix.tcl)
 	$(call stage,7_kit_fix_speed,$(BUILD)/7_kit_fix_route.odb $(BUILD)/reports/7_kit_fix_route_after.spef $(BUILD)/kit_update/dont_use.txt flow/kit_speed.tcl $(ECO_FILES),$(BUILD)/7_kit_fix_speed.odb,\
 	  SPEED_FROM=7_kit_fix_route SPEED_SPEF=$(BUILD)/reports/7_kit_fix_route_after.spef SPEED_TO=7_kit_fix_speed \
 	  BANNED_CELLS=$(BUILD)/kit_update/dont_use.txt $(OPENROAD) flow/kit_speed.tcl)
-	$(call stage,7_kit_eco,$(BUILD)/7_kit_fix_speed.odb $(BUILD)/reports/7_kit_fix_route_after.spef $(BUILD)/kit_update/dont_use.txt flow/recover.tcl $(ECO_FILES),$(BUILD)/7_kit_eco.odb,\
-	  RECOVER_FROM=7_kit_fix_speed RECOVER_SPEF=$(BUILD)/reports/7_kit_fix_route_after.spef RECOVER_TO=7_kit_eco \
-	  RECOVER_WRITE_VIEWS=1 BANNED_CELLS=$(BUILD)/kit_update/dont_use.txt $(OPENROAD) flow/recover.tcl)
 
 kit_gds: kit_eco
 	$(call stage,7_gds,$(BUILD)/7_kit_eco.def flow/gds.py,$(BUILD)/7_kit_eco.gds,\

@@ -1,4 +1,9 @@
 # Procedures of the kit-update ECO's repair round on extracted wires (flow/kit_fix.tcl)
+#
+# flow/kit_eco.tcl still holds the layer reading and the filler removal inline, and
+# flow/layer_rc.tcl the same layer averaging: an edit to either file reruns its stages (the
+# first round's route, or every stage), so they move onto these procedures with their next
+# change.
 
 # Estimate new wires on the kit update's layer values
 # Reads the derived layer file: a via line is applied as it stands, and the file's wire averages

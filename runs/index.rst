@@ -32,6 +32,7 @@ kit-eco (route)        routed, SS   -134.8     -2.444      -0.7 ps  0        4  
 kit-eco (speed-up)     routed, SS   +7.9       0.000       -0.7 ps  0        4     33,371
 kit-eco (second)       routed, SS   -124.1     -1.626      +1.7 ps  0        0     33,379
 kit-eco (second, fast) routed, SS   -42.7      -0.421      +1.7 ps  0        0     33,379
+kit-eco (third)        stopped      -          -           -        -        947   -
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except
@@ -44,6 +45,8 @@ estimates.
 
 The kit-eco rows are timed on extraction with the kit update's derived rules (runs/kit-update.rst);
 "second" is the second form of the ECO (commits 2f7ae04 and b0a95db), and "fast" its threshold
-speed-up.
+speed-up; "third" is the repair round on the second form's extraction (commit 326f363), whose
+route was stopped in iteration 15 with 947 violations after iteration 14, and which saved no
+database.
 
 Each run has a record beside this table.

@@ -233,6 +233,75 @@ The post-ECO database, the views and the kit-update sign-off now come from this 
 committed flow builds it; the first form's database is kept outside the repository for
 comparison only.
 
+Third form: a repair round on the first round's extraction (commit 326f363), stopped
+-----------------------------------------------------------------------------------
+
+``make kit_eco`` with a new stage, 7_kit_fix_route (flow/kit_fix.tcl), between the speed-up and
+the recovery, on the sped-up database of the second form and its SPEF, alone on the machine.
+The stage reads the SPEF over the placement estimate, repairs, legalizes the changed cells with
+the others locked, routes the changed nets in the incremental global route and every signal net
+in detail from its guides, as the first round does.
+
+A first try ran repair_design on the extraction with slew and capacitance margins of 20% and a
+setup margin of 25 ps, and left the two select nets of the second form exactly as they were
+(857 ps at u_ingress/_12229_/A2). A probe session on the same database showed why: repair_design
+buffers a net on its own estimate of the wire, and on that estimate u_ingress/net33832 is 22.3 fF
+and 44 ps of slew. Routed, the net runs 372 um (M3 103 um, M5 122 um, M7 66 um) for 27 loads within
+36 by 14 um, and its neighbour u_ingress/net33831 runs 310 um; in the final database before the
+ECO, the one net that they split (u_ingress/net20345) ran 157 um, mostly on M2 to M4. The same
+probe inserted a buffer on seven of the loads with insert_buffer, and the timer then took the
+changed net from the estimate (SPEF dropped, 22.3 fF) and the new one too. The stage was stopped
+after its repair, before the route, and gained a step (split_slow_nets, flow/kit_lib.tcl): each
+net that the extraction shows over the slew limit, with four loads or more, has its loads grouped
+by place (halved along the longer side down to eight loads within 20 um) and a BUFx4f at the
+centre of each group.
+
+Second try, to the route:
+
+- Split: 62 pins over the limit on 6 nets; 5 nets split with 56 buffers (the two select nets into
+  4 groups each, three scan-enable nets into 20, 20 and 8). After the split, on the estimate of
+  the changed nets: 2 pins over the limit (320.4 ps), setup still -42.7 ps.
+- Repair: 166 slew buffers on 143 nets (3 resized); setup from 315 endpoints with 192 cells resized
+  (189 threshold swaps, 3 up), 41 buffers and 4 pin swaps, to +19.7 ps; 132 hold buffers, to
+  +12.0 ps at FF. Legalization moved 588 cells, at most 30.1 um. 1,222 nets changed.
+- Route: 14 threads, peak 47.8 GB. The violations fell far more slowly than in the second form
+  and gathered in one box, x 82 to 99 um and y 59 to 74 um, in u_window:
+
+  =========== ========================= =========================
+  Iteration   Second form               Third form
+  =========== ========================= =========================
+  0           73,205                    75,650
+  3           3,568                     4,753
+  5           879 (547 in the box)      2,649 (2,522 in the box)
+  10          100 (99 in the box)       1,290 (all in the box)
+  14          9                         947
+  =========== ========================= =========================
+
+  Iterations 11 to 14 took 13 to 19 min each with the CPU time equal to the elapsed time, one
+  thread's worth of work on the box, where the second form's took 3 to 6 min. The run was
+  stopped in iteration 15 (889 violations at 90% of it), after 3 h 27 min of routing, since five
+  iterations of about 20 min were left and the count fell by 3 to 8% an iteration; no database was
+  saved and nothing after the route ran.
+
+The box: in the sped-up database it holds 2,805 instances with 218 um2 of cells on 264 um2 (83%,
+against 43% over the core), among them 175 scan flops, 61 ICGx2 clock gates and 152 BUFx12 of the
+clock tree and the trunk taps; the nets in the violations are clock-gate leaves, trunk taps and
+u_window signals. It was already the last place that the second form's router cleared (99 of
+its 100 violations at iteration 10).
+
+A probe session ran the stage's steps up to the route again on the same database (same thread
+count, the same repair figures to the picoseconds) and listed what the round put in the box: 12
+of its 395 added cells (8 of the split's BUFx4f, single-load groups of the scan-enable net
+net29289, 2 hold buffers and 2 load-splitting buffers of repair_design), 47 within 10 um of it,
+and 29 changed nets with a pin in it; no resized cell. The box's cell area went from 218.2 to
+219.7 um2 (83.4%). The probe does not show that these cells alone stopped the router: every
+signal net is routed again from its guides in both forms, and the changed nets take the
+incremental global route's guides.
+
+The round is kept as a trial target, ``make kit_fix`` (7_kit_fix_route and a speed-up,
+7_kit_fix_speed), outside the chain that writes the post-ECO database, so the post-ECO database,
+the views and the sign-off records stay those of the second form.
+
 Open
 ----
 
@@ -240,11 +309,16 @@ Open
   60 slew pins at SS (worst 849.9 ps; 856.9 ps at FF), 9 clock pins over 60 ps at TT (worst
   108.3 ps); the skew and insertion of the tree (91.1 ps and 409.8 ps, own clock_skew) as in the
   original build.
-- The repair's changed nets are now timed on the placement estimate, and the routed wires of
-  long nets and of nets in the crowded spot beside the u_ingress SRAM pins still come out 2 to 3
-  times the estimate. The stage needs a repair on the routed extraction followed by a route of
-  the nets that it changes; on this machine a router started on a routed database in a new
-  session works over the whole die (runs/eco.rst), so each such round costs about two hours.
+- The repair's changed nets are timed on the placement estimate, and the routed wires of long
+  nets and of nets in the crowded spot beside the u_ingress SRAM pins come out 2 to 3 times the
+  estimate. The repair round on the extraction (third form) reaches +19.7 ps before its route,
+  but its route did not converge in the dense u_window box (x 82 to 99 um, y 59 to 74 um), which
+  was already the second form's last spot; the round needs to keep its cells out of that box or
+  to make room there before its route, and each try costs a route of about two to four hours on
+  this machine, since a router started on a routed database in a new session works over the
+  whole die (runs/eco.rst).
+- The third form's post-route timing and slew are not known: its split nets were never routed
+  and extracted.
 - The speed-up's hold step found no failing hold endpoint on this database, so it has not been
   seen to act.
 - Idle power on the post-ECO database: 13.8% at SS and 4.5% at TT of full load (own idle_power,

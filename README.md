@@ -58,17 +58,23 @@ changed on a placement estimate, and the routed wires of a long net and of two l
 nets in the crowded spot beside the u_ingress SRAM pins came out 2 to 3 times longer in
 capacitance; a threshold speed-up on the routed database took setup back from -124.1 ps. The
 first form of the ECO, which timed those nets on their pins alone, met setup after the speed-up
-but left 27 slew pins, a 0.7 ps hold miss and 4 routing violations (runs/kit-update.rst). What
-the ECO needs is a repair on the routed extraction followed by a route of the nets that it
-changes. Every open item that a sign-off has named is in signoff/pending with its figure.
+but left 27 slew pins, a 0.7 ps hold miss and 4 routing violations (runs/kit-update.rst). A third
+form adds a repair round on the second form's extraction (`make kit_fix`, commit 326f363): it
+splits the nets that the extraction shows over the slew limit, which repair_design passes over
+because its own estimate of them is short, and repairs to +19.7 ps of setup before the route. Its
+route gathered its violations in one dense box of clock gates and scan flops in u_window (83% of
+the box's area in cells) and was stopped in iteration 15 with 889 of them, so no database came of
+it, and the post-ECO figures above stay those of the second form. Every open item that a sign-off
+has named is in signoff/pending with its figure.
 
 Where the three-attempt rule stands: the tree's skew and insertion missed on three recorded
 trunk variants and on the routed designs built from them (runs/activity-gate-tree.rst,
 runs/gated-route.rst); the routed repair's router has been tried in three forms (a new-session
 route of the changed nets, a route of every net from the guides, and a second route of the
 violations' nets in the same session), and each left or would have left violations. The
-kit-update ECO's repair has been tried in two forms (new nets timed on their pins alone, and on
-the placement estimate), and neither met setup and slew together after the route.
+kit-update ECO's repair has been tried in three forms (new nets timed on their pins alone, on the
+placement estimate, and a second round on the routed extraction, stopped in its route), and none
+met setup, slew and a clean route together.
 
 Hand-off views of the post-ECO database are written by `make views` (GDS, netlist, LEF abstract,
 Liberty at SS, TT and FF, SPEF, stand-alone SDC); the abstract and the three models are
@@ -126,6 +132,7 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean clone of co
 | `make gds` | GDS streamed by KLayout |
 | `make kit_update` | Banned cells, layer RC and OpenRCX rules of the kit update, derived from the installed kit into build/giske_tas/kit_update |
 | `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, repairs on the updated wire capacitance with the changed nets on the placement estimate, every signal net routed again from its guides (7_kit_eco_route; ECO_SECOND_ROUTE=1 adds a second route of any violations' nets), threshold speed-up of failing paths and slew drivers and a threshold step up on failing hold paths (7_kit_eco_speed), then leakage recovery (7_kit_eco) |
+| `make kit_fix` | Trial stages beside the post-ECO chain: a repair round on the sped-up ECO database's extraction that first splits the nets over the slew limit on their routed wires, with its own route (7_kit_fix_route), then a threshold speed-up (7_kit_fix_speed); its one run was stopped in the route (runs/kit-update.rst, third form) |
 | `make kit_gds` | GDS of the post-ECO database |
 | `make views` | Hand-off views of the post-ECO database in build/giske_tas/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC |
 | `make views-commit` | The views above, with the abstract and the timing models copied to views/ for committing |
