@@ -38,3 +38,4 @@ giske_tas_eco,power_mw,60.243
 giske_tas_eco,setup_slack_ns,-0.042716
 giske_tas_eco,synth_cells,106388
 giske_tas_eco,timed_endpoints,79474
+giske_tas_eco,wire_length_um,1.42158e+06

@@ -1,6 +1,23 @@
 Sign-off of the routed design
 =============================
 
+Sixth run: the kit-update build again, with --record
+----------------------------------------------------
+
+``signoff run signoff/giske_tas_eco.toml -j 14 --record`` (signoff 1.6d) on commit de696b2, on
+the same post-ECO database, GDS and views as the fifth run (the second form of the ECO; the third
+form saved no database), with the pending list renewed after the fifth run. Nothing else ran
+beside it. Every check that failed lies under its pending row, with the fifth run's figures:
+setup -42.7 ps at SS on 16 of 39,585 endpoints (func), 60 / 58 / 60 slew pins at SS / TT / FF
+(worst 856.9 ps at FF, u_ingress/_12229_/A2), 9 clock pins over 60 ps at TT (108.3 ps). LVS, DRC,
+IR, routing (no marker, 4,374 s), frozen and rebuilt passed. Its last line::
+
+  SIGNOFF OPEN giske_tas_eco (not signed off): 27 passed; open: slack, clocks, electrical;
+  not applicable: antenna, levels, faults, record
+
+It wrote 20 figures under giske_tas_eco to runs/signoff.csv: the 19 of the earlier --record run
+again with the same values, and wire_length_um (1,421,580 um), which that run lacked.
+
 Fifth run: the original build again, and the second form of the kit-update build
 ---------------------------------------------------------------------------------
 

@@ -21,7 +21,9 @@ the final database of commit 7b0ab73 (runs/signoff.rst, fourth run), repeated wi
 figures by `signoff run signoff/giske_tas.toml -j 8 --record` on commit b0a95db (fifth run); the
 post-ECO figures from `signoff run signoff/giske_tas_eco.toml -j 7` on commit b0a95db, on the
 post-ECO database of the second form of the ECO (commits 2f7ae04 and b0a95db, runs/kit-update.rst;
-runs/signoff.rst, fifth run); and the own checks from `make own-checks` on each database, the
+runs/signoff.rst, fifth run), repeated with the same figures by `signoff run
+signoff/giske_tas_eco.toml -j 14 --record` on commit de696b2 (sixth run, SIGNOFF OPEN, every miss
+under its pending row); and the own checks from `make own-checks` on each database, the
 post-ECO one on commit b0a95db. A row that names another run says so.
 
 | Target | Limit | Original build (7b0ab73) | Post-ECO build (b0a95db) |
@@ -52,9 +54,10 @@ The block is not signed off, and release 1.0 is not tagged. The original build's
 in SIGNOFF OPEN (fifth run: 24 passed; routing, LVS, clocks and electrical open, each under its
 pending row): 3 M2 shorts and 3 spacing markers from the routed repair's router beside the SRAM
 pins that u_ingress reads and in u_rebuild, one slew pin 2.8 ps over, 6 clock pins over 60 ps at
-TT, and, in the own checks, the tree's skew and insertion. The post-ECO build routes clean and
-meets hold, but misses setup by 42.7 ps and slew on 60 pins: its repair timed the nets that it
-changed on a placement estimate, and the routed wires of a long net and of two load-splitting
+TT, and, in the own checks, the tree's skew and insertion. The post-ECO build's sign-off ends in
+SIGNOFF OPEN (sixth run: 27 passed; slack, clocks and electrical open, each under its pending
+row). It routes clean and meets hold, but misses setup by 42.7 ps and slew on 60 pins: its
+repair timed the nets that it changed on a placement estimate, and the routed wires of a long net and of two load-splitting
 nets in the crowded spot beside the u_ingress SRAM pins came out 2 to 3 times longer in
 capacitance; a threshold speed-up on the routed database took setup back from -124.1 ps. The
 first form of the ECO, which timed those nets on their pins alone, met setup after the speed-up
