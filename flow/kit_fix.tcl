@@ -51,6 +51,14 @@ set fillers [take_out_fillers]
 set before [snapshot]
 global_route -start_incremental
 
+# Keep the round's cells out of the densest bins
+# The third form's route did not converge in one box of u_window at 83% cells (x 82 to 99 um,
+# y 59 to 74 um), where the round had put 12 of its cells and which the second form's router
+# cleared last. Bins of 8 um over 75% cells get a placement blockage while the changed cells are
+# legalized, and the cells already there keep their places.
+set dense [dense_bins 8 0.75]
+keep_cells_out $dense [lindex $before 0]
+
 # Time on the extraction, with the placement estimate under it for the nets that change
 # Every net first gets the placement estimate on the updated layer values and the project's
 # factors, and the SPEF is read over it, so that a net which the repair creates or changes is
@@ -63,7 +71,7 @@ report_slacks "Before the repair round, on the extraction"
 
 # Split the nets that the extraction shows over the slew limit
 # BUFx4f on LVT: a group holds up to eight input pins within 20 um, and the setup repair may
-# change the threshold afterwards.
+# change the threshold afterwards. A load alone in its group stays on the net.
 split_slow_nets BUFx4f_ASAP7_75t_L
 report_slacks "After splitting the slow nets"
 
@@ -80,6 +88,7 @@ report_slacks "After the repair round, on the extraction and on estimates for th
 place_changed_cells [lindex $before 0]
 report_slacks "After legalizing the changed cells"
 set changes [snapshot_changes $before]
+changes_in_boxes $changes $dense
 destroy_wires [dict get $changes nets]
 global_route -end_incremental -congestion_report_file $build/reports/${to}_congestion.rpt
 

@@ -166,6 +166,18 @@ proc split_slow_nets {buffer_cell} {
     if {[llength $loads] < 4} continue
     set groups [group_loads $loads 8 20.0]
     if {[llength $groups] < 2} continue
+
+    # A load alone in its group stays on the net
+    # A buffer in front of one pin leaves that pin's share of the long wire on its own input,
+    # and in the third form such buffers went into the densest spot of u_window.
+    set kept {}
+    foreach group $groups {
+      if {[llength $group] > 1} {
+        lappend kept $group
+      }
+    }
+    set groups $kept
+    if {![llength $groups]} continue
     foreach group $groups {
       set xs [lmap load $group {lindex $load 0}]
       set ys [lmap load $group {lindex $load 1}]
@@ -174,7 +186,7 @@ proc split_slow_nets {buffer_cell} {
       incr added
     }
     incr split
-    puts [format "Split %s (%d loads) into %d groups" $name [llength $loads] [llength $groups]]
+    puts [format "Split %s (%d loads): %d groups buffered" $name [llength $loads] [llength $groups]]
   }
   puts "Slew report: $lines pins over the limit on [dict size $nets] nets; $split nets split with $added buffers"
   return [list $split $added]
@@ -193,4 +205,130 @@ proc group_loads {loads most span} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [group_loads [lrange $sorted 0 [expr {$half - 1}]] $most $span] \
     [group_loads [lrange $sorted $half end] $most $span]]
+}
+
+# Find the densest bins of the core
+# Bins of the given size in um whose standard cells (fillers left out) cover more than the given
+# share of the bin. Returns the bins as boxes in database units {x0 y0 x1 y1}.
+proc dense_bins {size limit} {
+  set block [ord::get_db_block]
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  array set area {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [$master isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($micron)}]
+    set x1 [expr {[$box xMax] / double($micron)}]
+    set y0 [expr {[$box yMin] / double($micron)}]
+    set y1 [expr {[$box yMax] / double($micron)}]
+    for {set i [expr {int(floor($x0 / $size))}]} {$i * $size < $x1} {incr i} {
+      for {set j [expr {int(floor($y0 / $size))}]} {$j * $size < $y1} {incr j} {
+        set dx [expr {min($x1, ($i + 1) * $size) - max($x0, $i * $size)}]
+        set dy [expr {min($y1, ($j + 1) * $size) - max($y0, $j * $size)}]
+        if {$dx > 0 && $dy > 0} {
+          set area($i,$j) [expr {([info exists area($i,$j)] ? $area($i,$j) : 0.0) + $dx * $dy}]
+        }
+      }
+    }
+  }
+  set bins {}
+  foreach key [lsort [array names area]] {
+    set share [expr {$area($key) / ($size * $size)}]
+    if {$share <= $limit} continue
+    lassign [split $key ,] i j
+    lappend bins [lmap value [list $i $j [expr {$i + 1}] [expr {$j + 1}]] {expr {round($value * $size * $micron)}}]
+    puts [format "Dense bin x %.0f to %.0f um, y %.0f to %.0f um: %.0f%% cells" \
+      [expr {$i * $size}] [expr {($i + 1) * $size}] [expr {$j * $size}] [expr {($j + 1) * $size}] [expr {100 * $share}]]
+  }
+  puts "[llength $bins] bins of $size um over [expr {round(100 * $limit)}]% cells"
+  return $bins
+}
+
+# Keep the cells that the legalizer moves out of the given boxes
+# detailed_placement is wrapped once: each call puts a placement blockage on every box, runs the
+# stock command and takes the blockages off again, also when it fails, so that the cells left
+# inside the boxes pass check_placement afterwards. A cell that was in a box before the round
+# (cells_before, from snapshot) and keeps its footprint, such as one swapped to another
+# threshold, is locked for the call, so that only new cells and cells that grew move. The boxes
+# are in database units.
+proc keep_cells_out {boxes cells_before} {
+  global keep_out_boxes keep_out_before
+  set keep_out_boxes $boxes
+  set keep_out_before $cells_before
+  if {[llength [info commands stock_detailed_placement]]} return
+  rename detailed_placement stock_detailed_placement
+  proc detailed_placement {args} {
+    global keep_out_boxes keep_out_before
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $keep_out_before [$inst getName]]} continue
+      set old [$db findMaster [lindex [dict get $keep_out_before [$inst getName]] 0]]
+      set master [$inst getMaster]
+      if {$old eq "NULL" || [$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} continue
+      lassign [$inst getLocation] x y
+      foreach box $keep_out_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          $inst setPlacementStatus LOCKED
+          lappend held $inst
+          break
+        }
+      }
+    }
+    set made [lmap box $keep_out_boxes {odb::dbBlockage_create $block {*}$box}]
+    set failed [catch {stock_detailed_placement {*}$args} message options]
+    foreach blockage $made {
+      odb::dbBlockage_destroy $blockage
+    }
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    puts "Kept cells out of [llength $keep_out_boxes] boxes, [llength $held] unlocked cells held in them"
+    return -options $options $message
+  }
+}
+
+# Count the instances and nets that a round changed inside the given boxes
+proc changes_in_boxes {changes boxes} {
+  set block [ord::get_db_block]
+  set inside [dict create]
+  foreach kind {added resized moved} {
+    dict set inside $kind 0
+    foreach name [dict get $changes $kind] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      lassign [$inst getLocation] x y
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          dict incr inside $kind
+          break
+        }
+      }
+    }
+  }
+  set nets 0
+  dict for {name flag} [dict get $changes nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set hit 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} break
+    }
+    incr nets $hit
+  }
+  puts [format "In the dense bins: %d added, %d resized and %d moved instances; %d changed nets with a pin there" \
+    [dict get $inside added] [dict get $inside resized] [dict get $inside moved] $nets]
 }
