@@ -71,8 +71,9 @@ report_slacks "Before the repair round, on the extraction"
 
 # Split the nets that the extraction shows over the slew limit
 # BUFx4f on LVT: a group holds up to eight input pins within 20 um, and the setup repair may
-# change the threshold afterwards. A load alone in its group stays on the net.
-split_slow_nets BUFx4f_ASAP7_75t_L
+# change the threshold afterwards. A load alone in its group stays on the net, and a net whose
+# worst pin is within 1.2 times the limit is left to the slew repair.
+split_slow_nets BUFx4f_ASAP7_75t_L 1.2
 report_slacks "After splitting the slow nets"
 
 # Repair with wider margins than the first round

@@ -129,28 +129,47 @@ proc with_margins {arguments} {
 # group along its longer side until it holds at most eight loads within 20 um, and a buffer at
 # the centre of each group drives that group; the old driver then drives the buffers. The new
 # and shortened nets are timed on the placement estimate, and the repairs that follow size them.
+# Only a net whose worst pin is over the limit by more than the given factor is split. A net just
+# over it has one far cluster at the end of a long wire, and a buffer at that cluster sees the
+# same wire on its own input; grouping also changes the route of the whole net. In the third and
+# fourth forms the scan-enable nets (worst pins 321 to 345 ps) were so split into 45 groups, and
+# one of them has 26 clock-gate loads in the densest box of u_window, whose route then did not
+# converge (runs/kit-update.rst).
 # Returns the number of nets split and of buffers added.
-proc split_slow_nets {buffer_cell} {
+proc split_slow_nets {buffer_cell factor} {
   utl::redirectStringBegin
   report_check_types -max_slew -violators
   set text [utl::redirectStringEnd]
   set nets [dict create]
   set lines 0
   foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name limit slew]} continue
     incr lines
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} {
       error "The slew report names a pin that the timer does not find: $name"
     }
     set net [get_nets -of_objects $pin]
-    dict set nets [get_full_name $net] $net
+    set ratio [expr {$slew / $limit}]
+    set key [get_full_name $net]
+    if {![dict exists $nets $key] || [lindex [dict get $nets $key] 1] < $ratio} {
+      dict set nets $key [list $net $ratio]
+    }
+  }
+  set passed 0
+  dict for {key entry} $nets {
+    lassign $entry net ratio
+    if {$ratio > $factor} continue
+    puts [format "Not split: %s, worst pin %.2f times the limit" $key $ratio]
+    dict unset nets $key
+    incr passed
   }
   set split 0
   set added 0
   set block [ord::get_db_block]
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-  dict for {name net} $nets {
+  dict for {name entry} $nets {
+    set net [lindex $entry 0]
     set dbnet [$block findNet $name]
     if {$dbnet eq "NULL" || [$dbnet getSigType] ni {SIGNAL}} continue
     set loads {}
@@ -188,7 +207,7 @@ proc split_slow_nets {buffer_cell} {
     incr split
     puts [format "Split %s (%d loads): %d groups buffered" $name [llength $loads] [llength $groups]]
   }
-  puts "Slew report: $lines pins over the limit on [dict size $nets] nets; $split nets split with $added buffers"
+  puts "Slew report: $lines pins over the limit on [expr {[dict size $nets] + $passed}] nets, $passed of them within $factor times the limit; $split nets split with $added buffers"
   return [list $split $added]
 }
 

@@ -302,6 +302,64 @@ The round is kept as a trial target, ``make kit_fix`` (7_kit_fix_route and a spe
 7_kit_fix_speed), outside the chain that writes the post-ECO database, so the post-ECO database,
 the views and the sign-off records stay those of the second form.
 
+Fourth form: the repair round with its cells kept out of the densest bins (commit 08b4cef), stopped
+---------------------------------------------------------------------------------------------------
+
+``make kit_fix`` with two changes to the third form, alone on the machine, router at 14 threads:
+
+- Before the repair, the stage finds the bins of 8 um whose cells (fillers left out) cover more
+  than 75% of the bin: 23 bins, the densest 97% at x 88 to 96 um, y 56 to 64 um, and five of them
+  over the third form's box. While the changed cells are legalized, each bin carries a placement
+  blockage, and a cell that was already in a bin and keeps its footprint (a threshold swap) is
+  held in place. A first start with 80% found 11 bins and left a 79% bin of the box open; it was
+  stopped before its repair and started again at 75%.
+- split_slow_nets leaves a load that is alone in its group on the net (3 such groups).
+
+Repair, to the same figures as the third form: 53 split buffers (the select nets 4 and 4 groups,
+the scan-enable nets 18, 19 and 8), 166 slew buffers on 143 nets, setup from 315 endpoints with
+192 cells resized and 41 buffers to +19.7 ps, 132 hold buffers to +12.0 ps at FF. Legalization
+moved 583 cells, at most 30.1 um; in the dense bins: 0 added cells, 2 resized ones, 96 changed
+nets with a pin there. Wires taken off 1,219 nets.
+
+Route (markers in the box x 82 to 99 um, y 59 to 74 um from the router's report at iteration 5):
+
+=========== ==================== ==================== ====================
+Iteration   Second form          Third form           Fourth form
+=========== ==================== ==================== ====================
+0           73,205               75,650               76,561
+2           20,341               21,817               22,344
+3           3,568                4,753                5,555
+4           1,376                3,027                3,532
+5           879 (547 in box)     2,649 (2,499 in box) 2,980 (2,665 in box)
+=========== ==================== ==================== ====================
+
+Iterations 4 and 5 took 10 min 38 s and 9 min 6 s, against 3 min 49 s and 3 min 0 s in the second
+form. With no cell of the round in the box, the box was as hard as in the third form, so the
+round's cells there were not the cause; the run was stopped at the start of iteration 6, after
+1 h 32 min of routing, and saved no database.
+
+What the third and fourth forms share and the second does not is the split of the three
+scan-enable nets. A probe session on the sped-up database with its SPEF (SS) read them:
+
+=========== ===== =================== ====================== ===================================
+Net         Loads Driver              Wire                   Pins over 320 ps
+=========== ===== =================== ====================== ===================================
+net29289    114   BUFx24 at (95, 55)  57.6 fF, x 75 to 162,  10, at most 343.5 ps, clock gates at
+                                      y 51 to 97 um          x 75 to 80, y 92 to 97 um
+net31884    71    BUFx24 at (71, 90)  37.5 fF, x 43 to 105,  3, at most 345.1 ps, clock gates at
+                                      y 91 to 115 um         (103 to 105, 109 to 110) um
+net25847    62    BUFx24 at (169, 92) 16.7 fF, x 169 to 197, 2, at most 321.0 ps
+                                      y 90 to 107 um
+=========== ===== =================== ====================== ===================================
+
+net29289's driver stands in the box and 26 of its loads are the SE pins of clock gates there
+(x 90 to 96 um, y 58 to 65 um), while its pins over the limit lie 40 um away. Split into 19
+groups, it gave the box four new group nets and a new route for the whole net; among the nets in
+the box's markers at iteration 5, the most frequent signal net was net34210 (40 markers), a net
+that the round created (the sped-up database's nets end at net34180). The grouping also does not suit these nets: their worst pins are at most 8% over the
+limit, at the far end of one long wire, and a buffer at that cluster reads the same wire on its
+own input.
+
 Open
 ----
 
