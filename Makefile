@@ -123,9 +123,9 @@ kit_eco: final kit_update
 	  RECOVER_WRITE_VIEWS=1 BANNED_CELLS=$(BUILD)/kit_update/dont_use.txt $(OPENROAD) flow/recover.tcl)
 
 # Repair round on the first round's extraction, with its own route, and a threshold speed-up
-# A trial target beside the post-ECO chain: its one run was stopped in the route with 889
-# violations in one dense spot (runs/kit-update.rst, third form), so the post-ECO database is
-# still written from 7_kit_eco_speed.
+# A trial target beside the post-ECO chain: its three runs were stopped in the route with 889 to
+# 2,980 violations in one dense spot of u_window (runs/kit-update.rst, third to fifth forms), so
+# the post-ECO database is still written from 7_kit_eco_speed.
 kit_fix: kit_eco
 	$(call stage,7_kit_fix_route,$(BUILD)/7_kit_eco_speed.odb $(BUILD)/reports/7_kit_eco_after.spef $(KIT_UPDATE_FILES) flow/kit_fix.tcl flow/kit_lib.tcl $(ECO_FILES),$(BUILD)/7_kit_fix_route.odb,\
 	  FIX_FROM=7_kit_eco_speed FIX_SPEF=$(BUILD)/reports/7_kit_eco_after.spef FIX_TO=7_kit_fix_route \

@@ -9,29 +9,29 @@ specification, section "Books".
 Ports
 -----
 
-======================== ===== ===== ====== =====================================================
-Port                     Dir   Width Clock  Use
-======================== ===== ===== ====== =====================================================
-clk                      in    1            Core clock, 900 MHz
-rst_n                    in    1     clk    Synchronous reset of the clk domain, active low
-delta_valid              in    1     clk    Book delta offered
-delta_ready              out   1     clk    Book delta accepted when both are high
-delta_data               in    128   clk    Book delta word
-upd_valid                out   1     clk    Update offered
-upd_ready                in    1     clk    Update taken when both are high
-upd_data                 out   128   clk    Update word
-HCLK                     in    1            AHB clock, 250 MHz, asynchronous to clk
-HRESETn                  in    1     HCLK   Synchronous reset of the AHB front end, active low
-HSEL, HADDR[11:0],       in          HCLK   AHB-Lite slave inputs
+========================== ===== ===== ====== =====================================================
+Port                       Dir   Width Clock  Use
+========================== ===== ===== ====== =====================================================
+clk                        in    1            Core clock, 900 MHz
+rst_n                      in    1     clk    Synchronous reset of the clk domain, active low
+delta_valid                in    1     clk    Book delta offered
+delta_ready                out   1     clk    Book delta accepted when both are high
+delta_data                 in    128   clk    Book delta word
+upd_valid                  out   1     clk    Update offered
+upd_ready                  in    1     clk    Update taken when both are high
+upd_data                   out   128   clk    Update word
+HCLK                       in    1            AHB clock, 250 MHz, asynchronous to clk
+HRESETn                    in    1     HCLK   Synchronous reset of the AHB front end, active low
+HSEL, HADDR[11:0],         in          HCLK   AHB-Lite slave inputs
 HTRANS[1:0], HWRITE,
 HSIZE[2:0], HWDATA[31:0],
 HREADY
-HRDATA[31:0], HREADYOUT, out         HCLK   AHB-Lite slave outputs
+HRDATA[31:0], HREADYOUT,   out         HCLK   AHB-Lite slave outputs
 HRESP
-scan_en                  in    1            Scan shift enable, also the test enable of every clock gate
-scan_in[15:0]            in    16           Scan chain inputs (chains 0 to 14 on clk, chain 15 on HCLK)
-scan_out[15:0]           out   16           Scan chain outputs, each the last flop of its chain
-======================== ===== ===== ====== =====================================================
+scan_en                    in    1            Scan shift enable, also the test enable of every clock gate
+scan_in[15:0]              in    16           Scan chain inputs (chains 0 to 14 on clk, chain 15 on HCLK)
+scan_out[15:0]             out   16           Scan chain outputs, each the last flop of its chain
+========================== ===== ===== ====== =====================================================
 
 Both valid/ready ports follow the usual rule. A transfer takes place at a rising edge of clk
 where valid and ready are both high. Once upd_valid is high, upd_data holds and upd_valid stays
@@ -103,36 +103,29 @@ Registers
 The AHB-Lite slave decodes HADDR[11:0]. Every register is 32 bits wide and takes only word
 transfers (HSIZE 2) at word-aligned addresses.
 
-=============== ======== ====== ============ ======================================================
-Address         Name     Access Reset        Contents
-=============== ======== ====== ============ ======================================================
-000h            ID       RO     5441_5301h   Block identifier
-004h            CONFIG   RO     see text     [3:0] IMPLIED_DEPTH, [8:4] months (16), [13:9] spreads (15)
-008h            ENABLE   RW     0000_FFFFh   [15:0] month enable
-00Ch            STATUS   RO     0            [0] rebuild busy, [1] emitter busy
-010h            REBUILD  RO     0            [15:0] length in cycles of the last rebuild
-014h            REBUILD_ RO/W1C 0            [15:0] longest rebuild since reset; a write clears it
-                MAX
-020h to 02Ch    MONTH_   RW     0            Contract codes, month 4n + i in bits [8i+7:8i]
-                MAP[n]
-040h to 07Ch    TICK[m]  RW     0            [15:0] signed offset of TAS slot 0 of month m
-080h to 0BCh    REF[m]   RO     0            [15:0] reference estimate of month m
-100h to 17Ch    OBASE[l] RO     0            [15:0] base tick of outright ladder l = 2m + side
-180h to 1F4h    CBASE[l] RO     0            [15:0] base tick of calendar ladder l = 2s + side
-200h            ACCEPTED RO/W   0            Deltas accepted
-204h            WINDOW_  RO/W   0            Level deltas outside their window
-                DROPS
-208h            INVALID_ RO/W   0            Invalid deltas
-                DROPS
-20Ch            UNDER-   RO/W   0            Level adds whose quantity or count fell below zero
-                FLOWS
-210h            SATUR-   RO/W   0            Level adds whose quantity or count passed its maximum
-                ATIONS
-214h            PRICE_   RO/W   0            Shifts, estimates and tick-table writes rejected for range
-                REJECTS
-218h            UPDATES  RO/W   0            Updates sent
-21Ch            GUARDS   RO/W   0            Rebuild starvation guard events
-=============== ======== ====== ============ ======================================================
+=============== ============= ====== ============ ======================================================
+Address         Name          Access Reset        Contents
+=============== ============= ====== ============ ======================================================
+000h            ID            RO     5441_5301h   Block identifier
+004h            CONFIG        RO     see text     [3:0] IMPLIED_DEPTH, [8:4] months (16), [13:9] spreads (15)
+008h            ENABLE        RW     0000_FFFFh   [15:0] month enable
+00Ch            STATUS        RO     0            [0] rebuild busy, [1] emitter busy
+010h            REBUILD       RO     0            [15:0] length in cycles of the last rebuild
+014h            REBUILD_MAX   RO/W1C 0            [15:0] longest rebuild since reset; a write clears it
+020h to 02Ch    MONTH_MAP[n]  RW     0            Contract codes, month 4n + i in bits [8i+7:8i]
+040h to 07Ch    TICK[m]       RW     0            [15:0] signed offset of TAS slot 0 of month m
+080h to 0BCh    REF[m]        RO     0            [15:0] reference estimate of month m
+100h to 17Ch    OBASE[l]      RO     0            [15:0] base tick of outright ladder l = 2m + side
+180h to 1F4h    CBASE[l]      RO     0            [15:0] base tick of calendar ladder l = 2s + side
+200h            ACCEPTED      RO/W   0            Deltas accepted
+204h            WINDOW_DROPS  RO/W   0            Level deltas outside their window
+208h            INVALID_DROPS RO/W   0            Invalid deltas
+20Ch            UNDERFLOWS    RO/W   0            Level adds whose quantity or count fell below zero
+210h            SATURATIONS   RO/W   0            Level adds whose quantity or count passed its maximum
+214h            PRICE_REJECTS RO/W   0            Shifts, estimates and tick-table writes rejected for range
+218h            UPDATES       RO/W   0            Updates sent
+21Ch            GUARDS        RO/W   0            Rebuild starvation guard events
+=============== ============= ====== ============ ======================================================
 
 The counters (200h to 21Ch) are 32 bits and wrap. A write of any value to a counter clears it.
 Reads have no side effects. CONFIG reads 0000_1F08h at the default depth of 8.

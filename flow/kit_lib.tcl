@@ -133,8 +133,9 @@ proc with_margins {arguments} {
 # over it has one far cluster at the end of a long wire, and a buffer at that cluster sees the
 # same wire on its own input; grouping also changes the route of the whole net. In the third and
 # fourth forms the scan-enable nets (worst pins 321 to 345 ps) were so split into 45 groups, and
-# one of them has 26 clock-gate loads in the densest box of u_window, whose route then did not
-# converge (runs/kit-update.rst).
+# one of them has 26 clock-gate loads in the densest box of u_window. Neither route converged
+# there, nor did the fifth form's without this split, though its count at iteration 5 was a
+# quarter lower (runs/kit-update.rst).
 # Returns the number of nets split and of buffers added.
 proc split_slow_nets {buffer_cell factor} {
   utl::redirectStringBegin

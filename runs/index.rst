@@ -33,6 +33,8 @@ kit-eco (speed-up)     routed, SS   +7.9       0.000       -0.7 ps  0        4  
 kit-eco (second)       routed, SS   -124.1     -1.626      +1.7 ps  0        0     33,379
 kit-eco (second, fast) routed, SS   -42.7      -0.421      +1.7 ps  0        0     33,379
 kit-eco (third)        stopped      -          -           -        -        947   -
+kit-eco (fourth)       stopped      -          -           -        -        2980  -
+kit-eco (fifth)        stopped      -          -           -        -        1936  -
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except
@@ -47,6 +49,8 @@ The kit-eco rows are timed on extraction with the kit update's derived rules (ru
 "second" is the second form of the ECO (commits 2f7ae04 and b0a95db), and "fast" its threshold
 speed-up; "third" is the repair round on the second form's extraction (commit 326f363), whose
 route was stopped in iteration 15 with 947 violations after iteration 14, and which saved no
-database.
+database; "fourth" (commit 08b4cef, its cells kept out of the densest bins) was stopped with 2,980
+violations after iteration 5, and "fifth" (commit e432bf7, only the select nets split) with 1,936
+after iteration 7, neither with a database.
 
 Each run has a record beside this table.

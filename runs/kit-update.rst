@@ -210,13 +210,13 @@ swap. Tree at SS: insertion 423.8 ps, skew 94.3 ps. Cell area 33,379 um2.
 The cause lies in the wires that the repair could not foresee. The same nets of the post-ECO
 database, with the stage's placement estimate and with the extraction (probe sessions, SS):
 
-=================================== ========= ================= ================ ======
+=================================== ========= ================= ================= ======
 Net (driver)                        Loads     Estimate, wire fF Extracted wire fF Ratio
-=================================== ========= ================= ================ ======
-u_ingress/net33853 (rebuffer33872)  2         22.85             47.51            2.08
-u_ingress/net33832 (load_slew33851) 27        23.04             73.58            3.19
-u_ingress/net33831 (load_slew33850) 24        22.74             70.09            3.08
-=================================== ========= ================= ================ ======
+=================================== ========= ================= ================= ======
+u_ingress/net33853 (rebuffer33872)  2         22.85             47.51             2.08
+u_ingress/net33832 (load_slew33851) 27        23.04             73.58             3.19
+u_ingress/net33831 (load_slew33850) 24        22.74             70.09             3.08
+=================================== ========= ================= ================= ======
 
 The setup repair put a BUFx24 (rebuffer33872) at its driver, at (118, 71) um, for two MAJx2 loads
 at (37, 81) um; on the estimate the MAJx2 stage took 64 ps, on the routed wire 184 ps. The two
@@ -234,7 +234,7 @@ committed flow builds it; the first form's database is kept outside the reposito
 comparison only.
 
 Third form: a repair round on the first round's extraction (commit 326f363), stopped
------------------------------------------------------------------------------------
+------------------------------------------------------------------------------------
 
 ``make kit_eco`` with a new stage, 7_kit_fix_route (flow/kit_fix.tcl), between the speed-up and
 the recovery, on the sped-up database of the second form and its SPEF, alone on the machine.
@@ -360,6 +360,44 @@ that the round created (the sped-up database's nets end at net34180). The groupi
 limit, at the far end of one long wire, and a buffer at that cluster reads the same wire on its
 own input.
 
+Fifth form: only the select nets split (commit e432bf7), stopped
+----------------------------------------------------------------
+
+``make kit_fix`` with split_slow_nets limited to nets whose worst pin is over 1.2 times the
+limit, alone on the machine, router at 14 threads, dense-bin blockages as in the fourth form:
+
+- Split: 62 pins over the limit on 6 nets; the three scan-enable nets (1.00 to 1.08 times the
+  limit) and u_ingress/net33853 (1.00) were left to the slew repair, and the two select nets
+  were split into 4 groups each (8 buffers). The pins still over the limit after the split were
+  the 13 clock-gate SE pins (338 to 345 ps) and 4 pins within 1 ps of the limit.
+- Repair: 168 slew buffers on 146 nets (3 resized), which took the SE pins under the limit on
+  the placement estimate of the nets it changed and left 2 pins at 320.5 and 321.0 ps on
+  net25847; setup from 315 endpoints with 192 cells resized (189 threshold swaps), 41 buffers and
+  4 pin swaps to +19.7 ps; 132 hold buffers to +12.0 ps at FF. 349 cells added; legalization
+  moved 540 cells, at most 30.1 um; in the dense bins 0 added cells, 2 resized, 80 changed nets
+  with a pin there; wires taken off 1,175 nets.
+- Route: 75,066, 24,437, 21,789, 4,986, 3,147, 2,216 (1,991 in the box), 1,979 and 1,936
+  violations after iterations 0 to 7, which took 19, 19, 16, 10, 7, 6, 6 and 5 min. Against
+  the fourth form the count at iteration 5 fell by a quarter, but iterations 6 and 7 cleared only
+  2% each, where the second form went from 879 to 466. The run was stopped at the start of
+  iteration 8, after 1 h 28 min of routing, since it could not end in this session; no database
+  was saved.
+
+Of the 1,991 markers in the box at iteration 5, which name 3,956 nets in all (a net counted once
+a marker), nets that the round created (numbers above net34180) take 172; the rest are u_window signal nets, clock-gate leaves and trunk taps that the
+round did not change. The guides in the box barely differ between the databases that the forms
+start from (probe sessions counting guide boxes that touch it): 21,728 on 2,100 nets in the final
+database, from which the second form started, and 22,176 on 2,104 nets in the sped-up database,
+from which the third to fifth started. The threshold swaps of the speed-up do not change a pin:
+the R, L and SL views of ICGx2, BUFx12, BUFx24 and SDFHx1 have the same shapes. So no change of
+the repair round found so far explains why the box took the second form's router through 879 and
+100 violations at iterations 5 and 10, and the later forms' routers through 2,216 to 2,980 at
+iteration 5; the box is at the edge of what the router clears on every route from the guides, and was
+already the last place cleared in the routed repair of the original build (442 of 776 markers at
+iteration 5, 117 of 147 at iteration 10). Making room in it belongs to the original build's
+placement and tree, where 61 clock-gate copies and 152 BUFx12 of the trunk taps and gated leaves
+sit in 17 by 15 um.
+
 Open
 ----
 
@@ -371,12 +409,13 @@ Open
   nets and of nets in the crowded spot beside the u_ingress SRAM pins come out 2 to 3 times the
   estimate. The repair round on the extraction (third form) reaches +19.7 ps before its route,
   but its route did not converge in the dense u_window box (x 82 to 99 um, y 59 to 74 um), which
-  was already the second form's last spot; the round needs to keep its cells out of that box or
-  to make room there before its route, and each try costs a route of about two to four hours on
-  this machine, since a router started on a routed database in a new session works over the
-  whole die (runs/eco.rst).
-- The third form's post-route timing and slew are not known: its split nets were never routed
-  and extracted.
+  was already the second form's last spot. Keeping the round's cells out of the densest bins
+  (fourth form) and leaving the scan-enable nets unsplit (fifth form) did not make it converge
+  either; room in the box has to come from the original build's placement and tree, and each try
+  costs a route of about two to four hours on this machine, since a router started on a routed
+  database in a new session works over the whole die (runs/eco.rst).
+- The post-route timing and slew of the third to fifth forms are not known: their split nets
+  were never routed and extracted.
 - The speed-up's hold step found no failing hold endpoint on this database, so it has not been
   seen to act.
 - Idle power on the post-ECO database: 13.8% at SS and 4.5% at TT of full load (own idle_power,

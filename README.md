@@ -66,8 +66,13 @@ form adds a repair round on the second form's extraction (`make kit_fix`, commit
 splits the nets that the extraction shows over the slew limit, which repair_design passes over
 because its own estimate of them is short, and repairs to +19.7 ps of setup before the route. Its
 route gathered its violations in one dense box of clock gates and scan flops in u_window (83% of
-the box's area in cells) and was stopped in iteration 15 with 889 of them, so no database came of
-it, and the post-ECO figures above stay those of the second form. Every open item that a sign-off
+the box's area in cells) and was stopped in iteration 15 with 889 of them. Two more forms of the
+round (commits 08b4cef and e432bf7) kept its cells out of the densest bins and then split only
+the two select nets; their routes stalled in the same box (2,980 violations after iteration 5,
+and 1,936 after iteration 7) and were stopped. No database came of these three forms, and the
+post-ECO figures above stay those of the second form. The box was already the last spot that
+every route from the guides cleared, the original build's own routed repair included, so room
+there has to come from the original build's placement and tree. Every open item that a sign-off
 has named is in signoff/pending with its figure.
 
 Where the three-attempt rule stands: the tree's skew and insertion missed on three recorded
@@ -75,9 +80,9 @@ trunk variants and on the routed designs built from them (runs/activity-gate-tre
 runs/gated-route.rst); the routed repair's router has been tried in three forms (a new-session
 route of the changed nets, a route of every net from the guides, and a second route of the
 violations' nets in the same session), and each left or would have left violations. The
-kit-update ECO's repair has been tried in three forms (new nets timed on their pins alone, on the
-placement estimate, and a second round on the routed extraction, stopped in its route), and none
-met setup, slew and a clean route together.
+kit-update ECO's repair has been tried in five forms (new nets timed on their pins alone, on the
+placement estimate, and a second round on the routed extraction in three variants, each stopped
+in its route), and none met setup, slew and a clean route together.
 
 Hand-off views of the post-ECO database are written by `make views` (GDS, netlist, LEF abstract,
 Liberty at SS, TT and FF, SPEF, stand-alone SDC); the abstract and the three models are
@@ -135,7 +140,7 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean clone of co
 | `make gds` | GDS streamed by KLayout |
 | `make kit_update` | Banned cells, layer RC and OpenRCX rules of the kit update, derived from the installed kit into build/giske_tas/kit_update |
 | `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, repairs on the updated wire capacitance with the changed nets on the placement estimate, every signal net routed again from its guides (7_kit_eco_route; ECO_SECOND_ROUTE=1 adds a second route of any violations' nets), threshold speed-up of failing paths and slew drivers and a threshold step up on failing hold paths (7_kit_eco_speed), then leakage recovery (7_kit_eco) |
-| `make kit_fix` | Trial stages beside the post-ECO chain: a repair round on the sped-up ECO database's extraction that first splits the nets over the slew limit on their routed wires, with its own route (7_kit_fix_route), then a threshold speed-up (7_kit_fix_speed); its one run was stopped in the route (runs/kit-update.rst, third form) |
+| `make kit_fix` | Trial stages beside the post-ECO chain: a repair round on the sped-up ECO database's extraction that first splits the nets over the slew limit on their routed wires, with its own route (7_kit_fix_route), then a threshold speed-up (7_kit_fix_speed); its three runs were stopped in the route (runs/kit-update.rst, third to fifth forms) |
 | `make kit_gds` | GDS of the post-ECO database |
 | `make views` | Hand-off views of the post-ECO database in build/giske_tas/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC |
 | `make views-commit` | The views above, with the abstract and the timing models copied to views/ for committing |
