@@ -395,8 +395,11 @@ the repair round found so far explains why the box took the second form's router
 iteration 5; the box is at the edge of what the router clears on every route from the guides, and was
 already the last place cleared in the routed repair of the original build (442 of 776 markers at
 iteration 5, 117 of 147 at iteration 10). Making room in it belongs to the original build's
-placement and tree, where 61 clock-gate copies and 152 BUFx12 of the trunk taps and gated leaves
-sit in 17 by 15 um.
+tree stage. In the final database the box holds 81 of that stage's 239 gate copies (61 ICGx2 and
+20 ICGx4) and 137 BUFx12 leaf buffers under them, with 171 scan flops: flow/cts.tcl places each
+copy at the centroid of its part of a split gate's flops, with nothing that keeps copies whose
+centroids coincide apart until the legalizer packs them (count of the final database's DEF
+within the box).
 
 Open
 ----
@@ -411,7 +414,8 @@ Open
   but its route did not converge in the dense u_window box (x 82 to 99 um, y 59 to 74 um), which
   was already the second form's last spot. Keeping the round's cells out of the densest bins
   (fourth form) and leaving the scan-enable nets unsplit (fifth form) did not make it converge
-  either; room in the box has to come from the original build's placement and tree, and each try
+  either; room in the box has to come from the original build's tree stage, which stacks 81 gate
+  copies and 137 of their leaf buffers there (fifth form), and each try
   costs a route of about two to four hours on this machine, since a router started on a routed
   database in a new session works over the whole die (runs/eco.rst).
 - The post-route timing and slew of the third to fifth forms are not known: their split nets

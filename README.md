@@ -71,8 +71,9 @@ round (commits 08b4cef and e432bf7) kept its cells out of the densest bins and t
 the two select nets; their routes stalled in the same box (2,980 violations after iteration 5,
 and 1,936 after iteration 7) and were stopped. No database came of these three forms, and the
 post-ECO figures above stay those of the second form. The box was already the last spot that
-every route from the guides cleared, the original build's own routed repair included, so room
-there has to come from the original build's placement and tree. Every open item that a sign-off
+every route from the guides cleared, the original build's own routed repair included: the tree
+stage places 81 of its 239 gate copies and 137 of their leaf buffers in that 17 by 15 um box, so
+room there has to come from the original build's tree. Every open item that a sign-off
 has named is in signoff/pending with its figure.
 
 Where the three-attempt rule stands: the tree's skew and insertion missed on three recorded
