@@ -401,6 +401,16 @@ copy at the centroid of its part of a split gate's flops, with nothing that keep
 centroids coincide apart until the legalizer packs them (count of the final database's DEF
 within the box).
 
+Probe sessions read the box's cell area (fillers left out) in the original build's databases: 58%
+after the repair after placement (3_4_placed_repair), with no 8 um bin over 75% anywhere in the
+core, and 83% after the tree stage (4_1_cts), with 17 such bins. So the tree stage makes this box
+and every other dense bin that the fourth and fifth forms kept out. A probe run of the tree stage
+from the same placed database in a separate build folder, with a padding of two sites on each
+side of ICGx2, ICGx4 and BUFx12 (SLVT) for the stage's last legalization, left the box at 81% and
+the same 17 bins, and its setup after the stage's repair was -42.7 ps against -33.8 ps (insertion
+391.4 ps, skew 62.3 ps at SS on the estimate). Padding at that point moves the cells only within
+the space around them; the copies' places, and the leaf trees built on them, have to change.
+
 Open
 ----
 
@@ -415,7 +425,8 @@ Open
   was already the second form's last spot. Keeping the round's cells out of the densest bins
   (fourth form) and leaving the scan-enable nets unsplit (fifth form) did not make it converge
   either; room in the box has to come from the original build's tree stage, which stacks 81 gate
-  copies and 137 of their leaf buffers there (fifth form), and each try
+  copies and 137 of their leaf buffers there and takes the box from 58% to 83% of cells (fifth
+  form), and each try
   costs a route of about two to four hours on this machine, since a router started on a routed
   database in a new session works over the whole die (runs/eco.rst).
 - The post-route timing and slew of the third to fifth forms are not known: their split nets
