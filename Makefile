@@ -77,7 +77,7 @@ repair: place
 
 # Clock tree with setup repair, then hold repair at both corners
 cts: repair
-	$(call stage,4_1_cts,$(BUILD)/3_4_placed_repair.odb flow/cts.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/4_1_cts.odb,\
+	$(call stage,4_1_cts,$(BUILD)/3_4_placed_repair.odb flow/cts.tcl flow/density.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/4_1_cts.odb,\
 	  $(OPENROAD) flow/cts.tcl)
 	$(call stage,4_2_cts_hold,$(BUILD)/4_1_cts.odb flow/cts_hold.tcl flow/corners.tcl $(STAGE_FILES),$(BUILD)/4_2_cts_hold.odb,\
 	  $(OPENROAD) flow/cts_hold.tcl)
@@ -127,7 +127,7 @@ kit_eco: final kit_update
 # 2,980 violations in one dense spot of u_window (runs/kit-update.rst, third to fifth forms), so
 # the post-ECO database is still written from 7_kit_eco_speed.
 kit_fix: kit_eco
-	$(call stage,7_kit_fix_route,$(BUILD)/7_kit_eco_speed.odb $(BUILD)/reports/7_kit_eco_after.spef $(KIT_UPDATE_FILES) flow/kit_fix.tcl flow/kit_lib.tcl $(ECO_FILES),$(BUILD)/7_kit_fix_route.odb,\
+	$(call stage,7_kit_fix_route,$(BUILD)/7_kit_eco_speed.odb $(BUILD)/reports/7_kit_eco_after.spef $(KIT_UPDATE_FILES) flow/kit_fix.tcl flow/kit_lib.tcl flow/density.tcl $(ECO_FILES),$(BUILD)/7_kit_fix_route.odb,\
 	  FIX_FROM=7_kit_eco_speed FIX_SPEF=$(BUILD)/reports/7_kit_eco_after.spef FIX_TO=7_kit_fix_route \
 	  KIT_UPDATE=$(BUILD)/kit_update $(OPENROAD) flow/kit_fix.tcl)
 	$(call stage,7_kit_fix_speed,$(BUILD)/7_kit_fix_route.odb $(BUILD)/reports/7_kit_fix_route_after.spef $(BUILD)/kit_update/dont_use.txt flow/kit_speed.tcl $(ECO_FILES),$(BUILD)/7_kit_fix_speed.odb,\

@@ -7,10 +7,37 @@ open_stage 3_4_placed_repair
 read_constraints constraints/func.sdc
 bar_cells
 source flow/layer_rc.tcl
+source flow/density.tcl
 set_estimated_rc
 set start [clock seconds]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+
+# Spread the cells that the stage has added since a list of names
+# The gate copies of one calendar's bitmap gates sit at centroids that coincide, since every
+# gate's flops span the same region, and the builder put their leaf buffers there too: 81 copies
+# and 137 of their buffers took one 17 by 15 um spot from 58% to 83% cells, and the router
+# could not clear it after the kit-update ECO. A new cell in an 8 um bin over 70% of its room
+# goes to the nearest bin within 24 um with room for it.
+proc names_now {} {
+  return [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+}
+
+proc spread_new {before what} {
+  set known [dict create]
+  foreach name $before {
+    dict set known $name 1
+  }
+  set new {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $known [$inst getName]]} {
+      lappend new $inst
+    }
+  }
+  lassign [spread_cells $new 8 0.70 24] moved stuck
+  puts "Spread $what: moved $moved of [llength $new] new cells, $stuck left for want of room"
+}
+set names_at_start [names_now]
 
 # Give each load of a tie cell a tie cell of its own
 # One TIELO in u_rebuild drives 128 buffers over the whole core height and misses the slew
@@ -162,6 +189,8 @@ unset_dont_use [get_lib_cells $leaf_buffers]
 clock_tree_synthesis -clk_nets [join [lmap net [concat [list $hclk_net] $leaf_nets] {$net getName}] " "] \
   -root_buf BUFx12_ASAP7_75t_SL -buf_list $leaf_buffers -sink_clustering_enable
 puts "Built [llength $leaf_nets] leaf trees, $hclk_gates of them on HCLK, and the tree of HCLK"
+spread_new $names_at_start "the gate copies, enable buffers and leaf trees"
+set names_at_leaves [names_now]
 
 # Cut a set of points in halves until each part holds at most the limit
 # Each point is a list of x, y and a payload. The cut runs across the longer side.
@@ -499,6 +528,7 @@ hang_sinks $free_clocks $flop_mean $hang_cells 70 hang_free 0
 # the tap left OB1's pin at 226 ps behind 60 um of wire.
 hang_sinks $macro_clocks [expr {$flop_mean - 20}] {BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L} 55 hang_macro
 set_dont_use [get_lib_cells [concat $leaf_buffers $delay_cell $hang_cells $trunk_cell]]
+spread_new $names_at_leaves "the trunk, delay and hang buffers"
 
 # Time against the tree
 # The SDC is read once more, now that the tree is built, for the port budgets at the mean
@@ -528,8 +558,9 @@ detailed_placement
 check_placement -verbose
 check_macros
 
-# Report timing at the slow corner
+# Report timing and density at the slow corner
 estimate_parasitics -placement
+dense_bins 8 0.75
 report_tree
 report_worst_slack -max
 report_tns -max

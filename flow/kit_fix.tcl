@@ -17,6 +17,7 @@ source flow/corners.tcl
 source flow/layer_rc.tcl
 source flow/eco_lib.tcl
 source flow/kit_lib.tcl
+source flow/density.tcl
 foreach name {FIX_FROM FIX_SPEF FIX_TO KIT_UPDATE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"

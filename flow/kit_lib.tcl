@@ -227,44 +227,6 @@ proc group_loads {loads most span} {
     [group_loads [lrange $sorted $half end] $most $span]]
 }
 
-# Find the densest bins of the core
-# Bins of the given size in um whose standard cells (fillers left out) cover more than the given
-# share of the bin. Returns the bins as boxes in database units {x0 y0 x1 y1}.
-proc dense_bins {size limit} {
-  set block [ord::get_db_block]
-  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-  array set area {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER" || [$master isBlock]} continue
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] / double($micron)}]
-    set x1 [expr {[$box xMax] / double($micron)}]
-    set y0 [expr {[$box yMin] / double($micron)}]
-    set y1 [expr {[$box yMax] / double($micron)}]
-    for {set i [expr {int(floor($x0 / $size))}]} {$i * $size < $x1} {incr i} {
-      for {set j [expr {int(floor($y0 / $size))}]} {$j * $size < $y1} {incr j} {
-        set dx [expr {min($x1, ($i + 1) * $size) - max($x0, $i * $size)}]
-        set dy [expr {min($y1, ($j + 1) * $size) - max($y0, $j * $size)}]
-        if {$dx > 0 && $dy > 0} {
-          set area($i,$j) [expr {([info exists area($i,$j)] ? $area($i,$j) : 0.0) + $dx * $dy}]
-        }
-      }
-    }
-  }
-  set bins {}
-  foreach key [lsort [array names area]] {
-    set share [expr {$area($key) / ($size * $size)}]
-    if {$share <= $limit} continue
-    lassign [split $key ,] i j
-    lappend bins [lmap value [list $i $j [expr {$i + 1}] [expr {$j + 1}]] {expr {round($value * $size * $micron)}}]
-    puts [format "Dense bin x %.0f to %.0f um, y %.0f to %.0f um: %.0f%% cells" \
-      [expr {$i * $size}] [expr {($i + 1) * $size}] [expr {$j * $size}] [expr {($j + 1) * $size}] [expr {100 * $share}]]
-  }
-  puts "[llength $bins] bins of $size um over [expr {round(100 * $limit)}]% cells"
-  return $bins
-}
-
 # Keep the cells that the legalizer moves out of the given boxes
 # detailed_placement is wrapped once: each call puts a placement blockage on every box, runs the
 # stock command and takes the blockages off again, also when it fails, so that the cells left

@@ -1,0 +1,81 @@
+Tree with spread gate copies
+============================
+
+Run: ``make final`` with the flow of the commit that adds flow/density.tcl, in build/r13, from the
+tree stage on; the stages up to 3_4_placed_repair are those of the gated-route run (the same
+inputs, so their stamps stand). Placement, tree and global route ran at 8 threads, the detailed
+route at 14.
+
+Cause
+-----
+
+The kit-update ECO's repair rounds stalled in one spot of u_window (x 82 to 99 um, y 59 to
+74 um, runs/kit-update.rst). A probe of the gated-route run's databases found that the tree stage
+made it: the spot's cell area went from 58% after 3_4_placed_repair to 83% after 4_1_cts, and it
+held 81 of the stage's 239 gate copies (61 ICGx2, 20 ICGx4) and 137 BUFx12 of their leaf trees.
+
+A second probe (the gate split of flow/cts.tcl run alone on the placed database) shows why. Each
+of the 32 calendar entries has a bitmap gate whose 32 flops span about 110 by 50 um (x 5 to
+121 um, y 34 to 86 um): the placer spreads each entry's flops over the whole bitmap region
+instead of grouping them by entry. The split halves every such gate along x, so each of the 32 second halves has its
+centroid at about (92, 65) um, and each copy went there. The builder then gave each copy's 16
+flops a root buffer beside the copy and two branch buffers 8 um to each side, all BUFx12. The
+copies of the other wide gates in the window coincide in the same way.
+
+Change
+------
+
+flow/cts.tcl spreads the cells that it adds: after the leaf trees are built, every new cell (tie
+cells, gate copies, enable buffers, leaf tree buffers) whose centre lies in an 8 um bin over 70%
+of that bin's room goes to the nearest bin within 24 um that stays at or under 70% with it. A
+bin's room is its area in the core less the placement blockages (macro halos and the soft
+blockages at the macro pin edges). The same pass runs once more over the trunk, delay and hang
+buffers, before the stage times the tree and repairs setup. The legalizer then places the moved
+cells. The grid and the pass are in flow/density.tcl, which also holds the dense-bin report that
+the kit-update ECO's repair round uses.
+
+Tree and global route
+---------------------
+
+Figures from the stage logs of this run and of the gated-route run (build/giske_tas). Dense bins
+are 8 um bins over 75% cells; the spot is the box above.
+
+========================================== ================== ==================
+Figure                                     This run           Gated-route run
+========================================== ================== ==================
+Gate copies                                239                239
+Cells moved by the spreading (tree stage)  632 of 4,829, then -
+                                           194 of 608, none
+                                           left for want of
+                                           room
+Tree stage, SS estimate: insertion, skew   392.4, 59.0 ps     390.7, 61.6 ps
+Setup after the tree stage's repair        -20.2 ps           -33.8 ps
+Dense bins after the tree stage            2                  17
+Spot's cell area after the tree stage      74%                83%
+Hold stage: hold SS, FF                    18.4, 8.3 ps       17.5, 8.3 ps
+Hold buffers                               3,104              2,456
+Gates swapped to SLVT (hold stage)         32                 9
+Global route overflow                      0                  0
+Global route wirelength                    1,657,843 um       1,648,310 um
+Setup before / after the repair, SS        -93.4 / -14.9 ps   -91.3 / -19.3 ps
+Hold after the repair, FF                  +0.6 ps            +1.3 ps
+Cells added by the repair                  3,056              2,585
+Tree on the global-route estimate, SS      445.5, 95.8 ps     434.6, 98.3 ps
+Dense bins after global route              8                  21
+Spot's cell area after global route        77%                84%
+Densest bin (x 88 to 96, y 56 to 64 um)    86%                96%
+Area                                       33,297 um2         33,214 um2
+========================================== ================== ==================
+
+The hold and global-route repairs fill part of the room again: the densest bin goes from 78%
+after the tree stage to 86% after global route, with hold and repair buffers of the window's
+paths. The global router needed 10 extra iterations to reach no overflow against 6.
+
+The hold stage swapped 32 clock gates to SLVT for their enables, against 9. Copies that moved stand
+up to 24 um from where the split put them; whether that is why more enables missed the stage's
+10 ps margin was not examined.
+
+Detailed route
+--------------
+
+Running.
