@@ -37,6 +37,7 @@ kit-eco (fourth)       stopped      -          -           -        -        298
 kit-eco (fifth)        stopped      -          -           -        -        1936  -
 spread-tree            tree, hold   -20.2      -0.613      +8.3 ps  -        -     33,034
 spread-tree            global route -14.9      -0.094      +0.6 ps  0        -     33,297
+spread-tree            routed, SS   +26.6      0.000       +15.1 ps 0        0     33,297
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except

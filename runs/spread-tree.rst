@@ -1,7 +1,7 @@
 Tree with spread gate copies
 ============================
 
-Run: ``make final`` with the flow of the commit that adds flow/density.tcl, in build/r13, from the
+Run: ``make final`` with the flow of commit 0b09895, in build/r13, from the
 tree stage on; the stages up to 3_4_placed_repair are those of the gated-route run (the same
 inputs, so their stamps stand). Placement, tree and global route ran at 8 threads, the detailed
 route at 14.
@@ -77,5 +77,39 @@ up to 24 um from where the split put them; whether that is why more enables miss
 
 Detailed route
 --------------
+
+The router ended with no violation after its 16th iteration, in 5,368 s (1 h 29 min) against
+5,456 s and 14 iterations in the gated-route run. Memory peaked at 47.6 GB. The stage's
+table::
+
+  iteration  violations      elapsed
+  0               72366     00:15:36
+  1               22470     00:18:51
+  2               20604     00:15:04
+  3                2608     00:09:31
+  4                 852     00:02:40
+  5                 380     00:01:16
+  6                 247     00:01:11
+  7                 153     00:01:35
+  8                  88     00:01:37
+  9                  88     00:03:27
+  10                 49     00:02:25
+  11                 43     00:02:03
+  12                 36     00:01:50
+  13                 36     00:01:36
+  14                  2     00:03:42
+  15                  2     00:00:11
+  16                  0     01:23:49
+
+The last row's elapsed time is the stage table's figure as printed; the iterations before it add
+up to about 1 h 23 min, so it appears to be the route's total rather than the iteration's. The
+gated-route run had 3,431 violations after iteration 3 and 523 after iteration 5, against 2,608
+and 380 here.
+
+On the stage's extraction at the slow corner, setup is +26.6 ps and hold +15.1 ps, against +33.1
+and +20.6 ps in the gated-route run.
+
+Routed repair
+-------------
 
 Running.

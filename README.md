@@ -136,7 +136,7 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean clone of co
 | `make synth` | ORFS synthesis at the slow corner |
 | `make place` | Floorplan, power grid, scan swap, global placement, scan stitching, detailed placement |
 | `make repair` | Setup repair at SS after placement, with SLVT offered to the repair only |
-| `make cts` | Clock tree (activity gate at the core centre, designed trunk, leaf trees, balancing), setup repair with propagated clocks, hold repair at FF |
+| `make cts` | Clock tree (activity gate at the core centre, designed trunk, leaf trees, balancing, added cells spread out of dense bins), setup repair with propagated clocks, hold repair at FF |
 | `make groute` | Global routing with the clock on M4 to M7, repair of slew, setup and hold on the routed wires, antenna repair |
 | `make route` | Detailed routing on M2 to M7, with M1 for pin access |
 | `make eco` | Repair on the routed database's extracted wires (ports, slew, setup, hold), global routing of the changed nets and a detailed route of every signal net from its guides (5_3_eco_route), then leakage recovery by threshold swaps on paths with slack (5_4_recover, flow/recover.tcl) |
