@@ -38,10 +38,12 @@ kit-eco (fifth)        stopped      -          -           -        -        193
 spread-tree            tree, hold   -20.2      -0.613      +8.3 ps  -        -     33,034
 spread-tree            global route -14.9      -0.094      +0.6 ps  0        -     33,297
 spread-tree            routed, SS   +26.6      0.000       +15.1 ps 0        0     33,297
+spread-tree (eco)      routed, SS   -254.2     -3.769      -21.1 ps 0        0     33,496
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except
-in the detail-route rows, where the stage timed SS only. The signoff row is the sign-off's timing
+in the detail-route rows and the first "routed, SS" rows of gated-route and spread-tree, where the
+detailed-route stage timed SS only. The signoff row is the sign-off's timing
 at SS with maximum RC (setup) and FF (hold); the others use the flow's nominal extraction or
 estimates.
 
@@ -55,5 +57,10 @@ route was stopped in iteration 15 with 947 violations after iteration 14, and wh
 database; "fourth" (commit 08b4cef, its cells kept out of the densest bins) was stopped with 2,980
 violations after iteration 5, and "fifth" (commit e432bf7, only the select nets split) with 1,936
 after iteration 7, neither with a database.
+
+The spread-tree rows are the rebuild from the tree stage with the added cells spread out of
+dense bins (commit 0b09895); "eco" is its routed repair, after which setup and slew missed on a
+few nets that the hold repair changed and whose new routes are several times longer
+(runs/spread-tree.rst).
 
 Each run has a record beside this table.

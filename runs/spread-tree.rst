@@ -1,9 +1,9 @@
 Tree with spread gate copies
 ============================
 
-Run: ``make final`` with the flow of commit 0b09895, in build/r13, from the
-tree stage on; the stages up to 3_4_placed_repair are those of the gated-route run (the same
-inputs, so their stamps stand). Placement, tree and global route ran at 8 threads, the detailed
+Run: ``make final`` with the flow of commit 0b09895, in build/r13, from the tree stage on; the
+stages up to 3_4_placed_repair are those of the gated-route run (the same inputs, so their stamps
+stand). Placement, tree and global route ran at 8 threads, the detailed
 route at 14.
 
 Cause
@@ -112,4 +112,45 @@ and +20.6 ps in the gated-route run.
 Routed repair
 -------------
 
-Running.
+The routed repair (5_3_eco_route) found setup met (+26.6 ps) and hold at FF at -15.5 ps on the
+extraction of the route, against -3.0 ps in the gated-route run. It inserted 2,704 hold buffers
+(1,928 there) and changed or added 2,715 cells in all; the router then routed every signal net
+from its guides and ended with no violation after iteration 12, in 4,236 s (the gated-route run
+left 6 violations after 20 iterations, in 6,271 s). On the extraction of the new route:
+
+========================================== ================== ==================
+Figure                                     This run           Gated-route run
+========================================== ================== ==================
+Setup at SS after the repair               -254.2 ps          +4.7 ps
+Hold after the repair, SS / FF             +20.2 / -21.1 ps   +27.0 / +5.5 ps
+Pins over the 320 ps slew limit            71, worst 892.9 ps 1, 322.9 ps
+Clock pins over 55 ps of slew (SS)         233                213
+Tree, SS: insertion, skew                  426.8, 99.8 ps     412.8, 93.1 ps
+Routing violations left                    0                  6
+Area                                       33,496 um2         33,357 um2
+========================================== ================== ==================
+
+The setup and slew misses come from a few nets that the hold repair changed and whose new route
+is far longer than their old one. Comparing the extraction before and after the route by net
+name (the two SPEF files of the stage), the total wire capacitance moved from 283.5 to 283.9 pF,
+but 9 nets grew more than twice and by more than 10 fF. The worst path,
+``captured_outright_bitmap[15]`` to ``outright_best_tick[14]`` in u_window, runs through
+``u_window/_04371_``, which gained a hold buffer on one load and went from 7.2 to 44.1 fF, with
+760 to 860 ps of slew at its loads. The three worst slew nets (net21431, net22361, net21168, 17 to 22 fF
+before, 59 to 65 fF after) are write-data nets from the rebuild side to the SRAMs
+u_outright_bank[1] and u_tas_bank[0], where the hold repair put a buffer in front of the first
+SRAM's pin; their guides went from 17 to 21 boxes to 125 to 187, so they were routed on new guides from the
+global router's incremental pass. Whether those guides or the detailed route inside them make the
+extra length was not examined.
+
+The hold miss at FF is a scan path into ``u_window/g_calendar[23].occupancy[30]``, the flop with
+the worst clock-pin slew (144.3 ps at SS): its leaf clock arrives late. The same calendar's
+occupancy flops held the worst clock-pin slew in the gated-route run's sign-off as well.
+
+The threshold recovery (5_4_recover) left setup at -254.1 ps, and the final stage wrote its
+database with no antenna violation. This run's final database is therefore worse than the
+gated-route run's, whose database stays the one that the records and the kit-update ECO use.
+
+Next: keep the hold repair's buffers off the SRAM pin edges and the guides of the nets that they
+change short, or time the changed nets on their new guides before the route, and rebuild from the
+routed repair.

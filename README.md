@@ -74,10 +74,13 @@ post-ECO figures above stay those of the second form. The box was already the la
 every route from the guides cleared, the original build's own routed repair included: the tree
 stage places 81 of its 239 gate copies and 137 of their leaf buffers in that 17 by 15 um box, so
 room there has to come from the original build's tree. The tree stage now spreads the cells that
-it adds out of 8 um bins over 70% of their room (flow/density.tcl); on the rebuild from the tree
-stage, 8 bins are over 75% after global route against 21, and the box is at 77% against 84%
-(runs/spread-tree.rst). The figures of this README still come from the build before that
-change. Every open item that a sign-off
+it adds out of 8 um bins over 70% of their room (flow/density.tcl). On the rebuild from the tree
+stage with it (runs/spread-tree.rst), 8 bins are over 75% after global route against 21, the box
+is at 77% against 84%, and both the detailed route and the routed repair's route end with no
+violation. But the routed repair's route gave a few nets that its hold buffers changed routes
+several times longer than before, so that build ends at -254.2 ps of setup, 71 slew pins and
+-21.1 ps of hold at FF; it is not signed off, and the figures of this README still come from the
+build before that change. Every open item that a sign-off
 has named is in signoff/pending with its figure.
 
 Where the three-attempt rule stands: the tree's skew and insertion missed on three recorded
