@@ -151,6 +151,27 @@ The threshold recovery (5_4_recover) left setup at -254.1 ps, and the final stag
 database with no antenna violation. This run's final database is therefore worse than the
 gated-route run's, whose database stays the one that the records and the kit-update ECO use.
 
-Next: keep the hold repair's buffers off the SRAM pin edges and the guides of the nets that they
-change short, or time the changed nets on their new guides before the route, and rebuild from the
-routed repair.
+Guides of the changed nets
+--------------------------
+
+A scan of every signal net's guides against its pins (a probe script, not committed) compared the
+box of the guides with the box of the pins. In this run's routed-repair database, 14 nets have a
+guide box more than 40 um larger (half-perimeter) than their pin box, up to 121 um larger
+(net22361: pins 111.7 um, guides 233.1 um); ``u_window/_04371_``, whose pins all lie between
+y 90 and 93 um, has guides down to the die's bottom edge. In the gated-route run's routed-repair
+database no net does. A rerun of the stage's repair and incremental global route alone on this
+run's routed database gave the same 14 nets, so the figure repeats.
+
+A full global route on top of the incremental one, in the same probe, left 21 such nets and
+reported only 52,045 um of wire, so it is no replacement as it stands. Ending the incremental
+pass with ``-allow_congestion -congestion_iterations 0`` (a second probe) left 16 such nets, some
+longer than before (net22361's guides 263.3 um), with an overflow of 3; so the detours are not
+the rip-up passes making room. The write-data nets net21431 and net22361 cross the abutting
+SRAMs u_outright_bank[1] and u_tas_bank[0] (x 92.3 to 158.8 um, y 136.8 to 183.6 um): their old
+guides ran over them between y 151 and 162 um, and their new ones reach down below them, to
+y 56 and 41 um.
+Why the incremental pass no longer finds the path over the SRAMs was not found.
+
+Next: route the changed nets without the global router's detours (or find and move what closes
+their direct paths), check the guides of the changed nets before the detailed route, and rebuild
+from the routed repair.
