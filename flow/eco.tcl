@@ -1,8 +1,10 @@
 # Giske-TAS repair on the routed database
 #
 # Timing, slew and port buffers are repaired on extracted wires. Only new, resized and moved
-# cells change place, and only their nets are routed again globally; the detailed route then
-# starts again from the guides of every signal net (see reroute_from_guides).
+# cells change place. Once the extraction is read, the signal wires come off and every net is
+# routed globally (see route_globally); the repair's changed nets are then routed again
+# incrementally, and the detailed route starts from the guides of every signal net (see
+# reroute_from_guides).
 
 source flow/stage.tcl
 source flow/corners.tcl
@@ -27,6 +29,19 @@ read_extraction 5_3_before $platform/rcx_patterns.rules
 report_slacks "Before repair"
 set before [snapshot]
 
+# Route every net globally on a die without signal wires, and time on the extraction over the
+# global-route estimate
+# Once the wires were off and the nets routed globally, the timer no longer read the extraction:
+# the slow corner's setup went from +26.6 to -75.0 ps. So every net gets the estimate of its
+# global route and the extraction is read over it again; the second report should equal the first.
+# A net that the repair creates or changes is then timed on its incremental global route, and
+# every other net on its extracted wires. With the extraction alone, as before, the timer saw
+# only a new net's pins (EST-0027), as the kit-update ECO had found (flow/kit_eco.tcl).
+route_globally 5_3
+estimate_parasitics -global_routing
+read_spef_corners $build/reports/5_3_before.spef
+report_slacks "Before repair, on the extraction over the global-route estimate"
+
 # Buffer the ports
 global_route -start_incremental
 buffer_every_port
@@ -41,8 +56,8 @@ set rerouted [dict get $changes nets]
 puts "Repair changed or added [expr {[llength [dict get $changes added]] + [llength [dict get $changes resized]] + [llength [dict get $changes moved]]}] cells and removed [llength [dict get $changes removed]]"
 
 # Route the changed nets globally, then every signal net in detail from its guides
-destroy_wires $rerouted
 global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
+report_far_guides [dict keys $rerouted] 40
 reroute_from_guides 5_3
 global_connect
 check_supplies

@@ -17,6 +17,11 @@ proc read_extraction {name rules} {
   if {![file exists $spef]} {
     error "No SPEF was written: the extraction found no wires"
   }
+  read_spef_corners $spef
+}
+
+# Read a SPEF for both corners
+proc read_spef_corners {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -160,47 +165,119 @@ proc snapshot_changes {before} {
   return $changes
 }
 
-# Take the wires off the named nets
-proc destroy_wires {nets} {
-  set block [ord::get_db_block]
+# Take the wires off every signal net
+# Supply nets keep theirs. Returns the number of nets that had wires.
+proc take_off_signal_wires {} {
   set destroyed 0
-  dict for {name flag} $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  puts "Wires taken off [dict size $nets] nets, $destroyed of which had wires"
-}
-
-# Route every signal net again from its guides
-# A router started in a new session on a routed database works over the whole die at the pace
-# and memory of a route from nothing, whether the unchanged nets keep their guides or not
-# (runs/eco.rst, runs/gated-route.rst). So every signal wire is taken off and the router
-# starts from the guides: the unchanged nets keep those of the global-route stage, and the
-# changed ones have those of the incremental global route. Supply nets keep their wires.
-# The router runs on 14 pinned threads as in the routing stage, so that a rerun repeats.
-# The reports are named after the prefix, as prefix_drc.rpt and prefix_antennas.rpt.
-proc reroute_from_guides {prefix} {
-  global build
-  set block [ord::get_db_block]
-  set destroyed 0
-  set unguided {}
-  foreach net [$block getNets] {
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
       incr destroyed
     }
+  }
+  puts "Wires taken off $destroyed signal nets"
+  return $destroyed
+}
+
+# Route every signal net globally on a die without signal wires
+# The global router, started on a routed database, takes every routed wire for a blockage,
+# those of the nets that it is about to route again among them. Over the SRAMs, where M5 to M7
+# are the only routing layers, that left no room, and in the spread-tree build's repair 14
+# changed nets went round the SRAMs or down the core, their guides up to 121 um beyond their
+# pins and their capacitance up to six times the routed one (runs/spread-tree.rst). The detailed
+# route starts from guides in any case (reroute_from_guides), so the signal wires come off
+# first, once the extraction has been read, and every net is routed on the global-route
+# stage's layer adjustments, which the database keeps. The repair that follows then routes its
+# changed nets incrementally over the routes of all the others.
+proc route_globally {prefix} {
+  global build
+  set tech [ord::get_db_tech]
+  set adjustments {}
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    lappend adjustments [format "%s %.2f" $layer [[$tech findLayer $layer] getLayerAdjustment]]
+  }
+  puts "Layer adjustments kept in the database: [join $adjustments {, }]"
+  take_off_signal_wires
+  set start [clock seconds]
+  global_route -congestion_report_file $build/reports/${prefix}_congestion_full.rpt -verbose
+  puts "Global route of every net took [expr {[clock seconds] - $start}] s"
+}
+
+# Report the named nets whose guides reach far beyond their pins
+# A net counts when the half perimeter of its guides' box is over that of its pins' box by more
+# than the limit, in um. Returns the number of such nets.
+proc report_far_guides {names limit} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set rows {}
+  set guided 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set guides [$net getGuides]
+    if {![llength $guides]} continue
+    incr guided
+    set boxes {}
+    foreach guide $guides {
+      lappend boxes [$guide getBox]
+    }
+    set guide_span [box_half_perimeter $boxes]
+    set boxes {}
+    foreach term [$net getITerms] {
+      lappend boxes [$term getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        lappend boxes {*}[$bpin getBoxes]
+      }
+    }
+    set pin_span [box_half_perimeter $boxes]
+    set over [expr {double($guide_span - $pin_span) / $units}]
+    if {$over > $limit} {
+      lappend rows [list $over $name [expr {double($pin_span) / $units}] [expr {double($guide_span) / $units}]]
+    }
+  }
+  puts "Of $guided changed nets with guides, [llength $rows] have guides over $limit um beyond their pins"
+  foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 9] {
+    lassign $row over name pins span
+    puts [format "  %-40s pins %7.1f um, guides %7.1f um" $name $pins $span]
+  }
+  return [llength $rows]
+}
+
+# Half perimeter of the box round a list of dbBox or Rect objects, in database units
+proc box_half_perimeter {boxes} {
+  set first [lindex $boxes 0]
+  set x0 [$first xMin]; set y0 [$first yMin]; set x1 [$first xMax]; set y1 [$first yMax]
+  foreach box $boxes {
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  return [expr {$x1 - $x0 + $y1 - $y0}]
+}
+
+# Route every signal net again from its guides
+# A router started in a new session on a routed database works over the whole die at the pace
+# and memory of a route from nothing, whether the unchanged nets keep their guides or not
+# (runs/eco.rst, runs/gated-route.rst). So every signal wire is off before the router starts
+# from the guides: route_globally has given every net new ones, and the repair's incremental
+# route those of the changed nets. Supply nets keep their wires.
+# The router runs on 14 pinned threads as in the routing stage, so that a rerun repeats.
+# The reports are named after the prefix, as prefix_drc.rpt and prefix_antennas.rpt.
+proc reroute_from_guides {prefix} {
+  global build
+  take_off_signal_wires
+  set unguided {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
       lappend unguided [$net getName]
     }
   }
-  puts "Wires taken off $destroyed signal nets"
   if {[llength $unguided]} {
     error "[llength $unguided] nets with two or more pins have no guides: [join [lrange $unguided 0 9] {, }]"
   }

@@ -125,6 +125,7 @@ foreach inst [$block getInsts] {
 puts "Took out [tcl::mathop::+ 0 {*}[dict values $fillers]] fillers"
 
 set before [snapshot]
+route_globally 7_kit_eco
 global_route -start_incremental
 
 # Return a cell's threshold and its drive from the name, such as 0.33 for xp33 and 1.5 for x1p5
@@ -356,12 +357,14 @@ if {!$detail_route} {
 # has no wire until it is routed, and with the extraction alone the timer saw its pins only
 # (EST-0027): a slew buffer then went on a net of 51.5 fF of wire that it could not drive, and
 # after the route setup at SS was -134.8 ps (runs/kit-update.rst). So every net first gets the
-# placement estimate on the updated layer values and the project's factors, and the extraction
-# is read over it; the resizer estimates each net again as it changes it. The estimate is made
-# after the swap, because after an estimate the resizer stops on nets that were edited outside
-# it (EST-0104).
+# estimate of its global route on the updated layer values and the project's factors, and the
+# extraction is read over it; the resizer estimates each net again, on its incremental global
+# route, as it changes it. The placement estimate, used here before, fell short of the routed
+# wires of the repair's nets by 2 to 3 times (runs/kit-update.rst, second form). The estimate is
+# made after the swap, because after an estimate the resizer stops on nets that were edited
+# outside it (EST-0104).
 if {$detail_route} {
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   foreach corner {slow fast} {
     read_spef -corner $corner $build/reports/7_kit_eco_before.spef
   }
@@ -387,11 +390,11 @@ if {$detail_route} {
   report_slacks "After the repair, on the extraction and on estimates for the changed nets"
 }
 
-# Legalize and take the wires off the changed nets
+# Legalize, and route the changed nets globally again
 place_changed_cells [lindex $before 0]
 set changes [snapshot_changes $before]
-destroy_wires [dict get $changes nets]
 global_route -end_incremental -congestion_report_file $build/reports/7_kit_eco_congestion.rpt
+report_far_guides [dict keys [dict get $changes nets]] 40
 
 # Fill the rows again
 if {[dict size $fillers]} {

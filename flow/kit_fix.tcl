@@ -50,6 +50,7 @@ set_kit_estimated_rc $::env(KIT_UPDATE)/layer_rc.tcl
 
 set fillers [take_out_fillers]
 set before [snapshot]
+route_globally ${to}
 global_route -start_incremental
 
 # Keep the round's cells out of the densest bins
@@ -60,11 +61,11 @@ global_route -start_incremental
 set dense [dense_bins 8 0.75]
 keep_cells_out $dense [lindex $before 0]
 
-# Time on the extraction, with the placement estimate under it for the nets that change
-# Every net first gets the placement estimate on the updated layer values and the project's
-# factors, and the SPEF is read over it, so that a net which the repair creates or changes is
-# timed on its estimate and every other net on its extracted wires.
-estimate_parasitics -placement
+# Time on the extraction, with the global-route estimate under it for the nets that change
+# Every net first gets the estimate of its global route on the updated layer values and the
+# project's factors, and the SPEF is read over it, so that a net which the repair creates or
+# changes is timed on its incremental global route and every other net on its extracted wires.
+estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FIX_SPEF)
 }
@@ -91,8 +92,8 @@ place_changed_cells [lindex $before 0]
 report_slacks "After legalizing the changed cells"
 set changes [snapshot_changes $before]
 changes_in_boxes $changes $dense
-destroy_wires [dict get $changes nets]
 global_route -end_incremental -congestion_report_file $build/reports/${to}_congestion.rpt
+report_far_guides [dict keys [dict get $changes nets]] 40
 
 if {[dict size $fillers]} {
   filler_placement [dict keys $fillers]
