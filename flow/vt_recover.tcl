@@ -176,6 +176,71 @@ proc undo_worse_paths {original setup_margin hold_margin setup_ends hold_ends} {
   return $total
 }
 
+# Return the pins over their slew limit, with their slew in ps, as the timer's violator report
+# lists them
+proc slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set pins [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+      dict set pins $pin $slew
+    }
+  }
+  if {[dict size $pins] != [sta::max_slew_violation_count]} {
+    error "The slew report lists [dict size $pins] pins, the timer counts [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+
+# Undo swaps near pins that the recovery took over their slew limit, or further over it
+# A raised threshold slows its cell's output edge, and the edge that its loads see. For each pin
+# over its limit that was not before, or whose slew grew by more than 0.1 ps, the swapped cell
+# that drives its net goes back to its first master, and in a second step the swapped cells that
+# drive that cell's inputs too. Returns the number of swaps undone.
+proc undo_slew_swaps {original pins_before} {
+  set block [ord::get_db_block]
+  set total 0
+  foreach depth {1 2} {
+    set worse {}
+    dict for {pin slew} [slew_violators] {
+      if {![dict exists $pins_before $pin] || $slew > [dict get $pins_before $pin] + 0.1} {
+        lappend worse $pin
+      }
+    }
+    if {![llength $worse]} break
+    set cells {}
+    foreach pin $worse {
+      set term [$block findITerm $pin]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+      set driver [[$term getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      lappend cells [$inst getName]
+      if {$depth == 2} {
+        foreach input [$inst getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+          set upstream [[$input getNet] getFirstOutput]
+          if {$upstream ne "NULL"} {
+            lappend cells [[$upstream getInst] getName]
+          }
+        }
+      }
+    }
+    set undone 0
+    foreach name [lsort -unique $cells] {
+      if {[dict exists $original $name] && [[[$block findInst $name] getMaster] getName] ne [dict get $original $name]} {
+        swap_master $name [dict get $original $name]
+        incr undone
+      }
+    }
+    puts "Undid $undone swaps that drive [llength $worse] pins newly or further over their slew limit"
+    incr total $undone
+  }
+  return $total
+}
+
 # Recover leakage by raising thresholds where the slack allows
 # Every L and SL cell off the clock network steps up one threshold (SL to L, L to R) while the
 # worst setup path through it keeps setup_margin at the slow corner. Only masters change, and
@@ -202,6 +267,7 @@ proc recover_leakage {setup_margin hold_margin} {
     dict set hold_ends $corner [endpoint_slacks min $corner $hold_margin]
   }
   set slew_before [sta::max_slew_violation_count]
+  set slew_pins_before [slew_violators]
   set capacitance_before [sta::max_capacitance_violation_count]
   puts [format "Threshold recovery from leakage %.4f mW (cells %.4f mW), setup %.1f ps, hold %.1f ps slow and %.1f ps fast" \
     [expr {1e3 * $total_before}] [expr {1e3 * $cells_before}] $setup_before [dict get $hold_before slow] [dict get $hold_before fast]]
@@ -354,6 +420,7 @@ proc recover_leakage {setup_margin hold_margin} {
   puts "Single trials: $kept of $tried swaps kept from [llength $savings] cells left, [expr {[clock seconds] - $trial_start}] s"
 
   undo_worse_paths $original $setup_margin $hold_margin $setup_ends $hold_ends
+  undo_slew_swaps $original $slew_pins_before
 
   # Undo every swap if the design is still worse
   set setup_after [corner_slack max slow]
