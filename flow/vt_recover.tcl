@@ -391,9 +391,11 @@ proc recover_leakage {setup_margin hold_margin} {
   }
 
   # Try the rest one at a time, by leakage saved
-  # A single swap re-times in about 0.25 s, so this pass stops after two minutes. Cells that
-  # failed in a pass get another chance here, since their pass may have failed them for a
-  # neighbour on the same path.
+  # A single swap re-times in about 0.1 s, so this pass stops after 1,000 trials, about two
+  # minutes. It stopped after two minutes by the clock before, which made the number of trials,
+  # and so the database, depend on the machine's load (963 to 994 swaps kept in three runs on
+  # one database). Cells that failed in a pass get another chance here, since their pass may have
+  # failed them for a neighbour on the same path.
   set trial_start [clock seconds]
   set savings {}
   dict for {name master} $original {
@@ -404,7 +406,7 @@ proc recover_leakage {setup_margin hold_margin} {
   set tried 0
   set kept 0
   foreach entry [lsort -real -decreasing -index 1 $savings] {
-    if {[clock seconds] - $trial_start > 120} break
+    if {$tried >= 1000} break
     set name [lindex $entry 0]
     set current [[[$block findInst $name] getMaster] getName]
     lassign [cell_timing $name] slack delay
