@@ -90,12 +90,8 @@ proc path_cells {args} {
 
 # Return the drivers of the nets whose pins are over the slew limit at the slow corner
 proc slew_drivers {} {
-  utl::redirectStringBegin
-  report_check_types -max_slew -violators
-  set text [utl::redirectStringEnd]
   set drivers [dict create]
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+  foreach name [dict keys [slew_violators]] {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} continue
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {

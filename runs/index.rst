@@ -39,6 +39,7 @@ spread-tree            tree, hold   -20.2      -0.613      +8.3 ps  -        -  
 spread-tree            global route -14.9      -0.094      +0.6 ps  0        -     33,297
 spread-tree            routed, SS   +26.6      0.000       +15.1 ps 0        0     33,297
 spread-tree (eco)      routed, SS   -254.2     -3.769      -21.1 ps 0        0     33,496
+routed-repair          routed, SS   +18.3      0.000       -5.5 ps  0        1     33,479
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except
@@ -62,5 +63,9 @@ The spread-tree rows are the rebuild from the tree stage with the added cells sp
 dense bins (commit 0b09895); "eco" is its routed repair, after which setup and slew missed on a
 few nets that the hold repair changed and whose new routes are several times longer
 (runs/spread-tree.rst).
+
+The routed-repair row is the same build's routed repair again with commit 2820646, which takes
+the signal wires off and routes every net globally before the repair, and times the changed nets
+on their global routes (runs/routed-repair.rst); this build is the one that ``make`` now writes.
 
 Each run has a record beside this table.

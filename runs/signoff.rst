@@ -1,6 +1,57 @@
 Sign-off of the routed design
 =============================
 
+Seventh run: the original build on the routed repair of commit 2820646
+----------------------------------------------------------------------
+
+``signoff run signoff/giske_tas.toml -j 12 --record`` (signoff 1.6d) on commit 2820646 (its flow
+changes were committed as the run started; the pending list was unchanged since commit 16a44b4),
+on the final database and GDS of the
+spread-tree build's routed repair (runs/routed-repair.rst: stages up to 5_2 of commit 0b09895,
+5_3 onward of commit 2820646, the threshold recovery undone by its slew guard). The own checks
+ran beside it. Nothing else ran. Its last line::
+
+  SIGNOFF FAIL giske_tas (not signed off): 23 passed; failed: routing, lvs, slack, electrical;
+  open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Against the fifth run (the gated-route build's final database):
+
+=============== ======================================== ==========================================
+Check           Fifth run (7b0ab73 database)             Seventh run (2820646 database)
+=============== ======================================== ==========================================
+setup, SS       +5.1 ps                                  +18.3 ps
+hold, FF        +5.5 ps                                  -5.5 ps, 3 of 39,502 endpoints (func and
+                                                         shift), the scan input of
+                                                         u_window/g_tas[21].occupancy[0]
+slew            1 pin at SS, 322.8 ps                    7 pins at SS, TT and FF, worst 344.3 ps
+                                                         at SS (u_ingress/_15708_/B)
+clock slew, TT  6 pins over 60 ps, worst 98.5 ps         4 pins over, worst 64.3 ps
+LVS             3 shorts                                 no short
+routing         3 M2 shorts, 3 spacing markers on M3     1 spacing marker on M3, VSS against
+                and M4 (4,927 s)                         u_outright_bank[1].u_sram.read_data[169]
+                                                         at (109.4, 113.4) um (3,971 s)
+IR, VDD / VSS   0.52% / 0.57%                            0.52% / 0.57%
+power           59.8 mW on the workload                  60.0 mW on the workload
+=============== ======================================== ==========================================
+
+DRC, size, bench, structure, design, coverage, equiv, mutants, gatesim, crossings, grid, rtl,
+power, macros, placement, parasitics, corners, IR, exceptions, constrained, sdc and goals
+passed. Routing and LVS also failed on the pending rows of the gated-route build under which
+nothing fails any more (the M2 shorts, the M4 marker, the LVS shorts), and slack and electrical
+on misses that had no row (hold at FF; slew at TT and FF). The pending list now holds this
+run's misses, each with its figure, and no row of the older build. The setup and hold figures
+equal the flow's own on its extraction (+18.3 and -5.5 ps).
+
+It wrote 20 figures under giske_tas to runs/signoff.csv; cell_area_um2 (17,739.2), hold_slack_ns
+(-0.005489), power_mw (59.99), setup_slack_ns (0.018261) and wire_length_um (1,422,030) changed.
+
+Own checks on the same database (``make own-checks``, commit 2820646): scan_shift (16 of 16
+chains), reset_x, utilization (43.49% of the core outside the macros), vt_share (4.82% SLVT) and
+idle_power (14.6% at SS, 5.1% at TT, leakage 77.5% of idle at SS) passed; clock_skew failed
+(100.0 ps skew, 426.6 ps insertion). Idle power is 1.1 points above the gated-route build's
+13.5%, since the threshold recovery of this database was undone; commit 6532f77 makes it undo
+only the swaps that drive new slew misses.
+
 Sixth run: the kit-update build again, with --record
 ----------------------------------------------------
 

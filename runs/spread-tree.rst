@@ -172,6 +172,5 @@ guides ran over them between y 151 and 162 um, and their new ones reach down bel
 y 56 and 41 um.
 Why the incremental pass no longer finds the path over the SRAMs was not found.
 
-Next: route the changed nets without the global router's detours (or find and move what closes
-their direct paths), check the guides of the changed nets before the detailed route, and rebuild
-from the routed repair.
+The cause, the change that removes the detours and the rebuild of the routed repair on this
+run's routed database are in runs/routed-repair.rst.

@@ -1,0 +1,157 @@
+Routed repair on a new global route
+===================================
+
+Run: ``make final`` with the flow of commit 2820646, in the spread-tree build (runs/spread-tree.rst),
+from the routed repair on (5_3_eco_route, 5_4_recover, 6_final); the stages up to
+5_2_detail_route are those of the spread-tree run, whose inputs are unchanged. The repairs ran at
+4 threads and the detailed route at 14. This build is now the project's build folder, the one
+that ``make`` writes and the sign-off reads.
+
+Cause
+-----
+
+In the spread-tree run's routed repair, 14 changed nets were given guides more than 40 um beyond
+their pins, and after the route their capacitance was up to six times the old figure
+(runs/spread-tree.rst). The public source of OpenROAD's global router (a recent version, not
+checked to be the installed one) shows why: ``global_route -start_incremental`` on a database
+with detailed routes sets the router up again from the database, and every net's routed wires
+and vias are taken as blockages that lower the capacity of the cells of its grid, the wires of
+the nets that the repair then changes among them. Over the SRAMs, where M5 to M7 are the only routing layers and many routed nets cross,
+that leaves no capacity, so the changed nets went round them or down the core. The same pass
+explains why a full global route on top of it, in the earlier probe, reported only 52,045 um
+of wire: nets that still had wires were not routed again.
+
+Change
+------
+
+flow/eco.tcl and its procedures in flow/eco_lib.tcl:
+
+- Once the extraction of the routed database is read, the wires of every signal net come off
+  and every net is routed globally with the global-route stage's layer adjustments, which the
+  database keeps (``route_globally``). The detailed route starts from guides in any case
+  (``reroute_from_guides``), so no routed wire is lost that would have been kept.
+- With the wires off and the nets routed, the timer no longer read the extraction: the slow
+  corner's setup went from +26.6 to -75.0 ps in a first try, which was stopped. So every net
+  now gets the estimate of its global route and the SPEF is read over it again; the stage's
+  second report then equals the first (+26.6 ps setup at SS, +9.0 and -15.5 ps hold at SS and
+  FF).
+- A net that the repair creates or changes is timed on its incremental global route. Before,
+  with the extraction alone under the timer, such a net had no parasitics (EST-0027) and the
+  repair saw its pins only.
+- After the incremental route, the stage reports the changed nets whose guide box is more than
+  40 um (half perimeter) larger than their pin box (``report_far_guides``).
+
+The kit-update ECO stages (flow/kit_eco.tcl, flow/kit_fix.tcl) take the same global route before
+their repair and the global-route estimate under their extraction in place of the placement
+estimate; they have not been run with it yet.
+
+Figures
+-------
+
+From the stage logs. The spread-tree column is that run's routed repair on the same routed
+database, the gated-route column the routed repair of the build that the records used up to now.
+
+========================================== ================== ================== ==================
+Figure                                     This run           Spread-tree        Gated-route run
+========================================== ================== ================== ==================
+Global route of every net                  194 s, overflow 0  -                  -
+                                           after 6 extra
+                                           iterations,
+                                           1,666,224 um
+Slew repair                                14 buffers, 1      -                  -
+                                           resized
+Hold buffers inserted                      161                2,704              1,928
+Cells changed or added                     2,451              2,715              -
+Changed nets with guides over 40 um        0 of 4,873         14                 0
+beyond their pins
+Detailed route                             1 violation after  0 after 12         6 after 20
+                                           20 iterations,     iterations,        iterations,
+                                           4,374 s            4,236 s            6,271 s
+Setup at SS after the repair               +18.3 ps           -254.2 ps          +4.7 ps
+Hold after the repair, SS / FF             +26.9 / -5.5 ps    +20.2 / -21.1 ps   +27.0 / +5.5 ps
+Pins over the 320 ps slew limit            7, worst 344.3 ps  71, worst 892.9 ps 1, 322.9 ps
+Clock pins over 55 ps of slew (SS)         223                233                213
+Tree, SS: insertion, skew                  426.6, 100.0 ps    426.8, 99.8 ps     412.8, 93.1 ps
+Area                                       33,479 um2         33,496 um2         33,357 um2
+Stage time                                 6,224 s            4,980 s            -
+Peak memory                                49.0 GB            -                  -
+========================================== ================== ================== ==================
+
+The stage's detailed-route table::
+
+  iteration  violations      elapsed
+  0               71876     00:14:50
+  1               22253     00:17:04
+  2               20268     00:13:03
+  3                3034     00:07:39
+  4                 944     00:02:16
+  5                 356     00:01:15
+  6                 218     00:00:56
+  7                 175     00:01:05
+  8                 132     00:01:24
+  9                 106     00:01:41
+  10                 34     00:01:08
+  11                  8     00:00:16
+  12                  8     00:00:12
+  13                  1     00:02:56
+  14-19               1     00:00:04 to 00:00:38
+  20                  1     01:07:43
+
+As in the spread-tree record, the last row's elapsed time is the route's total as the table
+prints it. The violation left is an M3 spacing marker between
+``u_outright_bank[1].u_sram.read_data[169]`` and VSS at (109.43, 113.38) um, beside the SRAM pins
+that u_ingress reads, the spot where the gated-route run's route left its markers too.
+
+What is left
+------------
+
+- Setup: the worst path at SS runs from ``u_ingress/stage5_month_select[15]`` to the enable of the
+  reference clock gate ``u_window/g_reference[0]``, +18.3 ps.
+- Hold at FF: -5.5 ps at the scan input of ``u_window/g_tas[21].occupancy[0]``. The hold repair
+  reached +12.0 ps on the global-route estimate of the changed nets with 161 buffers, against
+  2,704 in the spread-tree run, where the new nets were timed on their pins alone. Every net,
+  the clock's leaf nets among them, was routed again from new guides, so the clock arrivals at
+  the flops moved as well; which of the two made the 17.5 ps gap was not separated.
+- Slew: 7 pins over 320 ps, four in u_ingress (worst ``u_ingress/_15708_/B``, 344.3 ps) and the
+  scan enable pins of ``gate_copy_7`` to ``gate_copy_9`` (331.5 ps).
+- The tree's insertion and skew at SS stay over the 350 and 80 ps bars.
+- The threshold recovery (5_4_recover) left 8 slew violations against 7, so it undid every swap
+  and the final database is the routed repair's; the final stage found no antenna violation.
+
+The sign-off of this database is in runs/signoff.rst (seventh run).
+
+Threshold recovery
+------------------
+
+Commit 6532f77 makes the recovery undo only the swaps that drive pins newly over the slew
+limit, or further over it by more than 0.1 ps (the swapped driver first, then the swapped
+drivers of its inputs), before the guard that undoes every swap. Commit f92f11a ends the
+recovery's single trials after 1,000 of them instead of after two minutes by the clock: three runs on the same database had kept 963, 968 and 994 swaps there,
+so the database depended on the machine's load.
+
+On this build's routed repair, with both changes (``make gds`` on commit f92f11a, which ran
+5_4_recover and 6_final again):
+
+========================================== ==================
+Figure                                     Value
+========================================== ==================
+Swaps kept                                 995 SL to L, 1,064 SL to R, 7,097 L to R
+Swaps undone for slew                      2 (5 pins)
+Cell leakage at SS                         1.7431 to 1.5329 mW (12.1% less)
+Setup at SS                                +18.3 to +10.1 ps
+Hold SS / FF                               +26.9 / -5.5 ps, unchanged
+Slew                                       the same 7 pins at the same slews
+Own idle_power, SS / TT                    13.9% / 5.0% (14.6% / 5.1% before)
+Own vt_share                               3.14% SLVT (4.82% before)
+Own clock_skew                             100.0 ps skew, 426.6 ps insertion, unchanged
+========================================== ==================
+
+A partial sign-off of this database, ``signoff run signoff/giske_tas.toml -j 10 --only
+parasitics,corners,slack,electrical,clocks,power --out build/signoff/recovered_f92f11a`` on commit
+f92f11a (without --record), read setup +10.1 ps at SS and the same hold (-5.5 ps on 3 endpoints
+at FF) and slew misses (7 pins at each corner, worst 344.3 ps) as the seventh run; slack and
+electrical ended open under their pending rows, and parasitics and corners passed.
+
+The stage's own ``report_tns`` printed -969.05 ns after the recovery in one probe while its
+worst setup slack was +10.1 ps; a new session on the saved database read 0.00, so that figure
+was the timer's incremental total after the undone swaps, not the design's.

@@ -9,88 +9,85 @@ each changed level to the trigger block. It is one flat ASAP7 block, `giske_tas`
 
 ![Routed design](runs/routed.png)
 
-The picture is the final database of the gated design after the routed repair
-(runs/gated-route.rst, final stage of commit 7b0ab73), drawn by `make picture` with flow/layout_picture.py: standard cells in grey
+The picture is the final database of commit f92f11a (runs/routed-repair.rst), whose shapes are
+those of the signed-off database of commit 2820646, since the threshold recovery changes no
+footprint; drawn by `make picture` with flow/layout_picture.py: standard cells in grey
 from their M1 shapes, the ten SRAMs outlined and named, and each signal pin as a red mark on
 the die's edge.
 
 ## Targets and results
 
-The original build's figures come from `signoff run signoff/giske_tas.toml -j 10 --record` on
-the final database of commit 7b0ab73 (runs/signoff.rst, fourth run), repeated with the same
-figures by `signoff run signoff/giske_tas.toml -j 8 --record` on commit b0a95db (fifth run); the
-post-ECO figures from `signoff run signoff/giske_tas_eco.toml -j 7` on commit b0a95db, on the
-post-ECO database of the second form of the ECO (commits 2f7ae04 and b0a95db, runs/kit-update.rst;
-runs/signoff.rst, fifth run), repeated with the same figures by `signoff run
-signoff/giske_tas_eco.toml -j 14 --record` on commit de696b2 (sixth run, SIGNOFF OPEN, every miss
-under its pending row); and the own checks from `make own-checks` on each database, the
-post-ECO one on commit b0a95db. A row that names another run says so.
+The original build's figures come from `signoff run signoff/giske_tas.toml -j 12 --record` on
+the final database of commit 2820646 (runs/signoff.rst, seventh run; runs/routed-repair.rst), and
+its own checks from `make own-checks` on the same database. The post-ECO figures come from
+`signoff run signoff/giske_tas_eco.toml -j 7` on commit b0a95db, on the post-ECO database of the
+second form of the ECO (commits 2f7ae04 and b0a95db, runs/kit-update.rst; runs/signoff.rst, fifth
+run), repeated with the same figures by `signoff run signoff/giske_tas_eco.toml -j 14 --record`
+on commit de696b2 (sixth run, SIGNOFF OPEN, every miss under its pending row), and its own checks
+from `make own-checks` on commit b0a95db. That ECO was built on the final database of the
+gated-route build (commit 7b0ab73), not on the one of the original column, and has not been run
+on the new one yet. A row that names another run says so.
 
-| Target | Limit | Original build (7b0ab73) | Post-ECO build (b0a95db) |
+| Target | Limit | Original build (2820646) | Post-ECO build (b0a95db) |
 |---|---|---|---|
 | Delta throughput, rebuild, latency | 2, 96, 22 cycles | interval 2, rebuild 72, latency 20 cycles; first delta after idle woken in 2 (sign-off bench) | the same bench passes |
 | Line and branch coverage | 90% | 100% lines, 99.3% branches (sign-off coverage of a59ecf0; the RTL is unchanged since) | passes |
 | Mutants caught | 85% all, 70% control | 96.7% all, 95.0% control, two survivors (below) | passes |
 | Size | about 50,000 instances, ceiling 150,000 | 106,311 synthesized cells (ORFS synthesis, 8c8857a) | passes |
 | Outline | die 57,831 to 57,832 um2 | 313.146 x 184.680 um, 57,831.8 um2 (floorplan stage, 8c8857a) | kept (sign-off frozen) |
-| clk 900 MHz, HCLK 250 MHz | slack >= 0 | setup +5.1 ps at SS, hold +5.5 ps at FF; met | setup -42.7 ps at SS on 16 of 39,585 endpoints; hold met; not met |
-| Slew | 320 ps | 1 pin over at SS, 322.8 ps; TT and FF met; not met | 60 pins over at SS, 58 at TT, 60 at FF, worst 856.9 ps; not met |
-| Clock-pin slew | 60 ps at TT | 6 of 18,217 pins over, worst 98.5 ps; not met | 9 of 18,217 pins over, worst 108.3 ps; not met |
-| Skew, insertion delay | 80 ps, 350 ps at SS | 93.1 ps and 412.8 ps (own clock_skew); not met | 91.1 ps and 409.8 ps; not met |
-| SLVT share | 25% of cells | 3.20% (own vt_share) | 4.07% |
-| Idle power | 15% of full load | 13.5% at SS, 4.5% at TT (own idle_power) | 13.8% at SS, 4.5% at TT; met |
+| clk 900 MHz, HCLK 250 MHz | slack >= 0 | setup +18.3 ps at SS; hold -5.5 ps at FF on 3 of 39,502 endpoints (scan inputs); not met | setup -42.7 ps at SS on 16 of 39,585 endpoints; hold met; not met |
+| Slew | 320 ps | 7 pins over at SS, TT and FF, worst 344.3 ps at SS; not met | 60 pins over at SS, 58 at TT, 60 at FF, worst 856.9 ps; not met |
+| Clock-pin slew | 60 ps at TT | 4 of 18,217 pins over, worst 64.3 ps; not met | 9 of 18,217 pins over, worst 108.3 ps; not met |
+| Skew, insertion delay | 80 ps, 350 ps at SS | 100.0 ps and 426.6 ps (own clock_skew); not met | 91.1 ps and 409.8 ps; not met |
+| SLVT share | 25% of cells | 4.82% (own vt_share) | 4.07% |
+| Idle power | 15% of full load | 14.6% at SS, 5.1% at TT (own idle_power); met | 13.8% at SS, 4.5% at TT; met |
 | Static IR drop | 2.5% per rail | 0.52% VDD, 0.57% VSS; met | 0.53% VDD, 0.57% VSS; met |
 | DRC | no marker | clean on the judged rules | clean on the judged rules |
-| LVS, routing | no open or short | 3 M2 shorts and 3 spacing markers to the supply on M3 and M4 (sign-off routing), the same 3 shorts in LVS; not met | LVS: no short; routing check clean; met |
-| Kit update | no banned cell, layout frozen | 48 banned dummy loads in the final database | none left; 10 macros and 129,042 supply shapes unchanged; views match the netlist and the block's timing |
+| LVS, routing | no open or short | LVS: no short; routing: 1 spacing marker between an SRAM read-data net and VSS on M3, beside the SRAM pins that u_ingress reads; not met | LVS: no short; routing check clean; met |
+| Kit update | no banned cell, layout frozen | 48 banned dummy loads (31 CKINVDCx5p33 and 17 CKINVDCx6p67, all RVT; own banned_cells on the final database of f92f11a), as in the gated-route build's | none left; 10 macros and 129,042 supply shapes unchanged; views match the netlist and the block's timing |
 
-Changed instances in the kit-update ECO, counted by the stage against the final database: 367
-added (35 slew, 38 setup and 294 hold buffers), none removed, 490 resized (the 48 banned cells,
-the setup repair's 420 and the stage's 33 clock-gate swaps, a few cells counted in two of
-these), none of the old cells moved; then 628 cells swapped to SLVT by the speed-up. Every
-signal net was routed again.
+Changed instances in the kit-update ECO, counted by the stage against the gated-route build's
+final database: 367 added (35 slew, 38 setup and 294 hold buffers), none removed, 490 resized (the
+48 banned cells, the setup repair's 420 and the stage's 33 clock-gate swaps, a few cells counted
+in two of these), none of the old cells moved; then 628 cells swapped to SLVT by the speed-up.
+Every signal net was routed again.
 
 The block is not signed off, and release 1.0 is not tagged. The original build's sign-off ends
-in SIGNOFF OPEN (fifth run: 24 passed; routing, LVS, clocks and electrical open, each under its
-pending row): 3 M2 shorts and 3 spacing markers from the routed repair's router beside the SRAM
-pins that u_ingress reads and in u_rebuild, one slew pin 2.8 ps over, 6 clock pins over 60 ps at
-TT, and, in the own checks, the tree's skew and insertion. The post-ECO build's sign-off ends in
-SIGNOFF OPEN (sixth run: 27 passed; slack, clocks and electrical open, each under its pending
-row). It routes clean and meets hold, but misses setup by 42.7 ps and slew on 60 pins: its
-repair timed the nets that it changed on a placement estimate, and the routed wires of a long net and of two load-splitting
-nets in the crowded spot beside the u_ingress SRAM pins came out 2 to 3 times longer in
-capacitance; a threshold speed-up on the routed database took setup back from -124.1 ps. The
-first form of the ECO, which timed those nets on their pins alone, met setup after the speed-up
-but left 27 slew pins, a 0.7 ps hold miss and 4 routing violations (runs/kit-update.rst). A third
-form adds a repair round on the second form's extraction (`make kit_fix`, commit 326f363): it
-splits the nets that the extraction shows over the slew limit, which repair_design passes over
-because its own estimate of them is short, and repairs to +19.7 ps of setup before the route. Its
-route gathered its violations in one dense box of clock gates and scan flops in u_window (83% of
-the box's area in cells) and was stopped in iteration 15 with 889 of them. Two more forms of the
-round (commits 08b4cef and e432bf7) kept its cells out of the densest bins and then split only
-the two select nets; their routes stalled in the same box (2,980 violations after iteration 5,
-and 1,936 after iteration 7) and were stopped. No database came of these three forms, and the
-post-ECO figures above stay those of the second form. The box was already the last spot that
-every route from the guides cleared, the original build's own routed repair included: the tree
-stage places 81 of its 239 gate copies and 137 of their leaf buffers in that 17 by 15 um box, so
-room there has to come from the original build's tree. The tree stage now spreads the cells that
-it adds out of 8 um bins over 70% of their room (flow/density.tcl). On the rebuild from the tree
-stage with it (runs/spread-tree.rst), 8 bins are over 75% after global route against 21, the box
-is at 77% against 84%, and both the detailed route and the routed repair's route end with no
-violation. But the routed repair's route gave a few nets that its hold buffers changed routes
-several times longer than before, so that build ends at -254.2 ps of setup, 71 slew pins and
--21.1 ps of hold at FF; it is not signed off, and the figures of this README still come from the
-build before that change. Every open item that a sign-off
-has named is in signoff/pending with its figure.
+in SIGNOFF FAIL (seventh run: 23 passed). Each of its misses now stands in signoff/pending with
+its figure: hold at FF 5.5 ps short on three scan inputs in u_window, 7 slew pins up to 24 ps
+over (four loads of one u_ingress net and the scan-enable pins of three clock-gate copies), 4
+clock pins up to 4.3 ps over 60 ps at TT, one M3 spacing marker beside the u_ingress SRAM pins,
+and, in the own checks, the tree's skew and insertion. It failed rather than stayed open because
+it also found the pending rows of the older build stale (its shorts are gone) and misses at TT
+and FF that had no row; the list has been brought up to date since.
+
+This build comes from two changes made after the gated-route build. The tree stage spreads the
+cells that it adds out of 8 um bins over 70% of their room (flow/density.tcl, runs/spread-tree.rst),
+which cleared the dense box of clock gates in u_window where the kit-update ECO's repair rounds
+stalled. And the routed repair now takes the signal wires off and routes every net globally
+before it repairs (runs/routed-repair.rst): the global router takes a routed database's wires
+for blockages, so its incremental route had sent changed nets round the SRAMs, up to six times
+their length, which left the first routed repair of the spread-tree build at -254.2 ps of setup.
+With the change no changed net's guides stray, the repair times its new nets on their global
+routes instead of their pins alone, and it needed 161 hold buffers where it had inserted 2,704.
+
+The threshold recovery undid all its swaps on the signed-off database, because they raised one
+pin over the slew limit. It now undoes only the swaps that drive pins newly or further over
+(commit 6532f77) and stops its single trials at a fixed count (commit f92f11a), and `make`
+builds that database: 12.1% less cell leakage at SS, idle power 13.9% at SS (own idle_power),
+setup +10.1 ps, the same hold and slew pins in the flow's timing (runs/routed-repair.rst). It is
+not the signed-off one.
 
 Where the three-attempt rule stands: the tree's skew and insertion missed on three recorded
 trunk variants and on the routed designs built from them (runs/activity-gate-tree.rst,
-runs/gated-route.rst); the routed repair's router has been tried in three forms (a new-session
-route of the changed nets, a route of every net from the guides, and a second route of the
-violations' nets in the same session), and each left or would have left violations. The
-kit-update ECO's repair has been tried in five forms (new nets timed on their pins alone, on the
-placement estimate, and a second round on the routed extraction in three variants, each stopped
-in its route), and none met setup, slew and a clean route together.
+runs/gated-route.rst, runs/routed-repair.rst); the routed repair's router has been tried in four
+forms (a new-session route of the changed nets, a route of every net from the guides, a second
+route of the violations' nets in the same session, and the route from a new global route of
+every net), and the last left one marker. The kit-update ECO's repair has been tried in five
+forms (new nets timed on their pins alone, on the placement estimate, and a second round on the
+routed extraction in three variants, each stopped in its route), and none met setup, slew and a
+clean route together; its stages now take the routed repair's new global route and estimate, and
+have not been run with them.
 
 Hand-off views of the post-ECO database are written by `make views` (GDS, netlist, LEF abstract,
 Liberty at SS, TT and FF, SPEF, stand-alone SDC); the abstract and the three models are
@@ -142,12 +139,12 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean clone of co
 | `make cts` | Clock tree (activity gate at the core centre, designed trunk, leaf trees, balancing, added cells spread out of dense bins), setup repair with propagated clocks, hold repair at FF |
 | `make groute` | Global routing with the clock on M4 to M7, repair of slew, setup and hold on the routed wires, antenna repair |
 | `make route` | Detailed routing on M2 to M7, with M1 for pin access |
-| `make eco` | Repair on the routed database's extracted wires (ports, slew, setup, hold), global routing of the changed nets and a detailed route of every signal net from its guides (5_3_eco_route), then leakage recovery by threshold swaps on paths with slack (5_4_recover, flow/recover.tcl) |
+| `make eco` | Repair on the routed database's extracted wires (ports, slew, setup, hold), with the signal wires taken off, every net routed globally and the changed nets timed on their global routes; incremental global routing of the changed nets and a detailed route of every signal net from its guides (5_3_eco_route), then leakage recovery by threshold swaps on paths with slack (5_4_recover, flow/recover.tcl) |
 | `make correlation` | Wire capacitance of sample nets on the global-route estimate against extraction of the routed database |
 | `make final` | Fill, final checks, final database, DEF and netlist |
 | `make gds` | GDS streamed by KLayout |
 | `make kit_update` | Banned cells, layer RC and OpenRCX rules of the kit update, derived from the installed kit into build/giske_tas/kit_update |
-| `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, repairs on the updated wire capacitance with the changed nets on the placement estimate, every signal net routed again from its guides (7_kit_eco_route; ECO_SECOND_ROUTE=1 adds a second route of any violations' nets), threshold speed-up of failing paths and slew drivers and a threshold step up on failing hold paths (7_kit_eco_speed), then leakage recovery (7_kit_eco) |
+| `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, every net routed globally on the database without its signal wires, repairs on the updated wire capacitance with the changed nets on their global routes, every signal net routed again from its guides (7_kit_eco_route; ECO_SECOND_ROUTE=1 adds a second route of any violations' nets), threshold speed-up of failing paths and slew drivers and a threshold step up on failing hold paths (7_kit_eco_speed), then leakage recovery (7_kit_eco) |
 | `make kit_fix` | Trial stages beside the post-ECO chain: a repair round on the sped-up ECO database's extraction that first splits the nets over the slew limit on their routed wires, with its own route (7_kit_fix_route), then a threshold speed-up (7_kit_fix_speed); its three runs were stopped in the route (runs/kit-update.rst, third to fifth forms) |
 | `make kit_gds` | GDS of the post-ECO database |
 | `make views` | Hand-off views of the post-ECO database in build/giske_tas/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC |
