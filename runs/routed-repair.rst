@@ -149,8 +149,11 @@ Own clock_skew                             100.0 ps skew, 426.6 ps insertion, un
 A partial sign-off of this database, ``signoff run signoff/giske_tas.toml -j 10 --only
 parasitics,corners,slack,electrical,clocks,power --out build/signoff/recovered_f92f11a`` on commit
 f92f11a (without --record), read setup +10.1 ps at SS and the same hold (-5.5 ps on 3 endpoints
-at FF) and slew misses (7 pins at each corner, worst 344.3 ps) as the seventh run; slack and
-electrical ended open under their pending rows, and parasitics and corners passed.
+at FF) and slew misses (7 pins at each corner, worst 344.3 ps) and the same 4 clock pins over
+60 ps at TT (64.3 ps) as the seventh run; slack, electrical and clocks ended open under their
+pending rows, parasitics and corners passed, and power passed at 59.9 mW on the workload. Its
+last line: ``SIGNOFF PARTIAL giske_tas (not signed off): 3 passed; open: slack, clocks,
+electrical``, with the checks left out listed as not run.
 
 The stage's own ``report_tns`` printed -969.05 ns after the recovery in one probe while its
 worst setup slack was +10.1 ps; a new session on the saved database read 0.00, so that figure
