@@ -80,15 +80,31 @@ proc bar_banned_cells {banned} {
 # repaired at the slow corner with SLVT offered as after placement, and the margin covers the
 # change from the estimate of new and moved nets to their extraction. SLVT is offered before the
 # barred patterns are set again, so that the barred SLVT cells stay barred. Hold is repaired at
-# both corners without SLVT. The hold margin covers the gap between the flow's extraction and
-# the sign-off's at FF: on the routed stage the flow read -3.0 ps where the sign-off read
-# -9.5 ps on a scan input path (runs/signoff.rst). The slew margin covers the change of the
-# rerouted wires.
+# both corners without SLVT.
+# The margins cover what the routed repair of the spread-tree build lost from the global-route
+# estimate of its changed nets to their extraction (runs/routed-repair.rst):
+# - hold: a scan input reached +12.0 ps on the global-route estimate and -5.5 ps on the
+#   extraction at FF, 17.5 ps lost on a new hold buffer's nets. The global router's estimate
+#   runs from the centre of one routing cell to the next, which makes a short net longer and a
+#   hold path slower than routed. The hold repair so times the nets that it changes on their
+#   Steiner trees with the calibrated layer values instead (flow/layer_rc.tcl): routed wires
+#   are no shorter than their Steiner tree, so that estimate errs on the safe side for hold. A
+#   25 ps margin on the global-route estimate had found 12,482 endpoints, and since the global
+#   router routes the changed nets again after every buffer, 111 endpoints took a minute; on
+#   Steiner trees the changed nets are routed once, when the incremental route ends. The
+#   margin is 20 ps;
+# - slew 20%: the scan-enable net of gate_copy_7 to gate_copy_9 went from under 288 ps (the 10%
+#   margin) to 331 ps, 15% up;
+# - wire length 150 um: a u_ingress net that a BUFx6f drives over 188 um went to 344 ps at its
+#   far loads; a net that long gets buffers by its length, whatever its estimate.
+# The setup repair keeps its buffers (-skip_buffer_removal): with the incremental global route
+# open, taking a buffer out merges the routes of two nets, which stopped the kit-update ECO's
+# first round with GRT-0703 (runs/kit-update.rst).
 proc repair_on_wires {{banned {}}} {
   bar_cells
   bar_banned_cells $banned
   free_scan_enable
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 150
   hold_scan_enable
 
   # Swap late clock gates to SLVT
@@ -101,11 +117,12 @@ proc repair_on_wires {{banned {}}} {
     set_dont_use [get_lib_cells $pattern]
   }
   bar_banned_cells $banned
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 20
+  repair_timing -setup -skip_buffer_removal -setup_margin 10 -repair_tns 100 -max_passes 20
 
   bar_cells
   bar_banned_cells $banned
-  repair_timing -hold -hold_margin 12
+  est::set_parasitics_src placement
+  repair_timing -hold -hold_margin 20
 }
 
 # Legalize the new and changed cells

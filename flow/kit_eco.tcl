@@ -371,19 +371,6 @@ if {$detail_route} {
   report_slacks "After the swap, on the extraction"
 }
 
-# Keep the setup repair from taking buffers out
-# With the incremental global route open, taking a buffer out merges the routes of two nets.
-# Once the changed nets had estimates, the setup repair took buffers out, and the merge stopped
-# the stage in its first pass (GRT-0703, no route segment at a pin's position). The setup
-# repair that repair_on_wires runs gets -skip_buffer_removal here.
-rename repair_timing stock_repair_timing
-proc repair_timing {args} {
-  if {"-setup" in $args} {
-    set args [linsert $args 0 -skip_buffer_removal]
-  }
-  return [stock_repair_timing {*}$args]
-}
-
 # Repair on the new capacitance
 repair_on_wires $banned
 if {$detail_route} {
