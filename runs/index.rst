@@ -40,6 +40,7 @@ spread-tree            global route -14.9      -0.094      +0.6 ps  0        -  
 spread-tree            routed, SS   +26.6      0.000       +15.1 ps 0        0     33,297
 spread-tree (eco)      routed, SS   -254.2     -3.769      -21.1 ps 0        0     33,496
 routed-repair          routed, SS   +18.3      0.000       -5.5 ps  0        1     33,479
+repair (margins)       routed, SS   +43.0      0.000       +4.9 ps  0        0     33,981
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except
@@ -66,6 +67,9 @@ few nets that the hold repair changed and whose new routes are several times lon
 
 The routed-repair row is the same build's routed repair again with commit 2820646, which takes
 the signal wires off and routes every net globally before the repair, and times the changed nets
-on their global routes (runs/routed-repair.rst); this build is the one that ``make`` now writes.
+on their global routes (runs/routed-repair.rst). The repair (margins) row is that repair with
+the margins and the Steiner-tree hold estimate of commit 4159afe (runs/routed-repair.rst,
+margins run); its final database, after the threshold recovery (setup +10.2 ps), is the one that
+the eighth sign-off read (runs/signoff.rst).
 
 Each run has a record beside this table.

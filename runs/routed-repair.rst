@@ -158,3 +158,84 @@ electrical``, with the checks left out listed as not run.
 The stage's own ``report_tns`` printed -969.05 ns after the recovery in one probe while its
 worst setup slack was +10.1 ps; a new session on the saved database read 0.00, so that figure
 was the timer's incremental total after the undone swaps, not the design's.
+
+Margins run
+-----------
+
+Run: ``make gds`` with the flow of commit 4159afe in the project's build folder, from the routed
+repair on (5_3_eco_route, 5_4_recover, 6_final, 6_gds); the stages up to 5_2_detail_route are
+those of the run above, whose inputs are unchanged. Repairs at 4 threads, detailed route at 14.
+
+The run above lost 17.5 ps of hold at FF and up to 24 ps of slew from the repair's estimate of
+its changed nets to their extraction. Two probes on its final database found where:
+
+- Slew at ``u_ingress/_15708_/B``: the net ``u_ingress/net18053`` is driven by a BUFx6f at
+  (195, 54) um and its four loads sit at (34, 81) um, 188 um of wire and 40 fF. The repair had
+  changed the net and judged it on its global route under 288 ps; extracted, its far pins are
+  at 344 ps.
+- Slew at the scan-enable pins of ``gate_copy_7`` to ``gate_copy_9``: a BUFx24 drives 82 loads
+  and 107 fF; its far pins, 33 um off, are at 331 ps, 15% over the repair's 288 ps target.
+- Hold at the scan input of ``u_window/g_tas[21].occupancy[0]``: the capture clock's leaf net
+  kept its capacitance within 8% from the routed database to the repair's route, so the gap is
+  on the data side, on the nets of the new hold buffer ``hold27850``.
+
+Changes (flow/eco_lib.tcl, ``repair_on_wires``):
+
+- Slew is repaired at a 20% margin (10% before), and wires over 150 um get buffers by their
+  length whatever their estimate.
+- Hold is repaired at a 20 ps margin (12 ps before), and the nets that the hold repair changes
+  are timed on their Steiner trees with the calibrated layer values
+  (``est::set_parasitics_src placement``) instead of on their incremental global routes. A
+  routed wire is seldom shorter than its Steiner tree, so that estimate errs on the safe side for
+  hold; the global route's estimate runs between the centres of routing cells and makes a
+  short net longer than routed.
+- The setup repair keeps its buffers (``-skip_buffer_removal``), as the kit-update ECO's already
+  did, since taking a buffer out under the open incremental route merges two nets' routes.
+
+A first try kept the global-route estimate for hold at a 25 ps margin. It found 12,482 endpoints
+under the margin, and since the global router routes the changed nets again after every hold
+buffer, a probe with a debugger counted 111 endpoints and 319 router updates in one minute. It
+was stopped after 55 minutes in the hold repair.
+
+========================================== ===================== ==================
+Figure                                     Margins run           Run above
+========================================== ===================== ==================
+Slew and wire-length repair                125 buffers in 102    14 buffers in 11
+                                           nets (65 slew         nets
+                                           violations, 43 long
+                                           wires), 1 resized
+Setup repair                               6 endpoints under the none
+                                           10 ps margin, 6.7 to
+                                           12.3 ps by 2 pin
+                                           swaps
+Hold repair                                8,196 endpoints under 2,348 endpoints, 161
+                                           20 ps, 936 buffers    buffers
+Cells changed or added                     9,021                 2,451
+Changed nets with guides over 40 um        0 of 17,653           0 of 4,873
+beyond their pins
+Detailed route                             0 violations after    1 violation after
+                                           13 iterations,        20 iterations,
+                                           4,574 s               4,374 s
+Setup at SS after the repair               +43.0 ps              +18.3 ps
+Hold after the repair, SS / FF             +32.5 / +4.9 ps       +26.9 / -5.5 ps
+Slew pins over 320 ps, SS and FF (flow)    26, worst 350.8 ps    7, worst 344.3 ps
+Clock pins over 55 ps of slew (SS)         218                   223
+Tree, SS: insertion, skew                  430.0, 105.1 ps       426.6, 100.0 ps
+Area                                       33,981 um2            33,479 um2
+Stage time, peak memory                    5,548 s, 48.9 GB      6,224 s, 49.0 GB
+========================================== ===================== ==================
+
+Hold now holds on extracted wires at both corners, the route ends clean, and the M3 marker beside
+the u_ingress SRAM pins is gone. The 26 slew pins are all scan-enable pins of clock gates: 18 of
+them (worst ``u_rebuild/g_published[27].u_gate.g_x4.u_icg/SE``, 350.8 ps) hang on one net,
+driven by ``wire25933``, a BUFx24 that the wire-length repair put part way along a long enable
+net; it left 98 loads over 58 by 36 um and 119 fF on that buffer. The other 8 are u_window
+bitmap gates at 320.0 to 321.2 ps, at FF only. The skew and insertion of the tree rose by 5.1 and 3.4 ps,
+with every clock net routed again.
+
+The threshold recovery (5_4_recover) kept 943 of its 1,000 single trials: 1,088 cells SL to L,
+978 SL to R and 7,033 L to R; cell leakage at SS from 1.7506 to 1.5412 mW (12.0% less), setup
+from +43.0 to +10.2 ps, hold and slew unchanged, SLVT 2.98% of cells. The own checks on the
+final database (``make own-checks`` on commit 4159afe): scan_shift, reset_x, utilization
+(44.71%), vt_share (2.98%) and idle_power (13.8% at SS, 4.9% at TT) passed; clock_skew failed
+(105.1 ps skew, 430.0 ps insertion).

@@ -1,6 +1,51 @@
 Sign-off of the routed design
 =============================
 
+Eighth run: the original build on the margins run of commit 4159afe
+-------------------------------------------------------------------
+
+``signoff run signoff/giske_tas.toml -j 12 --record`` (signoff 1.6d) on commit 4159afe, on the
+final database and GDS of the margins run (runs/routed-repair.rst: stages up to 5_2 of commit
+0b09895, 5_3 onward of commit 4159afe), with the pending list of the seventh run. The own checks
+and the first part of another routed repair (the scan-enable change after the margins run, in a
+separate build folder) ran beside it. Its last line::
+
+  SIGNOFF FAIL giske_tas (not signed off): 24 passed; failed: routing, slack; open: clocks,
+  electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Against the seventh run:
+
+=============== ======================================== ==========================================
+Check           Seventh run (2820646 database)           Eighth run (4159afe database)
+=============== ======================================== ==========================================
+setup, SS       +18.3 ps                                 +10.2 ps (after the threshold recovery)
+hold, FF        -5.5 ps, 3 of 39,502 endpoints           +4.9 ps
+slew            7 pins at SS, TT and FF, worst 344.3 ps  18 / 18 / 26 pins at SS / TT / FF, worst
+                                                         350.8 ps at FF, all scan-enable pins of
+                                                         clock gates
+clock slew, TT  4 pins over 60 ps, worst 64.3 ps         3 pins over, worst 63.1 ps
+routing         1 spacing marker on M3 (3,971 s)         no marker, no open, no short (4,541 s)
+LVS             no short                                 no short
+IR, VDD / VSS   0.52% / 0.57%                            0.52% / 0.57%
+power           60.0 mW on the workload                  60.0 mW on the workload
+=============== ======================================== ==========================================
+
+It failed rather than stayed open only on stale rows: slack on the two hold rows at FF and
+routing on the M3 marker's row, under which nothing fails any more. Electrical and clocks ended
+open under their rows, whose figures were the seventh run's. DRC, size, bench, structure,
+design, coverage, equiv, mutants, gatesim, crossings, grid, rtl, power, macros, placement,
+parasitics, corners, IR, LVS, exceptions, constrained, sdc and goals passed. The pending list
+now holds this run's misses and no stale row. The setup and hold figures equal the flow's own
+on its extraction (+10.2 and +4.9 ps).
+
+It wrote 20 figures under giske_tas to runs/signoff.csv; cell_area_um2 (18,240.8), hold_slack_ns
+(0.004885), power_mw (59.981), setup_slack_ns (0.010236) and wire_length_um (1,427,680) changed.
+
+Own checks on the same database (``make own-checks``, commit 4159afe): scan_shift (16 of 16
+chains), reset_x, utilization (44.71% of the core outside the macros), vt_share (2.98% SLVT) and
+idle_power (13.8% at SS, 4.9% at TT) passed; clock_skew failed (105.1 ps skew, 430.0 ps
+insertion).
+
 Seventh run: the original build on the routed repair of commit 2820646
 ----------------------------------------------------------------------
 

@@ -9,17 +9,16 @@ each changed level to the trigger block. It is one flat ASAP7 block, `giske_tas`
 
 ![Routed design](runs/routed.png)
 
-The picture is the final database of commit f92f11a (runs/routed-repair.rst), whose shapes are
-those of the signed-off database of commit 2820646, since the threshold recovery changes no
-footprint; drawn by `make picture` with flow/layout_picture.py: standard cells in grey
+The picture is the final database of commit 4159afe, the one signed off in the eighth run
+(runs/routed-repair.rst, margins run); drawn by `make picture` with flow/layout_picture.py: standard cells in grey
 from their M1 shapes, the ten SRAMs outlined and named, and each signal pin as a red mark on
 the die's edge.
 
 ## Targets and results
 
 The original build's figures come from `signoff run signoff/giske_tas.toml -j 12 --record` on
-the final database of commit 2820646 (runs/signoff.rst, seventh run; runs/routed-repair.rst), and
-its own checks from `make own-checks` on the same database. The post-ECO figures come from
+the final database of commit 4159afe (runs/signoff.rst, eighth run; runs/routed-repair.rst,
+margins run), and its own checks from `make own-checks` on the same database. The post-ECO figures come from
 `signoff run signoff/giske_tas_eco.toml -j 7` on commit b0a95db, on the post-ECO database of the
 second form of the ECO (commits 2f7ae04 and b0a95db, runs/kit-update.rst; runs/signoff.rst, fifth
 run), repeated with the same figures by `signoff run signoff/giske_tas_eco.toml -j 14 --record`
@@ -28,23 +27,23 @@ from `make own-checks` on commit b0a95db. That ECO was built on the final databa
 gated-route build (commit 7b0ab73), not on the one of the original column, and has not been run
 on the new one yet. A row that names another run says so.
 
-| Target | Limit | Original build (2820646) | Post-ECO build (b0a95db) |
+| Target | Limit | Original build (4159afe) | Post-ECO build (b0a95db) |
 |---|---|---|---|
 | Delta throughput, rebuild, latency | 2, 96, 22 cycles | interval 2, rebuild 72, latency 20 cycles; first delta after idle woken in 2 (sign-off bench) | the same bench passes |
 | Line and branch coverage | 90% | 100% lines, 99.3% branches (sign-off coverage of a59ecf0; the RTL is unchanged since) | passes |
 | Mutants caught | 85% all, 70% control | 96.7% all, 95.0% control, two survivors (below) | passes |
 | Size | about 50,000 instances, ceiling 150,000 | 106,311 synthesized cells (ORFS synthesis, 8c8857a) | passes |
 | Outline | die 57,831 to 57,832 um2 | 313.146 x 184.680 um, 57,831.8 um2 (floorplan stage, 8c8857a) | kept (sign-off frozen) |
-| clk 900 MHz, HCLK 250 MHz | slack >= 0 | setup +18.3 ps at SS; hold -5.5 ps at FF on 3 of 39,502 endpoints (scan inputs); not met | setup -42.7 ps at SS on 16 of 39,585 endpoints; hold met; not met |
-| Slew | 320 ps | 7 pins over at SS, TT and FF, worst 344.3 ps at SS; not met | 60 pins over at SS, 58 at TT, 60 at FF, worst 856.9 ps; not met |
-| Clock-pin slew | 60 ps at TT | 4 of 18,217 pins over, worst 64.3 ps; not met | 9 of 18,217 pins over, worst 108.3 ps; not met |
-| Skew, insertion delay | 80 ps, 350 ps at SS | 100.0 ps and 426.6 ps (own clock_skew); not met | 91.1 ps and 409.8 ps; not met |
-| SLVT share | 25% of cells | 4.82% (own vt_share) | 4.07% |
-| Idle power | 15% of full load | 14.6% at SS, 5.1% at TT (own idle_power); met | 13.8% at SS, 4.5% at TT; met |
+| clk 900 MHz, HCLK 250 MHz | slack >= 0 | setup +10.2 ps at SS; hold +4.9 ps at FF; met | setup -42.7 ps at SS on 16 of 39,585 endpoints; hold met; not met |
+| Slew | 320 ps | 18 pins over at SS and TT, 26 at FF, worst 350.8 ps at FF, all scan-enable pins of clock gates; not met | 60 pins over at SS, 58 at TT, 60 at FF, worst 856.9 ps; not met |
+| Clock-pin slew | 60 ps at TT | 3 of 18,217 pins over, worst 63.1 ps; not met | 9 of 18,217 pins over, worst 108.3 ps; not met |
+| Skew, insertion delay | 80 ps, 350 ps at SS | 105.1 ps and 430.0 ps (own clock_skew); not met | 91.1 ps and 409.8 ps; not met |
+| SLVT share | 25% of cells | 2.98% (own vt_share) | 4.07% |
+| Idle power | 15% of full load | 13.8% at SS, 4.9% at TT (own idle_power); met | 13.8% at SS, 4.5% at TT; met |
 | Static IR drop | 2.5% per rail | 0.52% VDD, 0.57% VSS; met | 0.53% VDD, 0.57% VSS; met |
 | DRC | no marker | clean on the judged rules | clean on the judged rules |
-| LVS, routing | no open or short | LVS: no short; routing: 1 spacing marker between an SRAM read-data net and VSS on M3, beside the SRAM pins that u_ingress reads; not met | LVS: no short; routing check clean; met |
-| Kit update | no banned cell, layout frozen | 48 banned dummy loads (31 CKINVDCx5p33 and 17 CKINVDCx6p67, all RVT; own banned_cells on the final database of f92f11a), as in the gated-route build's | none left; 10 macros and 129,042 supply shapes unchanged; views match the netlist and the block's timing |
+| LVS, routing | no open or short | LVS: no short; routing: no marker, open or short; met | LVS: no short; routing check clean; met |
+| Kit update | no banned cell, layout frozen | 48 banned dummy loads (31 CKINVDCx5p33 and 17 CKINVDCx6p67, all RVT; own banned_cells on the final database of 4159afe), as in the gated-route build's | none left; 10 macros and 129,042 supply shapes unchanged; views match the netlist and the block's timing |
 
 Changed instances in the kit-update ECO, counted by the stage against the gated-route build's
 final database: 367 added (35 slew, 38 setup and 294 hold buffers), none removed, 490 resized (the
@@ -53,41 +52,36 @@ in two of these), none of the old cells moved; then 628 cells swapped to SLVT by
 Every signal net was routed again.
 
 The block is not signed off, and release 1.0 is not tagged. The original build's sign-off ends
-in SIGNOFF FAIL (seventh run: 23 passed). Each of its misses now stands in signoff/pending with
-its figure: hold at FF 5.5 ps short on three scan inputs in u_window, 7 slew pins up to 24 ps
-over (four loads of one u_ingress net and the scan-enable pins of three clock-gate copies), 4
-clock pins up to 4.3 ps over 60 ps at TT, one M3 spacing marker beside the u_ingress SRAM pins,
-and, in the own checks, the tree's skew and insertion. It failed rather than stayed open because
-it also found the pending rows of the older build stale (its shorts are gone) and misses at TT
-and FF that had no row; the list has been brought up to date since.
+in SIGNOFF FAIL (eighth run: 24 passed), failed only on pending rows of the seventh run under
+which nothing fails any more: hold at FF now holds (+4.9 ps) and the route has no marker. Its
+misses stand in signoff/pending with their figures: 18 to 26 scan-enable pins of clock gates
+up to 30.8 ps over the slew limit, 18 of them on one enable net; 3 clock pins up to 3.1 ps over
+60 ps at TT; and, in the own checks, the tree's skew and insertion.
 
-This build comes from two changes made after the gated-route build. The tree stage spreads the
-cells that it adds out of 8 um bins over 70% of their room (flow/density.tcl, runs/spread-tree.rst),
-which cleared the dense box of clock gates in u_window where the kit-update ECO's repair rounds
-stalled. And the routed repair now takes the signal wires off and routes every net globally
-before it repairs (runs/routed-repair.rst): the global router takes a routed database's wires
-for blockages, so its incremental route had sent changed nets round the SRAMs, up to six times
-their length, which left the first routed repair of the spread-tree build at -254.2 ps of setup.
-With the change no changed net's guides stray, the repair times its new nets on their global
-routes instead of their pins alone, and it needed 161 hold buffers where it had inserted 2,704.
+This build comes from three changes made after the gated-route build. The tree stage spreads
+the cells that it adds out of 8 um bins over 70% of their room (flow/density.tcl,
+runs/spread-tree.rst), which cleared the dense box of clock gates in u_window where the
+kit-update ECO's repair rounds stalled. The routed repair takes the signal wires off and routes
+every net globally before it repairs (runs/routed-repair.rst): the global router takes a routed
+database's wires for blockages, so its incremental route had sent changed nets round the
+SRAMs, up to six times their length. And the routed repair now repairs hold at a 20 ps margin
+with the nets that it changes timed on their Steiner trees, slew at a 20% margin, and wires over
+150 um by their length (commit 4159afe, runs/routed-repair.rst, margins run): hold at FF went
+from -5.5 to +4.9 ps and the route ended clean, but the wire-length repair put a buffer part way
+along a long scan-enable net and left 98 loads on it, which are the slew misses above.
 
-The threshold recovery undid all its swaps on the signed-off database, because they raised one
-pin over the slew limit. It now undoes only the swaps that drive pins newly or further over
-(commit 6532f77) and stops its single trials at a fixed count (commit f92f11a), and `make`
-builds that database: 12.1% less cell leakage at SS, idle power 13.9% at SS (own idle_power),
-setup +10.1 ps, the same hold and slew pins in the flow's timing (runs/routed-repair.rst). It is
-not the signed-off one.
+The threshold recovery of that database kept 9,099 swaps: 12.0% less cell leakage at SS, idle
+power 13.8% at SS, setup from +43.0 to +10.2 ps, hold and slew unchanged
+(runs/routed-repair.rst). The signed-off figures above are those of the recovered database.
 
 Where the three-attempt rule stands: the tree's skew and insertion missed on three recorded
 trunk variants and on the routed designs built from them (runs/activity-gate-tree.rst,
-runs/gated-route.rst, runs/routed-repair.rst); the routed repair's router has been tried in four
-forms (a new-session route of the changed nets, a route of every net from the guides, a second
-route of the violations' nets in the same session, and the route from a new global route of
-every net), and the last left one marker. The kit-update ECO's repair has been tried in five
+runs/gated-route.rst, runs/routed-repair.rst). The kit-update ECO's repair has been tried in five
 forms (new nets timed on their pins alone, on the placement estimate, and a second round on the
 routed extraction in three variants, each stopped in its route), and none met setup, slew and a
-clean route together; its stages now take the routed repair's new global route and estimate, and
-have not been run with them.
+clean route together; its stages now take the routed repair's new global route, estimate and
+margins. On the previous final database they ran through their repair and fill and were stopped
+before their detailed route; they have not been run to the end with them.
 
 Hand-off views of the post-ECO database are written by `make views` (GDS, netlist, LEF abstract,
 Liberty at SS, TT and FF, SPEF, stand-alone SDC); the abstract and the three models are
@@ -139,7 +133,7 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean clone of co
 | `make cts` | Clock tree (activity gate at the core centre, designed trunk, leaf trees, balancing, added cells spread out of dense bins), setup repair with propagated clocks, hold repair at FF |
 | `make groute` | Global routing with the clock on M4 to M7, repair of slew, setup and hold on the routed wires, antenna repair |
 | `make route` | Detailed routing on M2 to M7, with M1 for pin access |
-| `make eco` | Repair on the routed database's extracted wires (ports, slew, setup, hold), with the signal wires taken off, every net routed globally and the changed nets timed on their global routes; incremental global routing of the changed nets and a detailed route of every signal net from its guides (5_3_eco_route), then leakage recovery by threshold swaps on paths with slack (5_4_recover, flow/recover.tcl) |
+| `make eco` | Repair on the routed database's extracted wires (ports, slew at a 20% margin and wires over 150 um, setup, hold at 20 ps with its changed nets on their Steiner trees), with the signal wires taken off, every net routed globally and the changed nets timed on their global routes; incremental global routing of the changed nets and a detailed route of every signal net from its guides (5_3_eco_route), then leakage recovery by threshold swaps on paths with slack (5_4_recover, flow/recover.tcl) |
 | `make correlation` | Wire capacitance of sample nets on the global-route estimate against extraction of the routed database |
 | `make final` | Fill, final checks, final database, DEF and netlist |
 | `make gds` | GDS streamed by KLayout |
