@@ -96,11 +96,7 @@ proc bar_banned_cells {banned} {
 # - slew 20%: the scan-enable net of gate_copy_7 to gate_copy_9 went from under 288 ps (the 10%
 #   margin) to 331 ps, 15% up;
 # - wire length 150 um: a u_ingress net that a BUFx6f drives over 188 um went to 344 ps at its
-#   far loads; a net that long gets buffers by its length, whatever its estimate. This repair
-#   runs with scan_en held, so that it passes over the scan-enable nets: run on them, it put
-#   a buffer part way along a long enable net and left 98 clock-gate and flop loads over
-#   58 by 36 um on that buffer, 119 fF, whose far pins were at 351 ps after the route
-#   (runs/routed-repair.rst, margins run).
+#   far loads; a net that long gets buffers by its length, whatever its estimate.
 # The setup repair keeps its buffers (-skip_buffer_removal): with the incremental global route
 # open, taking a buffer out merges the routes of two nets, which stopped the kit-update ECO's
 # first round with GRT-0703 (runs/kit-update.rst).
@@ -108,9 +104,8 @@ proc repair_on_wires {{banned {}}} {
   bar_cells
   bar_banned_cells $banned
   free_scan_enable
-  repair_design -slew_margin 20 -cap_margin 10
-  hold_scan_enable
   repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 150
+  hold_scan_enable
 
   # Swap late clock gates to SLVT
   # The swap goes between two repairs. Made after an estimate and before the first repair, it

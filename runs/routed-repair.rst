@@ -239,3 +239,43 @@ from +43.0 to +10.2 ps, hold and slew unchanged, SLVT 2.98% of cells. The own ch
 final database (``make own-checks`` on commit 4159afe): scan_shift, reset_x, utilization
 (44.71%), vt_share (2.98%) and idle_power (13.8% at SS, 4.9% at TT) passed; clock_skew failed
 (105.1 ps skew, 430.0 ps insertion).
+
+Scan-enable trial
+-----------------
+
+Run: ``make gds`` in a separate build folder with the flow of commit de0ef32, whose one change
+against the margins run is in ``repair_on_wires``: the slew repair runs first with the scan
+enable free and without the wire-length limit, and the wire-length repair runs after it with
+the scan enable held, so that it passes over the enable nets. It ran beside the eighth sign-off
+and was stopped after its routed repair (5_3_eco_route).
+
+========================================== ===================== ==================
+Figure                                     Scan-enable trial     Margins run
+========================================== ===================== ==================
+Slew repair                                87 buffers in 64 nets 125 buffers in 102
+Wire-length repair                         38 buffers in 38 nets nets, both together
+Hold repair                                936 buffers           936 buffers
+Detailed route                             2 violations after    0 after 13
+                                           20 iterations,        iterations,
+                                           5,532 s               4,574 s
+Setup at SS after the repair               +41.5 ps              +43.0 ps
+Hold after the repair, SS / FF             +33.6 / +5.6 ps       +32.5 / +4.9 ps
+Slew pins over 320 ps, SS and FF (flow)    26, worst 326.1 ps    26, worst 350.8 ps
+Tree, SS: insertion, skew                  427.0, 103.9 ps       430.0, 105.1 ps
+========================================== ===================== ==================
+
+The enable net of the 18 worst pins was split as before the wire-length limit, and its pins
+left the list. The 26 pins left are all scan-enable pins of the u_window outright bitmap clock
+gates, at 320.1 to 326.1 ps, where the margins run had 8 of them at 320.0 to 321.2 ps: the slew
+repair had judged their net under 256 ps on its global route, and the extraction came out at
+least 27% over that. The route left an
+M3 short between ``u_rebuild/_21159_`` and VDD at (93.33, 127.15) um and an M3 spacing marker
+between ``ingress_write_data[203]`` and a VSS via pad at (109.43, 117.74) um, in the column of
+via pads of the M5 VSS strap beside the u_ingress SRAM pins where the seventh run's marker was.
+The route ran beside the sign-off and took 5,532 s.
+
+With a short in the route and the remaining scan-enable pins further over, the trial does not
+replace the margins run: commit de0ef32's change is taken back by the commit after it, so that
+``make`` builds the signed-off database again. What it showed stands: the enable nets need a
+repair that does not rest on their global-route estimate: in three runs their extracted slew
+came out 15% to at least 37% over it.

@@ -68,7 +68,10 @@ SRAMs, up to six times their length. And the routed repair now repairs hold at a
 with the nets that it changes timed on their Steiner trees, slew at a 20% margin, and wires over
 150 um by their length (commit 4159afe, runs/routed-repair.rst, margins run): hold at FF went
 from -5.5 to +4.9 ps and the route ended clean, but the wire-length repair put a buffer part way
-along a long scan-enable net and left 98 loads on it, which are the slew misses above.
+along a long scan-enable net and left 98 loads on it, which hold 18 of the slew misses above. A trial that
+runs the wire-length repair with the scan enable held (commit de0ef32, taken back by the next
+commit) split that net as before but left 26 u_window clock-gate enable pins up to 326.1 ps and
+two M3 markers, one a short, in its route (runs/routed-repair.rst, scan-enable trial).
 
 The threshold recovery of that database kept 9,099 swaps: 12.0% less cell leakage at SS, idle
 power 13.8% at SS, setup from +43.0 to +10.2 ps, hold and slew unchanged
@@ -123,7 +126,7 @@ It runs `signoff run signoff/giske_tas.toml --only lock,design,bench,coverage,mu
 flow from synthesis through detailed placement with its floorplan and scan check, and then
 `signoff run --early` on the placed database. `.ci/run` calls it. In this run global placement is
 not timing-driven (GPL_TIMING_DRIVEN=0), which saves about 35 minutes and leaves the checks of
-constraints, macros, supplies, floorplan and scan unchanged. A clean clone of commit 0f158fe, run by `.ci/run` with an empty HOME, passed in 13 min 27 s on 15 cores.
+constraints, macros, supplies, floorplan and scan unchanged. A clean clone of commit 18d92a4, run by `.ci/run` with an empty HOME, passed in 13 min 17 s on 15 cores, beside a detailed route on 14 threads.
 
 | Command | What it does |
 |---|---|
