@@ -41,6 +41,12 @@ package tas_bench_pkg;
 
   localparam int ERROR_LIMIT = 40;
 
+  // Sequence check reporting
+  localparam int SEQUENCE_REPORT_LIMIT = 6;
+
+  // A register write may land this many cycles after a delta accepted before it, still ahead of that delta's change
+  localparam int REGISTER_LAND_CYCLES = 16;
+
   // Idle stretches
   localparam int LONG_IDLE_CYCLES = 1200;
   localparam real IDLE_WINDOW_NS = 5000.0;
@@ -94,6 +100,9 @@ package tas_bench_pkg;
       refused_slots = 0;
       updates_checked = 0;
       updates_since_clear = 0;
+      sequence_checks = 0;
+      sequence_mismatches = 0;
+      case_mismatches_at_start = 0;
       logging_updates = 1'b0;
       deltas_accepted = 0;
       errors = 0;
@@ -129,6 +138,11 @@ package tas_bench_pkg;
 `ifdef TAS_GATE_PROBE
       $display("FIGURE gate_closed_cycles %0d", gate_closed_cycles);
 `endif
+      $display("sequence check: %0d updates compared with the book after the delta they name, %0d mismatched",
+               sequence_checks, sequence_mismatches);
+      if (sequence_mismatches > SEQUENCE_REPORT_LIMIT)
+        fail($sformatf("%0d updates in all did not match the book after the delta they name, %0d of them not printed",
+                       sequence_mismatches, sequence_mismatches - SEQUENCE_REPORT_LIMIT));
       $display("summary: %0d updates checked, %0d deltas accepted, %0d errors",
                updates_checked, deltas_accepted, total_errors());
       if (total_errors() == 0 && updates_checked > 0 && reason == "") $display("BENCH PASS");
@@ -162,6 +176,9 @@ package tas_bench_pkg;
 
     int        updates_checked;
     int        updates_since_clear;
+    int        sequence_checks;
+    int        sequence_mismatches;
+    int        case_mismatches_at_start;
     bit        logging_updates;
     bit [127:0] update_log [$];
     int        deltas_accepted;
@@ -230,6 +247,7 @@ package tas_bench_pkg;
       if (!model.sequence_allowed(task_of_book(kind, index, side), sequence_number))
         fail($sformatf("update %h carries sequence %h, which never marked task %0d",
                        word, sequence_number, task_of_book(kind, index, side)));
+      if (sequence_number != REGISTER_SEQUENCE) check_sequence(kind, index, side, level, word);
 
       mirror_level[kind][index][side][level] = contents;
       mirror_price[kind][index][side][level] = sign16(word[31:16]);
@@ -242,6 +260,40 @@ package tas_bench_pkg;
     function string book_name(int kind, int index, int side);
       return $sformatf("%s %0d %s", (kind == BOOK_SYNTHETIC) ? "synthetic" : "implied", index,
                        (side == 0) ? "bid" : "ask");
+    endfunction
+
+    function string level_text(bit [31:0] contents);
+      return $sformatf("q%0d c%0d f%0d", level_quantity(contents), level_count(contents), level_flags(contents));
+    endfunction
+
+    // The level sent must be the book's level as it stood right after the delta that the update names
+    function void check_sequence(int kind, int index, int side, int level, bit [127:0] word);
+      bit [37:0] key;
+      book_record_t record;
+      bit [31:0] shown;
+      bit [31:0] sequence_number;
+      bit [31:0] expected_sequence;
+      int price;
+      sequence_number = word[95:64];
+      key = history_key(kind, index, side, sequence_number);
+      if (!model.history.exists(key) || model.history_doubtful[key]) return;
+      record = model.history[key];
+      shown = word[63:32];
+      price = model.outward(record.best, side, level);
+      sequence_checks++;
+      if (shown == record.level[level] && (shown == 0 || sign16(word[31:16]) == sign16(price[15:0]))) return;
+
+      // Name the delta that first left the level shown
+      sequence_mismatches++;
+      if (sequence_mismatches > SEQUENCE_REPORT_LIMIT) return;
+      expected_sequence = model.first_sequence_showing(kind, index, side, sequence_number, level, shown);
+      fail($sformatf("sequence check: %s level %0d sent %s at %0d with sequence %h, but after %h it held %s at %0d; %s",
+                     book_name(kind, index, side), level, level_text(shown), sign16(word[31:16]), sequence_number,
+                     sequence_number, level_text(record.level[level]), sign16(price[15:0]),
+                     (expected_sequence == REGISTER_SEQUENCE) ? "no delta so far leaves that level" :
+                     $sformatf("expected sequence %h, the first delta that leaves that level", expected_sequence)));
+      if (sequence_mismatches == SEQUENCE_REPORT_LIMIT)
+        $display("sequence check: further mismatches are counted and not printed");
     endfunction
 
     // Compare the mirror with the model's books, level by level
@@ -374,6 +426,7 @@ package tas_bench_pkg;
           end else begin
             sequence_number = vif.delta_data[95:64];
             void'(model.apply_delta(vif.delta_data));
+            model.record_marked(sequence_number, cycle);
             accept_cycle[sequence_number] = cycle;
             deltas_accepted++;
             if (first_accept_cycle < 0) first_accept_cycle = cycle;
@@ -670,7 +723,9 @@ package tas_bench_pkg;
           model.register_marked[2 * month + 3] = 1'b1;
         end
       end
+      begin_register_change();
       ahb_access(1'b1, ADDRESS_TICK + 12'(4 * month), value, 3'd2, unused, status);
+      model.doubtful = 1'b0;
       if (status != (accept ? AHB_OKAY : AHB_ERROR))
         fail($sformatf("TICK[%0d] write of %0d ended with status %0d, expected %0d",
                        month, sign16(value[15:0]), status, accept ? AHB_OKAY : AHB_ERROR));
@@ -679,9 +734,17 @@ package tas_bench_pkg;
 
     task write_enable(bit [31:0] value);
       foreach (model.register_marked[t]) model.register_marked[t] = 1'b1;
+      begin_register_change();
       reg_write(ADDRESS_ENABLE, value);
+      model.doubtful = 1'b0;
       model.write_enable(value);
     endtask
+
+    // Books recorded while a TICK or ENABLE write may land are not held to their sequence number
+    function void begin_register_change();
+      model.doubt_from(cycle - REGISTER_LAND_CYCLES);
+      model.doubtful = 1'b1;
+    endfunction
 
     task write_month_map(int n, bit [31:0] value);
       foreach (model.register_marked[t]) model.register_marked[t] = 1'b1;
@@ -788,12 +851,18 @@ package tas_bench_pkg;
 
     function void case_begin(string name);
       case_errors_at_start = total_errors();
+      case_mismatches_at_start = sequence_mismatches;
       $display("[%0t ns] case %s: start", $realtime, name);
     endfunction
 
     function void case_end(string name);
       int found;
       found = total_errors() - case_errors_at_start;
+      if (sequence_mismatches > case_mismatches_at_start) begin
+        $display("[%0t ns] case %s: %0d updates did not match the book after the delta they name", $realtime, name,
+                 sequence_mismatches - case_mismatches_at_start);
+        if (found == 0) found = sequence_mismatches - case_mismatches_at_start;
+      end
       if (found == 0) $display("[%0t ns] case %s: passed", $realtime, name);
       else $display("[%0t ns] case %s: FAILED with %0d errors", $realtime, name, found);
     endfunction
@@ -1210,6 +1279,116 @@ package tas_bench_pkg;
       case_end(name);
     endtask
 
+    // Worst latency by delta kind and by the place of the changed task among the tasks started for it
+    int place_worst [3][4];
+    int place_count [3][4];
+
+    // Place of a task among a delta's marked tasks in the order that the sequencer takes them after its last start
+    function int start_place(int last_task, int changed_task, int marked [$]);
+      int place;
+      place = 1;
+      foreach (marked[k]) begin
+        if (marked[k] != changed_task && (marked[k] - last_task - 1 + TASKS) % TASKS < (changed_task - last_task - 1 + TASKS) % TASKS)
+          place++;
+      end
+      return place;
+    endfunction
+
+    // Park the sequencer on one outright task, then time a delta whose only change is in one task that it marks
+    task latency_after_last_task(string tag, int kind_slot, int last_task, bit [127:0] word, int marked [$],
+                                 int changed_task, int book_kind, int book_index, int book_side);
+      bit [31:0] sequence_number;
+      bit [63:0] books;
+      int latency;
+      int place;
+      add_outright(last_task / 2, last_task % 2, model.outright_base[last_task / 2][last_task % 2], 0);
+      settle({tag, ": sequencer parked"}, 0, 1'b0);
+      send_one(word, sequence_number);
+      latency_of(sequence_number, 400, latency);
+      settle(tag, 0, 1'b0);
+      place = start_place(last_task, changed_task, marked);
+      books = books_of_sequence.exists(sequence_number) ? books_of_sequence[sequence_number] : 64'b0;
+      if (books != (64'b1 << book_number(book_kind, book_index, book_side)))
+        fail($sformatf("%s: the delta updated books %h, only %s expected", tag, books, book_name(book_kind, book_index, book_side)));
+      if (latency < 0) begin
+        fail($sformatf("%s: no update carried sequence %h", tag, sequence_number));
+        return;
+      end
+      $display("latency: %s, last start (%0d, %s), changed task (%0d, %s) started %0d of %0d: %0d cycles", tag,
+               last_task / 2, (last_task % 2 == 0) ? "bid" : "ask", changed_task / 2, (changed_task % 2 == 0) ? "bid" : "ask",
+               place, marked.size(), latency);
+      if (latency > 22) fail($sformatf("%s: first update %0d cycles after acceptance, limit 22", tag, latency));
+      if (latency > worst_latency) worst_latency = latency;
+      if (latency > place_worst[kind_slot][place - 1]) place_worst[kind_slot][place - 1] = latency;
+      place_count[kind_slot][place - 1]++;
+    endtask
+
+    // Estimates and TAS levels whose only change is in the implied book built by the last task they mark
+    task case_last_marked_task(string name);
+      string kinds [3] = '{"estimate", "TAS bid", "TAS ask"};
+      int marked [$];
+      case_begin(name);
+      foreach (place_worst[k, p]) begin
+        place_worst[k][p] = -1;
+        place_count[k][p] = 0;
+      end
+      for (int month = 1; month <= 13; month++) begin
+        string tag;
+        tag = $sformatf("%s, month %0d", name, month);
+        $display("[%0t ns] latency: month %0d", $realtime, month);
+        fresh_start();
+
+        // Build the implied bid of spread m from TAS bid m and TAS ask m + 1, with the TAS bid kept out of the synthetic book
+        set_tas(month, 0, 10, 50, 5, 1);
+        settle({tag, ": TAS bid"}, 0, 1'b0);
+        set_outright(month, 0, 16 + DEPTH, 20, 2, 0);
+        settle({tag, ": outright bid"}, 0, 1'b0);
+        set_tas(month + 1, 1, 5, 40, 4, 2);
+        settle({tag, ": TAS ask of the next month"}, 0, 1'b0);
+        set_outright(month + 1, 1, 30, 10, 1, 0);
+        settle({tag, ": outright ask of the next month"}, 0, 1'b0);
+        set_calendar(month, 0, 3, 7, 1, 0);
+        settle({tag, ": calendar bid"}, 0, 1'b0);
+
+        // Time an estimate for month m after each of its marked tasks and the task before them
+        marked = '{2 * month, 2 * month + 1, 2 * month + 2, 2 * month + 3};
+        for (int last_task = 2 * month - 1; last_task <= 2 * month + 3; last_task++)
+          latency_after_last_task($sformatf("estimate month %0d", month), 0, last_task,
+                                  new_delta(OP_REFERENCE, BOOK_OUTRIGHT, month, 0, (last_task % 2 == 0) ? 0 : 1),
+                                  marked, 2 * month + 3, BOOK_IMPLIED, month, 0);
+
+        // Time TAS bid levels of month m, which mark (m, bid) and (m + 1, ask)
+        marked = '{2 * month, 2 * month + 3};
+        latency_after_last_task($sformatf("TAS bid month %0d", month), 1, 2 * month - 1,
+                                new_delta(OP_LEVEL_SET, BOOK_TAS, month, 0, 10, 30, 5, 1), marked, 2 * month + 3,
+                                BOOK_IMPLIED, month, 0);
+        latency_after_last_task($sformatf("TAS bid month %0d", month), 1, 2 * month + 2,
+                                new_delta(OP_LEVEL_SET, BOOK_TAS, month, 0, 10, 20, 5, 1), marked, 2 * month + 3,
+                                BOOK_IMPLIED, month, 0);
+
+        // Pair a TAS ask of month m, kept behind an outright ask, with a TAS bid of month m + 1
+        set_outright(month, 1, 20 - DEPTH - 2, 8, 1, 0);
+        set_tas(month, 1, 20, 25, 2, 0);
+        set_tas(month + 1, 0, 3, 15, 1, 1);
+        settle({tag, ": TAS ask legs"}, 0, 1'b0);
+        marked = '{2 * month + 1, 2 * month + 2};
+        latency_after_last_task($sformatf("TAS ask month %0d", month), 2, 2 * month - 1,
+                                new_delta(OP_LEVEL_SET, BOOK_TAS, month, 1, 20, 10, 2, 0), marked, 2 * month + 2,
+                                BOOK_IMPLIED, month, 1);
+        latency_after_last_task($sformatf("TAS ask month %0d", month), 2, 2 * month + 1,
+                                new_delta(OP_LEVEL_SET, BOOK_TAS, month, 1, 20, 5, 2, 0), marked, 2 * month + 2,
+                                BOOK_IMPLIED, month, 1);
+      end
+
+      // Print the worst figure by place
+      foreach (place_worst[k, p]) begin
+        if (place_count[k][p] > 0)
+          $display("latency: %s, changed task started %0d: worst %0d cycles over %0d deltas", kinds[k], p + 1,
+                   place_worst[k][p], place_count[k][p]);
+      end
+      case_end(name);
+    endtask
+
     task run_latency();
       worst_latency = 0;
       case_begin("latency per delta kind");
@@ -1241,6 +1420,8 @@ package tas_bench_pkg;
       measure_latency("TAS ask month 7 seen only in spread 7", new_delta(OP_LEVEL_SET, BOOK_TAS, 7, 1, 26, 4, 1, 0));
       settle("latency month 7");
       case_end("latency next spread month 7");
+
+      case_last_marked_task("latency of a change in the last marked task");
 
       $display("FIGURE update_latency_cycles %0d", worst_latency);
     endtask
@@ -2700,6 +2881,140 @@ package tas_bench_pkg;
       case_end(name);
     endtask
 
+    // Two deltas on one task, the second accepted a set number of cycles after the first
+    task send_pair(string tag, bit [127:0] first, bit [127:0] second, int gap);
+      bit [31:0] first_sequence;
+      bit [31:0] second_sequence;
+      int waited;
+      first_sequence = first[95:64];
+      second_sequence = second[95:64];
+      accept_cycle.delete(first_sequence);
+      accept_cycle.delete(second_sequence);
+      first_offer_cycle.delete(first_sequence);
+      first_offer_cycle.delete(second_sequence);
+      books_of_sequence.delete(first_sequence);
+      books_of_sequence.delete(second_sequence);
+      put(first);
+      waited = 0;
+      while (!accept_cycle.exists(first_sequence) && waited < 40) begin
+        next_cycle();
+        waited++;
+      end
+
+      // Offer the second word in the cycle before its slot, since the agent drives at the next falling edge
+      cycles(gap - 1);
+      put(second);
+      drain();
+      if (!accept_cycle.exists(first_sequence) || !accept_cycle.exists(second_sequence))
+        fail($sformatf("%s: a delta of the pair was never accepted", tag));
+      else if (accept_cycle[second_sequence] - accept_cycle[first_sequence] != gap)
+        fail($sformatf("%s: second delta accepted %0d cycles after the first, the case needs %0d", tag,
+                       accept_cycle[second_sequence] - accept_cycle[first_sequence], gap));
+    endtask
+
+    // Every level that the second delta changed must last have gone out under its sequence number
+    task expect_second_sequence(string tag, bit [31:0] first_sequence, bit [31:0] second_sequence,
+                                int kind, int index, int side);
+      book_record_t first_book;
+      book_record_t second_book;
+      int changed;
+      string sent;
+      bit [37:0] first_key;
+      bit [37:0] second_key;
+      first_key = history_key(kind, index, side, first_sequence);
+      second_key = history_key(kind, index, side, second_sequence);
+      if (!model.history.exists(first_key) || !model.history.exists(second_key)) begin
+        fail($sformatf("%s: the pair did not mark the task of %s", tag, book_name(kind, index, side)));
+        return;
+      end
+      first_book = model.history[first_key];
+      second_book = model.history[second_key];
+      changed = 0;
+      sent = "";
+      for (int level = 0; level < DEPTH; level++) begin
+        int price_before;
+        int price_after;
+        price_before = model.outward(first_book.best, side, level);
+        price_after = model.outward(second_book.best, side, level);
+        if (first_book.level[level] == second_book.level[level] && (second_book.level[level] == 0 || price_before == price_after)) continue;
+        changed++;
+        sent = {sent, $sformatf(", level %0d with %h", level, mirror_sequence[kind][index][side][level])};
+        if (!mirror_sent[kind][index][side][level])
+          fail($sformatf("%s: %s level %0d never sent", tag, book_name(kind, index, side), level));
+        else if (mirror_sequence[kind][index][side][level] != second_sequence)
+          fail($sformatf("%s: %s level %0d shows %s at %0d with sequence %h, expected %h, the delta that made it",
+                         tag, book_name(kind, index, side), level, level_text(mirror_level[kind][index][side][level]),
+                         mirror_price[kind][index][side][level], mirror_sequence[kind][index][side][level], second_sequence));
+      end
+      if (changed == 0) fail($sformatf("%s: the second delta changes no level of %s", tag, book_name(kind, index, side)));
+      $display("[%0t ns] %s: %s changed by %h, last sent%s", $realtime, tag, book_name(kind, index, side),
+               second_sequence, sent);
+    endtask
+
+    task case_sequence_of_change(string name);
+      int level_gaps [4] = '{2, 4, 6, 8};
+      int other_gaps [3] = '{2, 4, 6};
+      bit [31:0] first_sequence;
+      bit [31:0] second_sequence;
+      string tag;
+      case_begin(name);
+      first_sequence = 32'hE503_788F;
+      second_sequence = 32'hE503_7890;
+
+      // Set a level at tick 30, then a new level beside it
+      foreach (level_gaps[g]) begin
+        tag = $sformatf("%s, level beside a level %0d cycles later", name, level_gaps[g]);
+        fresh_start();
+        set_outright(12, 1, 30, 10, 1, 0);
+        settle({tag, ": setup"}, 0, 1'b0);
+        send_pair(tag, make_delta(OP_LEVEL_SET, BOOK_OUTRIGHT, 12, 1, 30, 11, 1, 0, first_sequence),
+                  make_delta(OP_LEVEL_SET, BOOK_OUTRIGHT, 12, 1, 31, 5, 2, 1, second_sequence), level_gaps[g]);
+        settle(tag, 0, 1'b0);
+        expect_second_sequence(tag, first_sequence, second_sequence, BOOK_SYNTHETIC, 12, 1);
+      end
+
+      // Move the TAS level beside the outright best one tick outward by an estimate
+      foreach (other_gaps[g]) begin
+        tag = $sformatf("%s, estimate %0d cycles after a level", name, other_gaps[g]);
+        fresh_start();
+        estimate(12, 29);
+        set_tas(12, 1, 2, 4, 1, 0);
+        set_outright(12, 1, 30, 10, 1, 0);
+        settle({tag, ": setup"}, 0, 1'b0);
+        send_pair(tag, make_delta(OP_LEVEL_SET, BOOK_OUTRIGHT, 12, 1, 30, 11, 1, 0, first_sequence),
+                  make_delta(OP_REFERENCE, BOOK_OUTRIGHT, 12, 0, 30, 0, 0, 0, second_sequence), other_gaps[g]);
+        settle(tag, 0, 1'b0);
+        expect_second_sequence(tag, first_sequence, second_sequence, BOOK_SYNTHETIC, 12, 1);
+      end
+
+      // Drop the level just set by a shift
+      foreach (other_gaps[g]) begin
+        tag = $sformatf("%s, shift %0d cycles after a level", name, other_gaps[g]);
+        fresh_start();
+        set_outright(12, 1, 30, 10, 1, 0);
+        set_outright(12, 1, 33, 7, 1, 0);
+        settle({tag, ": setup"}, 0, 1'b0);
+        send_pair(tag, make_delta(OP_LEVEL_SET, BOOK_OUTRIGHT, 12, 1, 30, 11, 1, 0, first_sequence),
+                  make_delta(OP_WINDOW_SHIFT, BOOK_OUTRIGHT, 12, 1, 31, 0, 0, 0, second_sequence), other_gaps[g]);
+        settle(tag, 0, 1'b0);
+        expect_second_sequence(tag, first_sequence, second_sequence, BOOK_SYNTHETIC, 12, 1);
+      end
+
+      // Change both TAS legs of spread 0, seen in its implied bid
+      foreach (other_gaps[g]) begin
+        tag = $sformatf("%s, far TAS leg %0d cycles after the near one", name, other_gaps[g]);
+        fresh_start();
+        set_tas(0, 0, 10, 5, 1, 0);
+        set_tas(1, 1, 2, 7, 3, 2);
+        settle({tag, ": setup"}, 0, 1'b0);
+        send_pair(tag, make_delta(OP_LEVEL_SET, BOOK_TAS, 0, 0, 10, 6, 1, 0, first_sequence),
+                  make_delta(OP_LEVEL_SET, BOOK_TAS, 1, 1, 3, 9, 2, 1, second_sequence), other_gaps[g]);
+        settle(tag, 0, 1'b0);
+        expect_second_sequence(tag, first_sequence, second_sequence, BOOK_IMPLIED, 0, 0);
+      end
+      case_end(name);
+    endtask
+
     task run_review();
       case_single_estimates("R1 single estimates after a full rebuild");
       case_delta_during_task("R1 and b: deltas at each cycle of a task's reads");
@@ -2720,6 +3035,7 @@ package tas_bench_pkg;
       case_loaded_latency("R16 latency under light load");
       case_tas_within_depth("N1 outright best better than the TAS best");
       case_implied_fields("e: implied count, flags and sequence numbers");
+      case_sequence_of_change("sequence number of the latest change");
     endtask
 
     // random: mixed traffic with backpressure and register writes

@@ -108,6 +108,24 @@ package tas_model_pkg;
     return (kind == BOOK_SYNTHETIC) ? 2 * index + side : 2 * (index + 1) + (1 - side);
   endfunction
 
+  // One book as it stood after a delta
+  typedef struct packed {
+    int                   best;
+    bit [DEPTH-1:0][31:0] level;
+  } book_record_t;
+
+  // History lengths per book and over all books
+  localparam int HISTORY_ORDER_LENGTH = 256;
+  localparam int RECENT_RECORDS = 128;
+
+  function automatic bit [37:0] history_key(int kind, int index, int side, bit [31:0] sequence_number);
+    return {kind[0], index[3:0], side[0], sequence_number};
+  endfunction
+
+  function automatic int book_number(int kind, int index, int side);
+    return 32 * kind + 2 * index + side;
+  endfunction
+
   class tas_model;
 
     bit [31:0] outright [MONTHS][2][OUTRIGHT_SLOTS];
@@ -133,12 +151,22 @@ package tas_model_pkg;
     bit [31:0] task_sequence [TASKS];
     bit task_marked [TASKS];
 
+    // Books after each delta that marked their task
+    book_record_t history [bit [37:0]];
+    bit           history_doubtful [bit [37:0]];
+    bit [31:0]    history_order [64][$];
+    int           marked_tasks [$];
+    bit [37:0]    recent_keys [$];
+    longint       recent_stamps [$];
+    bit           doubtful;
+
     // Result of the last book build
     bit [31:0] book_level [DEPTH];
     int book_best;
     bit book_empty;
 
     function new();
+      doubtful = 1'b0;
       reset();
     endfunction
 
@@ -154,6 +182,12 @@ package tas_model_pkg;
       foreach (month_map[n]) month_map[n] = 32'b0;
       clear_counters();
       allowed_sequence.delete();
+      history.delete();
+      history_doubtful.delete();
+      foreach (history_order[b]) history_order[b].delete();
+      marked_tasks.delete();
+      recent_keys.delete();
+      recent_stamps.delete();
       foreach (register_marked[t]) begin
         register_marked[t] = 1'b0;
         task_sequence[t] = 32'b0;
@@ -175,8 +209,67 @@ package tas_model_pkg;
       if (task_index < 0 || task_index >= TASKS) return;
       task_sequence[task_index] = sequence_number;
       task_marked[task_index] = 1'b1;
-      if (from_register) register_marked[task_index] = 1'b1;
-      else allowed_sequence[{task_index[4:0], sequence_number}] = 1'b1;
+      if (from_register) begin
+        register_marked[task_index] = 1'b1;
+      end else begin
+        allowed_sequence[{task_index[4:0], sequence_number}] = 1'b1;
+        marked_tasks.push_back(task_index);
+      end
+    endfunction
+
+    // Record both books of every task that the last delta marked
+    function void record_marked(bit [31:0] sequence_number, longint stamp);
+      foreach (marked_tasks[k]) begin
+        int task_index;
+        task_index = marked_tasks[k];
+        record_book(BOOK_SYNTHETIC, task_index / 2, task_index % 2, sequence_number, stamp);
+        if (task_index >= 2) record_book(BOOK_IMPLIED, task_index / 2 - 1, 1 - task_index % 2, sequence_number, stamp);
+      end
+      marked_tasks.delete();
+    endfunction
+
+    function void record_book(int kind, int index, int side, bit [31:0] sequence_number, longint stamp);
+      book_record_t record;
+      bit [37:0] key;
+      int book;
+      build_book(kind, index, side);
+      record.best = book_best;
+      for (int i = 0; i < DEPTH; i++) record.level[i] = book_level[i];
+      key = history_key(kind, index, side, sequence_number);
+      history[key] = record;
+      history_doubtful[key] = doubtful;
+      book = book_number(kind, index, side);
+      history_order[book].push_back(sequence_number);
+      if (history_order[book].size() > HISTORY_ORDER_LENGTH) void'(history_order[book].pop_front());
+      recent_keys.push_back(key);
+      recent_stamps.push_back(stamp);
+      if (recent_keys.size() > RECENT_RECORDS) begin
+        void'(recent_keys.pop_front());
+        void'(recent_stamps.pop_front());
+      end
+    endfunction
+
+    // Distrust records from a given stamp on, while a register write may land among them
+    function void doubt_from(longint stamp);
+      foreach (recent_keys[k]) begin
+        if (recent_stamps[k] >= stamp) history_doubtful[recent_keys[k]] = 1'b1;
+      end
+    endfunction
+
+    // First sequence number from a given one on whose book holds a level, or FFFF_FFFFh
+    function bit [31:0] first_sequence_showing(int kind, int index, int side, bit [31:0] from_sequence,
+                                               int level, bit [31:0] contents);
+      bit found;
+      int book;
+      found = 1'b0;
+      book = book_number(kind, index, side);
+      foreach (history_order[book][k]) begin
+        bit [31:0] candidate;
+        candidate = history_order[book][k];
+        if (candidate == from_sequence) found = 1'b1;
+        if (found && history[history_key(kind, index, side, candidate)].level[level] == contents) return candidate;
+      end
+      return REGISTER_SEQUENCE;
     endfunction
 
     function void mark_month(int month, bit [31:0] sequence_number, bit from_register);
@@ -222,6 +315,7 @@ package tas_model_pkg;
       flags = int'(word[63:62]);
       sequence_number = word[95:64];
       accepted++;
+      marked_tasks.delete();
 
       // Validity
       if (op > OP_REFERENCE ||
@@ -393,50 +487,47 @@ package tas_model_pkg;
     endfunction
 
     // Best prices, side 0 highest and side 1 lowest
+    // Each scan starts at the best end of the window and stops at the first level, because the
+    // books of every marked task are built after each delta.
     function bit outright_best(int month, int side, output int best);
-      bit found;
-      found = 1'b0;
       best = 0;
-      for (int offset = 0; offset < OUTRIGHT_SLOTS; offset++) begin
+      if (!enable[month]) return 1'b0;
+      for (int step = 0; step < OUTRIGHT_SLOTS; step++) begin
         int tick;
-        tick = outright_base[month][side] + offset;
-        if (outright_at(month, side, tick) != 0) begin
-          if (!found || (side == 0 && tick > best) || (side == 1 && tick < best)) best = tick;
-          found = 1'b1;
+        tick = outright_base[month][side] + ((side == 0) ? OUTRIGHT_SLOTS - 1 - step : step);
+        if (outright[month][side][tick & (OUTRIGHT_SLOTS - 1)] != 0) begin
+          best = tick;
+          return 1'b1;
         end
       end
-      return found;
+      return 1'b0;
     endfunction
 
     function bit tas_best(int month, int side, output int best);
-      bit found;
-      found = 1'b0;
       best = 0;
       if (!enable[month]) return 1'b0;
-      for (int slot = 0; slot < LADDER_SLOTS; slot++) begin
+      for (int step = 0; step < LADDER_SLOTS; step++) begin
+        int slot;
+        slot = (side == 0) ? LADDER_SLOTS - 1 - step : step;
         if (tas[month][side][slot] != 0) begin
-          int price;
-          price = reference[month] + tick_offset[month] + slot;
-          if (!found || (side == 0 && price > best) || (side == 1 && price < best)) best = price;
-          found = 1'b1;
+          best = reference[month] + tick_offset[month] + slot;
+          return 1'b1;
         end
       end
-      return found;
+      return 1'b0;
     endfunction
 
     function bit calendar_best(int spread, int side, output int best);
-      bit found;
-      found = 1'b0;
       best = 0;
-      for (int offset = 0; offset < LADDER_SLOTS; offset++) begin
+      for (int step = 0; step < LADDER_SLOTS; step++) begin
         int tick;
-        tick = calendar_base[spread][side] + offset;
-        if (calendar_at(spread, side, tick) != 0) begin
-          if (!found || (side == 0 && tick > best) || (side == 1 && tick < best)) best = tick;
-          found = 1'b1;
+        tick = calendar_base[spread][side] + ((side == 0) ? LADDER_SLOTS - 1 - step : step);
+        if (calendar[spread][side][tick & (LADDER_SLOTS - 1)] != 0) begin
+          best = tick;
+          return 1'b1;
         end
       end
-      return found;
+      return 1'b0;
     endfunction
 
     function int outward(int price, int side, int distance);
