@@ -72,6 +72,7 @@ module giske_tas #(
   logic          guard_pause;
   logic [31:0]   ingress_dirty;
   logic [31:0]   ingress_sequence;
+  logic          ingress_level;
 
   // Ladder memories
   logic [7:0]    ladder_enable;
@@ -270,6 +271,7 @@ module giske_tas #(
     .ladder_read_data    (ladder_read_data),
     .ingress_dirty       (ingress_dirty),
     .ingress_sequence    (ingress_sequence),
+    .ingress_level       (ingress_level),
     .tick_offset         (tick_offset),
     .lookup_next_request (lookup_next_request),
     .lookup_next_book    (lookup_next_book),
@@ -364,6 +366,7 @@ module giske_tas #(
     .guard_pause         (guard_pause),
     .ingress_dirty       (ingress_dirty),
     .ingress_sequence    (ingress_sequence),
+    .ingress_level       (ingress_level),
     .config_dirty        (config_dirty),
     .ladder_enable       (ladder_enable),
     .ladder_write        (ladder_write),

@@ -34,6 +34,7 @@ module tas_ingress
   // Rebuild marks
   output logic [31:0]   ingress_dirty,
   output logic [31:0]   ingress_sequence,
+  output logic          ingress_level,
 
   // Tick table
   input  logic [255:0]  tick_offset,
@@ -904,6 +905,7 @@ module tas_ingress
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       marks_valid <= 1'b0;
+      ingress_level <= 1'b0;
       event_window_drop <= 1'b0;
       event_invalid_drop <= 1'b0;
       event_underflow <= 1'b0;
@@ -911,6 +913,7 @@ module tas_ingress
       event_price_reject <= 1'b0;
     end else begin
       marks_valid <= applied;
+      ingress_level <= apply_level;
       event_window_drop <= stage5_valid & (stage5_slot_outside | (stage5_reads & ~stage5_in_window));
       event_invalid_drop <= stage5_valid & stage5_invalid;
       event_underflow <= apply_level & (stage5_use_read ? read_amounts.underflow : stage5_known_underflow);

@@ -24,6 +24,7 @@ module tas_rebuild
   // Task marks
   input  logic [31:0]         ingress_dirty,
   input  logic [31:0]         ingress_sequence,
+  input  logic                ingress_level,
   input  logic [31:0]         config_dirty,
 
   // Ladder memory ports
@@ -448,6 +449,7 @@ module tas_rebuild
 
   logic [31:0] capture_sequence;
   logic [31:0] sequence_s2;
+  logic        late_level;
   logic        stage_two_clock;
   logic        stage_three_clock;
 
@@ -463,17 +465,22 @@ module tas_rebuild
   assign capture_sequence = (config_dirty & capture_select) != 32'd0 ? REGISTER_SEQUENCE :
                             (ingress_dirty & capture_select) != 32'd0 ? ingress_sequence : stored_sequence;
 
+  // Take the number of a level change that landed at the capture edge. The window merged it into
+  // the captured bitmap and its row is written before the reads, but its mark arrives a cycle after
+  // the capture. Shifts and estimates at that edge are not merged and run the task again instead.
+  assign late_level = stage_valid[2] && ingress_level && (ingress_dirty & capture_select) != 32'd0;
+
   tas_clock_gate #(
     .DRIVE (2)
   ) u_gate_stage_two (
     .clk       (clk),
-    .enable    (stage_valid[1]),
+    .enable    (stage_valid[1] || late_level),
     .scan_en   (scan_en),
     .gated_clk (stage_two_clock)
   );
 
   always_ff @(posedge stage_two_clock) begin
-    sequence_s2 <= capture_sequence;
+    sequence_s2 <= stage_valid[1] ? capture_sequence : ingress_sequence;
   end
 
   tas_clock_gate #(
