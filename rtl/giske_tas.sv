@@ -73,6 +73,8 @@ module giske_tas #(
   logic [31:0]   ingress_dirty;
   logic [31:0]   ingress_sequence;
   logic          ingress_level;
+  logic [31:0]   estimate_dirty;
+  logic [31:0]   estimate_sequence;
 
   // Ladder memories
   logic [7:0]    ladder_enable;
@@ -92,12 +94,14 @@ module giske_tas #(
   logic          lookup_occupied;
   logic          update_bitmap;
   logic          update_base;
-  logic          update_reference;
   logic [1:0]    update_book;
   logic [4:0]    update_ladder;
   logic [63:0]   update_clear;
   logic [63:0]   update_set;
   logic [15:0]   update_value;
+  logic          estimate_update;
+  logic [3:0]    estimate_month;
+  logic [15:0]   estimate_value;
 
   // Counter events
   logic          event_accepted;
@@ -272,6 +276,8 @@ module giske_tas #(
     .ingress_dirty       (ingress_dirty),
     .ingress_sequence    (ingress_sequence),
     .ingress_level       (ingress_level),
+    .estimate_dirty      (estimate_dirty),
+    .estimate_sequence   (estimate_sequence),
     .tick_offset         (tick_offset),
     .lookup_next_request (lookup_next_request),
     .lookup_next_book    (lookup_next_book),
@@ -284,12 +290,14 @@ module giske_tas #(
     .lookup_occupied     (lookup_occupied),
     .update_bitmap       (update_bitmap),
     .update_base         (update_base),
-    .update_reference    (update_reference),
     .update_book         (update_book),
     .update_ladder       (update_ladder),
     .update_clear        (update_clear),
     .update_set          (update_set),
     .update_value        (update_value),
+    .estimate_update     (estimate_update),
+    .estimate_month      (estimate_month),
+    .estimate_value      (estimate_value),
     .event_accepted      (event_accepted),
     .event_window_drop   (event_window_drop),
     .event_invalid_drop  (event_invalid_drop),
@@ -317,12 +325,14 @@ module giske_tas #(
     .lookup_occupied     (lookup_occupied),
     .update_bitmap       (update_bitmap),
     .update_base         (update_base),
-    .update_reference    (update_reference),
     .update_book         (update_book),
     .update_ladder       (update_ladder),
     .update_clear        (update_clear),
     .update_set          (update_set),
     .update_value        (update_value),
+    .estimate_update     (estimate_update),
+    .estimate_month      (estimate_month),
+    .estimate_value      (estimate_value),
     .reference_estimate  (reference_estimate),
     .outright_base_table (outright_base_table),
     .calendar_base_table (calendar_base_table),
@@ -367,6 +377,8 @@ module giske_tas #(
     .ingress_dirty       (ingress_dirty),
     .ingress_sequence    (ingress_sequence),
     .ingress_level       (ingress_level),
+    .estimate_dirty      (estimate_dirty),
+    .estimate_sequence   (estimate_sequence),
     .config_dirty        (config_dirty),
     .ladder_enable       (ladder_enable),
     .ladder_write        (ladder_write),

@@ -35,6 +35,8 @@ module tas_ingress
   output logic [31:0]   ingress_dirty,
   output logic [31:0]   ingress_sequence,
   output logic          ingress_level,
+  output logic [31:0]   estimate_dirty,
+  output logic [31:0]   estimate_sequence,
 
   // Tick table
   input  logic [255:0]  tick_offset,
@@ -53,12 +55,16 @@ module tas_ingress
   // Window update
   output logic          update_bitmap,
   output logic          update_base,
-  output logic          update_reference,
   output logic [1:0]    update_book,
   output logic [4:0]    update_ladder,
   output logic [63:0]   update_clear,
   output logic [63:0]   update_set,
   output logic [15:0]   update_value,
+
+  // Reference estimate update
+  output logic          estimate_update,
+  output logic [3:0]    estimate_month,
+  output logic [15:0]   estimate_value,
 
   // Counter events
   output logic          event_accepted,
@@ -395,6 +401,79 @@ module tas_ingress
     stage3_sequence <= stage2_sequence;
   end
 
+  // Bound the tick of a reference estimate, so that c+3 compares instead of adding
+  logic stage3_estimate_clk;
+  logic [15:0] stage3_month_select;
+  logic signed [16:0] stage3_reference_low;
+  logic signed [16:0] stage3_reference_high;
+
+  tas_clock_gate #(.DRIVE(2)) u_gate_stage3_estimate (
+    .clk       (clk),
+    .enable    (stage2_valid & stage2_reference),
+    .scan_en   (scan_en),
+    .gated_clk (stage3_estimate_clk)
+  );
+
+  always_ff @(posedge stage3_estimate_clk) begin
+    stage3_month_select <= 16'd1 << stage2_ladder[4:1];
+    stage3_reference_low <= PRICE_MIN - signed'({stage2_price[15], stage2_price});
+    stage3_reference_high <= TAS_BASE_MAX - signed'({stage2_price[15], stage2_price});
+  end
+
+  // Cycle c+3: apply a reference estimate
+
+  // An estimate writes no row, so it is applied two cycles early and its first task can start in c+4.
+  // The delta accepted two cycles before it lands at this same edge, so the estimate has its own
+  // update and mark ports.
+  logic [15:0] month_tick;
+  logic signed [16:0] reference_tick;
+  logic reference_in_range;
+  logic apply_reference;
+
+  // Check the estimate against the tick table as it stands
+  always_comb begin
+    month_tick = '0;
+    for (int month = 0; month < 16; month++) begin
+      month_tick = month_tick | ({16{stage3_month_select[month]}} & tick_offset[16 * month +: 16]);
+    end
+  end
+
+  assign reference_tick = signed'({month_tick[15], month_tick});
+  assign reference_in_range = (reference_tick >= stage3_reference_low) & (reference_tick <= stage3_reference_high);
+  assign apply_reference = stage3_valid & stage3_reference & reference_in_range;
+
+  // Drive the estimate update
+  assign estimate_update = apply_reference;
+  assign estimate_month = stage3_ladder[4:1];
+  assign estimate_value = stage3_price;
+
+  // Register the estimate's marks at the end of c+3
+  logic estimate_marks_valid;
+  logic [31:0] estimate_marks_q;
+  logic estimate_marks_clk;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      estimate_marks_valid <= 1'b0;
+    end else begin
+      estimate_marks_valid <= apply_reference;
+    end
+  end
+
+  tas_clock_gate #(.DRIVE(4)) u_gate_estimate_marks (
+    .clk       (clk),
+    .enable    (stage3_valid & stage3_reference),
+    .scan_en   (scan_en),
+    .gated_clk (estimate_marks_clk)
+  );
+
+  always_ff @(posedge estimate_marks_clk) begin
+    estimate_marks_q <= 32'(64'd15 << {stage3_ladder[4:1], 1'b0});
+    estimate_sequence <= stage3_sequence;
+  end
+
+  assign estimate_dirty = {32{estimate_marks_valid}} & estimate_marks_q;
+
   logic stage4_valid;
   logic stage4_add;
   logic stage4_shift;
@@ -409,6 +488,7 @@ module tas_ingress
   logic [5:0] stage4_row;
   logic [31:0] stage4_level_data;
   logic [31:0] stage4_sequence;
+  logic stage4_estimate_in_range;
   logic stage4_clk;
   logic stage4_sequence_clk;
 
@@ -439,6 +519,7 @@ module tas_ingress
     stage4_bank <= stage3_bank;
     stage4_row <= stage3_row;
     stage4_level_data <= stage3_level_data;
+    stage4_estimate_in_range <= reference_in_range;
   end
 
   always_ff @(posedge stage4_sequence_clk) begin
@@ -610,15 +691,6 @@ module tas_ingress
   assign remove_possible = delta_quantity <= 20'sd0;
   assign remove_limit = 20'd0 - stage4_level_data[19:0];
 
-  // Bound the tick of a reference estimate, so that c+5 compares instead of adding
-  logic [15:0] month_select;
-  logic signed [16:0] reference_low;
-  logic signed [16:0] reference_high;
-
-  assign month_select = 16'd1 << stage4_ladder[4:1];
-  assign reference_low = PRICE_MIN - signed'({stage4_price[15], stage4_price});
-  assign reference_high = TAS_BASE_MAX - signed'({stage4_price[15], stage4_price});
-
   // Cycle c+5 registers
 
   logic stage5_add;
@@ -648,9 +720,7 @@ module tas_ingress
   logic stage5_known_saturation;
   logic stage5_remove_possible;
   logic [19:0] stage5_remove_limit;
-  logic [15:0] stage5_month_select;
-  logic signed [16:0] stage5_reference_low;
-  logic signed [16:0] stage5_reference_high;
+  logic stage5_estimate_in_range;
   logic stage5_known_clk;
   logic [255:0] stage5_read_row;
   logic [29:0] stage5_read_lane;
@@ -689,6 +759,7 @@ module tas_ingress
     stage5_bank <= stage4_bank;
     stage5_row <= stage4_row;
     stage5_level_data <= stage4_level_data;
+    stage5_estimate_in_range <= stage4_estimate_in_range;
   end
 
   tas_clock_gate #(.DRIVE(2)) u_gate_stage5_check (
@@ -723,9 +794,6 @@ module tas_ingress
     stage5_known_saturation <= known_amounts.saturation;
     stage5_remove_possible <= remove_possible;
     stage5_remove_limit <= remove_limit;
-    stage5_month_select <= month_select;
-    stage5_reference_low <= reference_low;
-    stage5_reference_high <= reference_high;
   end
 
   always_ff @(posedge stage5_sequence_clk) begin
@@ -765,7 +833,6 @@ module tas_ingress
 
   logic apply_level;
   logic apply_shift;
-  logic apply_reference;
 
   assign apply_level = stage5_valid & stage5_reads & stage5_in_window;
   assign apply_shift = stage5_valid & stage5_shift & ~stage5_invalid & stage5_shift_in_range;
@@ -839,22 +906,6 @@ module tas_ingress
     end
   end
 
-  // Check a reference estimate against the tick table as it stands
-  logic [15:0] month_tick;
-  logic signed [16:0] reference_tick;
-  logic reference_in_range;
-
-  always_comb begin
-    month_tick = '0;
-    for (int month = 0; month < 16; month++) begin
-      month_tick = month_tick | ({16{stage5_month_select[month]}} & tick_offset[16 * month +: 16]);
-    end
-  end
-
-  assign reference_tick = signed'({month_tick[15], month_tick});
-  assign reference_in_range = (reference_tick >= stage5_reference_low) & (reference_tick <= stage5_reference_high);
-  assign apply_reference = stage5_valid & stage5_reference & reference_in_range;
-
   // Build the slot masks
   logic [63:0] slot_select;
   logic [63:0] clear_pattern;
@@ -872,7 +923,6 @@ module tas_ingress
   // Drive the window update
   assign update_bitmap = apply_level | apply_shift;
   assign update_base = apply_shift;
-  assign update_reference = apply_reference;
   assign update_book = stage5_book;
   assign update_ladder = stage5_ladder;
   assign update_clear = stage5_shift ? shift_clear : slot_select;
@@ -889,8 +939,7 @@ module tas_ingress
   assign own_task = 32'd1 << stage5_ladder;
   assign next_task = 32'(64'd1 << {next_month, ~stage5_ladder[0]});
 
-  assign marks = stage5_reference ? 32'(64'd15 << {stage5_ladder[4:1], 1'b0})
-               : (stage5_book == BOOK_OUTRIGHT) ? own_task
+  assign marks = (stage5_book == BOOK_OUTRIGHT) ? own_task
                : (stage5_book == BOOK_TAS) ? (own_task | next_task)
                : next_task;
 
@@ -900,7 +949,7 @@ module tas_ingress
   logic [31:0] marks_q;
   logic marks_clk;
 
-  assign applied = apply_level | apply_shift | apply_reference;
+  assign applied = apply_level | apply_shift;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -919,7 +968,7 @@ module tas_ingress
       event_underflow <= apply_level & (stage5_use_read ? read_amounts.underflow : stage5_known_underflow);
       event_saturation <= apply_level & (stage5_use_read ? read_amounts.saturation : stage5_known_saturation);
       event_price_reject <= stage5_valid & ~stage5_invalid & ((stage5_shift & ~stage5_shift_in_range)
-                                                            | (stage5_reference & ~reference_in_range));
+                                                            | (stage5_reference & ~stage5_estimate_in_range));
     end
   end
 

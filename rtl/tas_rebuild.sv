@@ -25,6 +25,8 @@ module tas_rebuild
   input  logic [31:0]         ingress_dirty,
   input  logic [31:0]         ingress_sequence,
   input  logic                ingress_level,
+  input  logic [31:0]         estimate_dirty,
+  input  logic [31:0]         estimate_sequence,
   input  logic [31:0]         config_dirty,
 
   // Ladder memory ports
@@ -218,7 +220,7 @@ module tas_rebuild
   logic [31:0] task_sequence [TASKS];
   logic        dirty_clock;
 
-  assign marks = ingress_dirty | config_dirty;
+  assign marks = ingress_dirty | estimate_dirty | config_dirty;
   assign capture_clear = capture_valid ? capture_select : 32'd0;
 
   tas_clock_gate #(
@@ -252,9 +254,12 @@ module tas_rebuild
       .gated_clk (gated_clock)
     );
 
-    // Keep the latest mark's number; a register write wins over a delta
+    // Keep the latest mark's number. A register write wins over a delta, and an estimate wins over
+    // the delta whose marks come in the same cycle, since that delta was accepted two cycles earlier.
     always_ff @(posedge gated_clock) begin
-      sequence_q <= config_dirty[index] ? REGISTER_SEQUENCE : ingress_sequence;
+      sequence_q <= config_dirty[index] ? REGISTER_SEQUENCE
+                  : estimate_dirty[index] ? estimate_sequence
+                  : ingress_sequence;
     end
 
     assign task_sequence[index] = sequence_q;
@@ -462,6 +467,7 @@ module tas_rebuild
     end
   end
 
+  // Estimate marks arrive only in decision cycles, never in the capture cycle
   assign capture_sequence = (config_dirty & capture_select) != 32'd0 ? REGISTER_SEQUENCE :
                             (ingress_dirty & capture_select) != 32'd0 ? ingress_sequence : stored_sequence;
 

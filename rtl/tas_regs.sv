@@ -169,7 +169,7 @@ module tas_regs
 
   // Take the request
   //
-  // Tick writes wait for a cycle with the parity of c. Estimates change only at the end of c+5,
+  // Tick writes wait for a cycle with the parity of c. Estimates change only at the end of c+3,
   // so each range check sees the other table's latest value and the two never pass together.
   logic tick_wait;
   logic access_error;

@@ -27,12 +27,16 @@ module tas_window
   // Ingress update
   input  logic          update_bitmap,
   input  logic          update_base,
-  input  logic          update_reference,
   input  logic [1:0]    update_book,
   input  logic [4:0]    update_ladder,
   input  logic [63:0]   update_clear,
   input  logic [63:0]   update_set,
   input  logic [15:0]   update_value,
+
+  // Reference estimate update
+  input  logic          estimate_update,
+  input  logic [3:0]    estimate_month,
+  input  logic [15:0]   estimate_value,
 
   // Register readback
   output logic [255:0]  reference_estimate,
@@ -169,14 +173,16 @@ module tas_window
   logic [63:0] clear_mask;
   logic [63:0] set_mask;
   logic [15:0] new_value;
+  logic [15:0] new_estimate;
   logic [31:0] ladder_select;
   logic [15:0] month_select;
 
   assign clear_mask = update_clear | {64{~reset_q}};
   assign set_mask = update_set & {64{reset_q}};
   assign new_value = update_value & {16{reset_q}};
+  assign new_estimate = estimate_value & {16{reset_q}};
   assign ladder_select = 32'd1 << update_ladder;
-  assign month_select = 16'd1 << update_ladder[4:1];
+  assign month_select = 16'd1 << estimate_month;
 
   // Gate enables per ladder and month
   logic [31:0] outright_bitmap_enable;
@@ -191,7 +197,7 @@ module tas_window
   assign tas_bitmap_enable = {32{~reset_q}} | ({32{update_bitmap & (update_book == BOOK_TAS)}} & ladder_select);
   assign calendar_bitmap_enable = {30{~reset_q}} | ({30{update_bitmap & (update_book == BOOK_CALENDAR)}} & ladder_select[29:0]);
   assign calendar_base_enable = {30{~reset_q}} | ({30{update_base & (update_book == BOOK_CALENDAR)}} & ladder_select[29:0]);
-  assign reference_enable = {16{~reset_q}} | ({16{update_reference}} & month_select);
+  assign reference_enable = {16{~reset_q}} | ({16{estimate_update}} & month_select);
 
   // Ladder state
 
@@ -304,7 +310,7 @@ module tas_window
     );
 
     always_ff @(posedge reference_clk) begin
-      estimate <= new_value;
+      estimate <= new_estimate;
     end
 
     assign reference[month] = estimate;
