@@ -42,7 +42,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan global_place place repair cts groute route eco correlation final gds kit_update kit_eco kit_fix kit_gds views check_floorplan flow-ci
+.PHONY: synth floorplan global_place place repair cts groute route eco correlation final gds kit_update kit_eco kit_fix kit_gds views check_floorplan check_placed_scan_enable flow-ci
 
 # Synthesis in ORFS
 synth:
@@ -177,7 +177,11 @@ views-commit: views
 check_floorplan: place
 	CHECK_DB=$(BUILD)/3_3_detail_place.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
-flow-ci: check_floorplan
+# Scan enable timing in the shift mode on the placed design
+check_placed_scan_enable: place
+	CHECK_DB=$(BUILD)/3_3_detail_place.odb $(OPENROAD) scripts/scan_enable.tcl 2>&1 | tee $(BUILD)/logs/check_placed_scan_enable.log
+
+flow-ci: check_floorplan check_placed_scan_enable
 
 # Sign-off checks that need only the sources
 signoff-sources:

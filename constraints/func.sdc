@@ -72,6 +72,8 @@ set_input_delay {*}$hclk_outside -max 1600 [get_ports {scan_in[15]}]
 set_input_delay {*}$hclk_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$hclk_outside -max 1600 [get_ports {scan_out[15]}]
 set_output_delay {*}$hclk_outside -min 0 [get_ports {scan_out[15]}]
+# scan_en is held low by case analysis in this mode, so its budgets time no path here. Its
+# switching is timed in the shift mode.
 set_input_delay {*}$clk_outside -max 445 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$hclk_outside -max 1600 -add_delay [get_ports scan_en]

@@ -12,9 +12,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan enable held high
-set_case_analysis 1 [get_ports scan_en]
-
 # Port drivers and loads
 # The load goes on outputs only. Sourced again after the tree, a set_load on an input port
 # crashes OpenSTA, and an input's load is part of the driver outside anyway.
@@ -57,10 +54,18 @@ set_output_delay {*}$hclk_outside -max 4000 $hclk_outputs
 set_output_delay {*}$hclk_outside -min 0 $hclk_outputs
 
 # Scan enable on both clocks
+# scan_en is left free in this mode, so that its switching between shift and capture is timed
+# from the port to every scan flop, clock gate and SRAM enable. The top switches it only while
+# both clocks run at the shift rate.
 set_input_delay {*}$clk_outside -max 4000 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$hclk_outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
+# Time scan_en to the loads of each clock against that clock's budget alone. Without these, the
+# crossing bounds below would hold its path from one clock's budget to the other clock's loads
+# to one functional clk period.
+set_false_path -from [get_clocks HCLK] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks HCLK]
 
 # Clock crossings
 # The functional crossings between HCLK and clk stay in place while scan_en is high, and no

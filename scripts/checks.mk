@@ -4,10 +4,11 @@ FINAL_DB ?= build/giske_tas/6_final.odb
 OWN_BUILD ?= build/own_checks
 CASE_DB ?= $(FINAL_DB)
 CTS_DB ?= $(CASE_DB)
-OWN_CHECKS := scan_shift reset_x utilization clock_skew vt_share idle_power
+OWN_CHECKS := scan_shift reset_x utilization clock_skew vt_share idle_power scan_enable
 ECO_CHECKS := $(OWN_CHECKS) banned_cells frozen_layout views
 OWN_CASES := scan_stuck_chain reset_unknown_ready utilization_overfull skew_early_macro slvt_heavy power_gates_bypassed \
-  banned_cell_kept kit_banned_cells frozen_layout_moved_macro frozen_layout_cut_strap views_missing_pin views_shifted_arc
+  banned_cell_kept kit_banned_cells frozen_layout_moved_macro frozen_layout_cut_strap views_missing_pin views_shifted_arc \
+  scan_enable_held
 CHECKS ?= $(OWN_CHECKS)
 export OWN_BUILD
 
@@ -25,6 +26,7 @@ own_command_idle_power = python3 scripts/idle_power.py $(1)
 own_command_banned_cells = CHECK_DB=$(1) BANNED=$(KIT_UPDATE)/dont_use.txt openroad -no_init -exit scripts/banned_cells.tcl
 own_command_views = CHECK_DB=$(1) openroad -no_init -exit scripts/check_views.tcl
 own_command_frozen_layout = CHECK_DB=$(1) START_DB=$(FROZEN_DB) openroad -no_init -exit scripts/frozen_layout.tcl
+own_command_scan_enable = CHECK_DB=$(1) openroad -no_init -exit scripts/scan_enable.tcl
 
 # Bad input of each check
 case_check_scan_stuck_chain := scan_shift
@@ -39,6 +41,7 @@ case_check_frozen_layout_moved_macro := frozen_layout
 case_check_views_missing_pin := views
 case_check_views_shifted_arc := views
 case_check_frozen_layout_cut_strap := frozen_layout
+case_check_scan_enable_held := scan_enable
 
 # Database that each Tcl case edits
 case_db = $(if $(filter skew_early_macro,$(1)),$(CTS_DB),$(CASE_DB))
@@ -62,12 +65,16 @@ own-checks:
 	test $$failed -eq 0
 
 # Make one bad input and see its check fail on it
-# A Tcl case edits a copy of CASE_DB (CTS_DB for the skew case), and a netlist case is read as it is.
+# A Tcl case edits a copy of CASE_DB (CTS_DB for the skew case), a netlist case is read as it is,
+# and a constraints case is read with CASE_DB in place of the shift mode's file.
 $(addprefix case_,$(OWN_CASES)): case_%:
 	@mkdir -p $(OWN_BUILD)/cases
 	@if [ -f tests/cases/$*.tcl ]; then \
 	  CHECK_DB=$(call case_db,$*) CASE_OUT=$(OWN_BUILD)/cases/$*.odb openroad -no_init -exit tests/cases/$*.tcl; \
 	  input=$(OWN_BUILD)/cases/$*.odb; \
+	elif [ -f tests/cases/$*.sdc ]; then \
+	  export SCAN_SDC=tests/cases/$*.sdc; \
+	  input=$(CASE_DB); \
 	else \
 	  input=tests/cases/$*.v; \
 	fi; \
