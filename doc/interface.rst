@@ -43,7 +43,8 @@ falls asleep when it has had no work for 4 cycles: no delta in flight, no rebuil
 to send, no register access and no reset. While it is asleep, delta_ready is low and every other
 output holds its value. A delta offered then wakes the block at the next edge, and it is accepted
 at the second or third rising edge after delta_valid rises. An AHB transfer that arrives while the
-block is asleep takes one clk cycle longer. Nothing else at the ports tells sleep from waking.
+block is asleep takes one clk cycle longer. A word held in the port register by upd_ready low
+does not keep the block awake. Nothing else at the ports tells sleep from waking.
 
 Delta word
 ----------
@@ -70,7 +71,8 @@ A delta is dropped, and counted in INVALID_DROPS, when its op or book is invalid
 calendar delta names spread 15, or when a window shift names a TAS ladder. A level delta whose
 tick lies outside its ladder's window, or whose TAS slot lies outside 0 to 31, is dropped and
 counted in WINDOW_DROPS. A window shift or reference estimate that would put a slot outside the
-16-bit price range is dropped and counted in PRICE_REJECTS. A dropped delta changes nothing else.
+16-bit price range is dropped and counted in PRICE_REJECTS. A dropped delta counts once, in the
+first of these counters that applies, and changes nothing else.
 
 Update word
 -----------
@@ -95,13 +97,15 @@ Bits         Field  Meaning
 ============ ====== ==========================================================================
 
 The sequence number FFFF_FFFFh marks a book whose latest change came from a register write
-(tick table, month enable or month map) and not from a delta.
+(tick table, month enable or month map) and not from a delta. A delta that carries FFFF_FFFFh is
+passed through, so its updates read like a register write's.
 
 Registers
 ---------
 
 The AHB-Lite slave decodes HADDR[11:0]. Every register is 32 bits wide and takes only word
-transfers (HSIZE 2) at word-aligned addresses.
+transfers (HSIZE 2) at word-aligned addresses. Bits that the table does not list read as zero,
+and writes ignore them.
 
 =============== ============= ====== ============ ======================================================
 Address         Name          Access Reset        Contents
@@ -109,9 +113,10 @@ Address         Name          Access Reset        Contents
 000h            ID            RO     5441_5301h   Block identifier
 004h            CONFIG        RO     see text     [3:0] IMPLIED_DEPTH, [8:4] months (16), [13:9] spreads (15)
 008h            ENABLE        RW     0000_FFFFh   [15:0] month enable
-00Ch            STATUS        RO     0            [0] rebuild busy, [1] emitter busy
+00Ch            STATUS        RO     0            [0] rebuild busy, [1] emitter busy: a changed level not
+                                                   yet transferred, the word at the port included
 010h            REBUILD       RO     0            [15:0] length in cycles of the last rebuild
-014h            REBUILD_MAX   RO/W1C 0            [15:0] longest rebuild since reset; a write clears it
+014h            REBUILD_MAX   RO/W   0            [15:0] longest rebuild since reset; a write clears it
 020h to 02Ch    MONTH_MAP[n]  RW     0            Contract codes, month 4n + i in bits [8i+7:8i]
 040h to 07Ch    TICK[m]       RW     0            [15:0] signed offset of TAS slot 0 of month m
 080h to 0BCh    REF[m]        RO     0            [15:0] reference estimate of month m
@@ -124,13 +129,15 @@ Address         Name          Access Reset        Contents
 210h            SATURATIONS   RO/W   0            Level adds whose quantity or count passed its maximum
 214h            PRICE_REJECTS RO/W   0            Shifts, estimates and tick-table writes rejected for range
 218h            UPDATES       RO/W   0            Updates sent
-21Ch            GUARDS        RO/W   0            Rebuild starvation guard events
+21Ch            GUARDS        RO/W   0            Rebuild starvation guards, each refusing two accept
+                                                   slots
 =============== ============= ====== ============ ======================================================
 
 The counters (200h to 21Ch) are 32 bits and wrap. A write of any value to a counter clears it.
-Reads have no side effects. CONFIG reads 0000_1F08h at the default depth of 8.
+Reads have no side effects. CONFIG reads 0000_1F06h at the default depth of 6.
 
-A write to ENABLE or a MONTH_MAP register marks every book for rebuild. A write to TICK[m] marks
+A write to ENABLE or a MONTH_MAP register marks every book for rebuild. A MONTH_MAP write changes
+no level, so it sends no update, and the new codes go out with each book's next update. A write to TICK[m] marks
 the books that month m's TAS ladders feed, as a reference estimate for month m does. A TICK[m]
 write that would put a TAS slot of month m outside the 16-bit range is refused: the register
 keeps its value, PRICE_REJECTS counts it, and the transfer ends with an ERROR response.
@@ -185,13 +192,14 @@ Throughput and latency
 
 While the block is awake, delta_ready is high in every second cycle, so one delta is accepted
 every two cycles under a sustained load. It is low for two of those slots (four cycles) after a rebuild task has waited 128
-cycles for its memories (see "Rebuild under load" in the specification). In a mixed stream the
-guard is rare, about once in a million deltas by the bench's measurement.
+cycles for its memories (see "Rebuild under load" in the specification). Each such guard costs two
+accept slots.
 
 Without contention (no other delta in flight, no rebuild running, upd_ready high) the first
 update caused by a delta is offered at most 22 cycles after the cycle in which the delta is
-accepted. Once a reference-estimate change or a register write has marked every book, all 62
-books are rebuilt within 96 cycles when no deltas arrive, and REBUILD reads the figure.
+accepted. Once reference-estimate changes or a register write have marked every book, all 62
+books are rebuilt within 96 cycles of the last mark when no deltas arrive. REBUILD counts from the
+first mark, so it includes the time over which the marks arrived.
 
 When requests meet
 ------------------
@@ -218,8 +226,9 @@ Two updates for one level                   They may repeat a value. The last on
                                             level always holds the latest published value.
 =========================================== ==================================================
 
-The order in which books are sent is free, with one bound: a book that is rebuilt while another
-book is being sent goes out after at most D updates of other books, unless two other books keep
-changing while upd_ready is low, in which case its wait has no bound. Within one book the changed levels go out in
-ascending level order. Once the block is quiet (no delta in flight, STATUS zero), the levels
+The order in which books are sent is free, with one bound. A book that enters the row queue goes
+out after at most two other books, that is after at most 2D updates of other books. A book that
+finds the queue full is read from its SRAM once the queue is empty, so its wait has no bound while
+other books keep the queue filled. Within one book the changed levels go out in ascending level
+order. Once the block is quiet (no delta in flight, STATUS zero), the levels
 last sent for every book equal the published book.

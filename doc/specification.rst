@@ -135,11 +135,12 @@ changed without getting a slot is then treated like a row that found the queue f
 reads such a book from its SRAM in a free port cycle, taking and clearing the mask in the cycle
 that issues the read.
 
-Rows leave the queue in the order in which they entered it, so a queued row is sent after at most
-the book in progress, that is after at most D updates of other books. A book that found the queue
-full is read only when the queue is empty. Its wait therefore has no bound while two other books
-keep refilling the queue under backpressure, and it ends when they stop changing. An update's price is the stored best price minus (bid) or plus (ask) the
-level index.
+Rows leave the queue in the order in which they entered it, and the emitter takes the head entry
+when it starts a book. A book that enters the row queue therefore goes out after at most two other
+books, that is after at most 2D updates of other books. A book that finds the queue full is read
+from its SRAM once the queue is empty, whether upd_ready is high or low, so its wait has no bound
+while other books keep the queue filled. An update's price is the stored best price minus (bid) or
+plus (ask) the level index.
 
 upd_valid and upd_data come from a port register that is backed by a one-word skid register. A word
 goes straight to the port register when it is free, and otherwise waits in the skid register. The
@@ -205,13 +206,12 @@ The wait is 128 cycles and not 64 because a task of months 1 to 15 reads both TA
 needs two back-to-back deltas that miss its four SRAMs. In the bench's mixed workload (about a
 third of deltas on TAS ladders) 0.2 to 0.3% of the waits passed 64 cycles, which cost about one
 guard per 4,000 deltas. With 128 cycles no guard fired over 72 seeded workload and random runs,
-and the longest wait seen was 111 cycles. Each refusal
-counts in GUARDS. Under a flood of deltas to one SRAM, the tasks that do not read it proceed. When W dirty tasks
+and the longest wait seen was 111 cycles. Each guard counts once in GUARDS. Under a flood of deltas to one SRAM, the tasks that do not read it proceed. When W dirty tasks
 read the flooded SRAM, the watch serves them in round-robin order after the task that started
 last, and starts come every 136 cycles (the 128-cycle wait, the refused slots and two cycles to the
 next watch), so each of them starts within W x 136 cycles. An outright SRAM holds the eight tasks of
 four months, so each of its books is rebuilt, and its first changed level sent, within
-8 x 136 + 34 = 1,122 cycles. Deltas to a TAS SRAM block every task of months
+8 x 136 + 34 = 1,122 cycles, plus one cycle for each changed level of other books sent before it. Deltas to a TAS SRAM block every task of months
 1 to 15, since each of them reads both TAS SRAMs, so a TAS flood rebuilds one task per guard.
 
 Memories
