@@ -172,14 +172,19 @@ Second reading
    * - S4
      - A TAS delta whose only output is in the next spread took 24 cycles against 22.
      - serious
-     - Dirty flags per task (half-step) and only dirty tasks run, giving 20 cycles.
-     - latency/"d: TAS bid month 0 seen only in spread 0" (FIGURE update_latency_cycles)
+     - Dirty flags per task (half-step) and only dirty tasks run, giving 20 cycles. A reference
+       estimate, which marks four tasks, is applied at the end of c+3, so a change in the
+       fourth of them takes 22.
+     - latency/"d: TAS bid month 0 seen only in spread 0", latency/"latency of a change in the
+       last marked task" (FIGURE update_latency_cycles)
    * - S5
      - The order count, flags and sequence number of an implied level were undefined.
      - minor
      - A pair takes the smaller count and the OR of the flags. Each task and book keeps the
        sequence number of the latest delta, and FFFF_FFFFh marks a register write.
-     - review/"e: implied count, flags and sequence numbers", review/"R11 and e: TICK write with no delta after it"
+     - review/"e: implied count, flags and sequence numbers", review/"R11 and e: TICK write with no delta after it",
+       review/"sequence number of the latest change", and in every run the check of each
+       update's level against the book after the delta that it names
 
 Second reading
 --------------

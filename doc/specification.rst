@@ -153,9 +153,15 @@ Sequence numbers
 
 Each rebuild task keeps the sequence number of the latest delta that marked it, or FFFF_FFFFh
 when a register write marked it last. When a register write and a delta mark a task in the same
-cycle, FFFF_FFFFh is kept. The task's number is taken with its ladder state (a mark in the capture
-cycle supplies the number taken), stored
-with each row that it writes, and sent in every update of that row. A dropped delta marks nothing.
+cycle, FFFF_FFFFh is kept. When a reference estimate and another delta mark a task in the same
+cycle, the estimate's number is kept, because the other delta was accepted two cycles earlier.
+
+The task's number is taken with its ladder state in n+1, and a mark that arrives in n+1 supplies
+it. A level change that lands at the end of n+1 is merged into the captured state, but its mark
+arrives in n+2, so the run takes that delta's number in n+2 instead. A shift or an estimate that
+lands at the end of n+1 is not captured, and its mark runs the task again. The number is stored
+with each row that the task writes and sent in every update of that row. A dropped delta marks
+nothing.
 
 Rebuild
 -------
@@ -243,17 +249,18 @@ Cycle Ingress
 ===== ============================================================================================
 c     Decode op, book, ladder, bank, row and lane
 c+1   Validity checks (op, book, spread 15, TAS shift, TAS slot)
-c+2   Drive the read address
+c+2   Drive the read address. Bound the TICK of a reference estimate.
 c+3   SRAM read (sampled at the end of c+3). The window registers the target ladder's bitmap
-      and base, merged with the previous delta's change that lands at the end of c+3.
+      and base, merged with the previous delta's change that lands at the end of c+3. Check a
+      reference estimate against TICK. REF and the estimate's dirty flags update at the end of
+      c+3.
 c+4   Select the row and lane into the read registers. Select the target slot's occupancy bit,
       test the window and the shift range, and compare bank and row with the previous delta's.
       Compute the new level of a set, of an empty slot and of a lane forwarded from the previous
       delta's result, and the quantity bound at which an add to the read lane removes the level.
 c+5   Modify: add to the read lane with saturation when the slot is occupied and not forwarded,
       merge the new level into the row (the previous delta's row when it hit the same bank and
-      row), check a reference estimate against TICK. Bitmap, base, estimate, dirty flags and
-      counters update at the end of c+5.
+      row). Bitmap, base, dirty flags and counters update at the end of c+5.
 c+6   SRAM write of the whole row
 ===== ============================================================================================
 
@@ -261,7 +268,7 @@ Every earlier delta but the previous one has updated the window by the end of c+
 delta's change lands at the end of c+3, at the same edge that registers the lookup, so the window
 merges that change into the registered bitmap word and base. The lookup therefore sees the state
 as it stands after all earlier deltas. tas_regs performs TICK writes only in cycles with the
-parity of c, so a reference check in c+5 and a TICK check never pass against each other's old
+parity of c, so a reference check in c+3 and a TICK check never pass against each other's old
 value. A TICK write waits at most one cycle.
 
 Reads fall in cycles of one parity and writes in the other. The next delta reads its row in
@@ -284,7 +291,8 @@ Cycle Rebuild
 n     Choose the task
 n+1   Capture the four ladders' bitmaps, bases, REF and TICK, including a level change that
       lands at the end of n+1, because its row is written before the reads; clear the dirty flag
-n+2   Encode best ticks and best TAS prices
+n+2   Encode best ticks and best TAS prices. Take the number of a level change merged at the
+      capture edge.
 n+3   Read the first row of each ladder
 n+4   Read the second row; compute Bs, P0, Bp, the lane masks and the one-hot row position of
       each window lane
@@ -314,9 +322,22 @@ Emitter select and output register (n+10, n+11)    1
 Total                                              18
 ================================================= ======
 
-A delta whose only effect is in the second task that it marks takes two cycles more, 20 against
-the limit of 22. Contention adds the wait for free SRAM cycles, and output backpressure adds the
-time that upd_ready is low.
+The table counts a delta whose effect is in the first task that it marks. The sequencer starts
+one task every two cycles, so each later task adds two cycles. A reference estimate writes no row
+and is applied at the end of c+3, so its first task is decided in c+4, two cycles before a level
+delta's would be.
+
+================================== =========== ===========
+Delta, cycles to its first update  First task  Last task
+================================== =========== ===========
+Outright or calendar level, shift  18          18
+TAS level                          18          20
+Reference estimate                 16          22
+================================== =========== ===========
+
+Every delta therefore offers its first update within the limit of 22 cycles, whichever of its
+tasks holds its change. Contention adds the wait for free SRAM cycles, and output backpressure
+adds the time that upd_ready is low.
 
 Units
 -----
@@ -368,13 +389,20 @@ ingress_bank_enable [7:0],       ingress, rebuild     The ingress request this c
 ingress_bank_write,                                   the ladder port mux
 ingress_address [5:0]
 ingress_write_data [255:0]       ingress, SRAMs       Write data of every ladder SRAM
-ingress_dirty, ingress_sequence  ingress, rebuild     Task marks of one delta and its sequence number,
-[31:0]                                                for one cycle, registered at the end of c+5
+ingress_dirty, ingress_sequence  ingress, rebuild     Task marks of one level delta or shift and its
+[31:0], ingress_level                                 sequence number, for one cycle, registered at the
+                                                      end of c+5. ingress_level is high when the marks
+                                                      come from a level change.
+estimate_dirty,                  ingress, rebuild     Task marks of one reference estimate and its
+estimate_sequence [31:0]                              sequence number, for one cycle, registered at the
+                                                      end of c+3
 config_dirty [31:0]              regs, rebuild        Task marks of a register write
 guard_pause                      rebuild, ingress     Refuse the next two accept slots
 lookup_*, update_*               ingress, window      Target ladder and slot (c+3), its base and
-                                                      occupancy (c+4), and the bitmap, base or REF
-                                                      change (end of c+5)
+                                                      occupancy (c+4), and the bitmap or base change
+                                                      (end of c+5)
+estimate_update, estimate_month, ingress, window      REF change of a reference estimate (end of c+3)
+estimate_value
 capture_valid, capture_task      rebuild, window      Task to capture in n+1
 outright_*, tas_*, leg_*,        window, rebuild      Best tick or slot, best TAS price, empty flag,
 calendar_*                                            base and bitmap of the task's four ladders,
