@@ -123,9 +123,10 @@ HWRITE, HSIZE[2:0], HWDATA[31:0], HREADY
 HRDATA[31:0], HREADYOUT, HRESP                   HCLK  out    2,200 ps    0 ps
 scan_in[15]                                      HCLK  in     1,600 ps    0 ps
 scan_out[15]                                     HCLK  out    1,600 ps    0 ps
-scan_en                                          clk   in     445 ps      0 ps
-scan_en                                          HCLK  in     1,600 ps    0 ps
 ================================================ ===== ====== =========== ===========
+
+scan_en has no functional budget, because you must hold it low in the functional mode. Its
+budget for switching is given under "Scan".
 
 The block's share is what the period leaves after the budget and the setup uncertainty (30 ps on
 clk, 100 ps on HCLK). A clk input at 445 ps leaves the block 1,111 - 445 - 30 = 636 ps from the
@@ -169,12 +170,15 @@ the chain's length, which you take from the netlist.
 scan_en high selects shift. It also opens every clock gate, the activity gate among them, and
 holds every SRAM's chip enable low. Shift runs at 100 MHz on both clocks. In shift mode every scan
 and functional port has a budget of 4,000 ps (40% of the 10 ns period) against the same
-reference registers as in the functional mode, and scan_en is timed on both clocks. The hand-off
-constraints and models cover the functional mode only, so write the shift constraints of your top
-from these figures.
+reference registers as in the functional mode. The hand-off constraints and models cover the
+functional mode only, so write the shift constraints of your top from these figures.
 
-In the functional mode you must hold scan_en low. Its budgets in the table above apply when you
-switch it between the modes.
+You must switch scan_en only while both clocks run at the shift rate or are stopped, as between
+the last shift and a capture pulse. The shift constraints leave scan_en free, so its switching is
+timed on both clocks against the budget of 4,000 ps, from the port to every scan flop, clock gate
+and SRAM chip enable. Its buffer tree takes far longer than a functional cycle to reach its last
+load, so the block has no at-speed capture. In the functional mode you must hold scan_en low. The
+functional constraints hold it low by case analysis, so no path from it is timed there.
 
 Supply and IR drop
 ------------------
