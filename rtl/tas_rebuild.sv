@@ -223,6 +223,39 @@ module tas_rebuild
   assign marks = ingress_dirty | estimate_dirty | config_dirty;
   assign capture_clear = capture_valid ? capture_select : 32'd0;
 
+  // Hold an estimate's marks for its number
+  // The number goes into the task registers a cycle after the marks, when no other delta marks a
+  // task, so that every register shares one number bus. A register write in the marks' cycle wins.
+  logic        estimate_late_valid;
+  logic [31:0] estimate_late_marks;
+  logic [31:0] estimate_late;
+  logic [31:0] mark_sequence;
+  logic        estimate_late_clock;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      estimate_late_valid <= 1'b0;
+    end else begin
+      estimate_late_valid <= estimate_dirty != 32'd0;
+    end
+  end
+
+  tas_clock_gate #(
+    .DRIVE (1)
+  ) u_gate_estimate_late (
+    .clk       (clk),
+    .enable    (estimate_dirty != 32'd0),
+    .scan_en   (scan_en),
+    .gated_clk (estimate_late_clock)
+  );
+
+  always_ff @(posedge estimate_late_clock) begin
+    estimate_late_marks <= estimate_dirty & ~config_dirty;
+  end
+
+  assign estimate_late = {32{estimate_late_valid}} & estimate_late_marks;
+  assign mark_sequence = estimate_late_valid ? estimate_sequence : ingress_sequence;
+
   tas_clock_gate #(
     .DRIVE (2)
   ) u_gate_dirty (
@@ -249,17 +282,14 @@ module tas_rebuild
       .DRIVE (2)
     ) u_gate (
       .clk       (clk),
-      .enable    (marks[index]),
+      .enable    (ingress_dirty[index] || estimate_late[index] || config_dirty[index]),
       .scan_en   (scan_en),
       .gated_clk (gated_clock)
     );
 
-    // Keep the latest mark's number. A register write wins over a delta, and an estimate wins over
-    // the delta whose marks come in the same cycle, since that delta was accepted two cycles earlier.
+    // Keep the latest mark's number; a register write wins over a delta
     always_ff @(posedge gated_clock) begin
-      sequence_q <= config_dirty[index] ? REGISTER_SEQUENCE
-                  : estimate_dirty[index] ? estimate_sequence
-                  : ingress_sequence;
+      sequence_q <= config_dirty[index] ? REGISTER_SEQUENCE : mark_sequence;
     end
 
     assign task_sequence[index] = sequence_q;
@@ -467,8 +497,11 @@ module tas_rebuild
     end
   end
 
-  // Estimate marks arrive only in decision cycles, never in the capture cycle
+  // Take a number that arrives in the capture cycle
+  // An estimate's number comes a cycle after its marks, so it can arrive in the capture cycle of a
+  // task that its marks started. Other delta marks never arrive in that cycle with it.
   assign capture_sequence = (config_dirty & capture_select) != 32'd0 ? REGISTER_SEQUENCE :
+                            (estimate_late & capture_select) != 32'd0 ? estimate_sequence :
                             (ingress_dirty & capture_select) != 32'd0 ? ingress_sequence : stored_sequence;
 
   // Take the number of a level change that landed at the capture edge. The window merged it into
