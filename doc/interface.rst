@@ -137,16 +137,22 @@ The counters (200h to 21Ch) are 32 bits and wrap. A write of any value to a coun
 Reads have no side effects. CONFIG reads 0000_1F06h at the default depth of 6.
 
 A write to ENABLE or a MONTH_MAP register marks every book for rebuild. A MONTH_MAP write changes
-no level, so it sends no update, and the new codes go out with each book's next update. A write to TICK[m] marks
-the books that month m's TAS ladders feed, as a reference estimate for month m does. A TICK[m]
-write that would put a TAS slot of month m outside the 16-bit range is refused: the register
-keeps its value, PRICE_REJECTS counts it, and the transfer ends with an ERROR response.
+no level, so it sends no update, and the new codes go out with each book's next update. A write
+to TICK[m] marks the books that month m's TAS ladders feed, as a reference estimate for month m
+does. A TICK[m] write that would put a TAS slot of month m outside the 16-bit range is refused:
+the register keeps its value, PRICE_REJECTS counts it, and the transfer ends with an ERROR
+response.
 
 Transfer responses
 ------------------
 
 Every transfer with HSEL, HREADY and HTRANS[1] high crosses to the clk domain and back, so it
-has wait states (HREADYOUT low) until the clk domain acknowledges it, usually 4 to 5 HCLK cycles.
+has wait states (data-phase cycles with HREADYOUT low) until the clk domain acknowledges it. A
+transfer after an idle bus cycle has 4 or 5 wait states. A transfer whose address phase falls in
+the last data-phase cycle of the one before has 5 or 6, because it first waits for the old
+acknowledge to fall. A sleeping block and a TICK write that waits for its cycle each add at most
+one clk cycle, which stays within these ranges, so a transfer has at most 6 wait states. An ERROR
+response keeps HREADYOUT low for one more cycle, at most 7 in all.
 IDLE and BUSY transfers get a zero-wait OKAY response. A transfer ends with the two-cycle ERROR
 response (HRESP high with HREADYOUT low, then HRESP high with HREADYOUT high) when:
 
@@ -230,5 +236,5 @@ The order in which books are sent is free, with one bound. A book that enters th
 out after at most two other books, that is after at most 2D updates of other books. A book that
 finds the queue full is read from its SRAM once the queue is empty, so its wait has no bound while
 other books keep the queue filled. Within one book the changed levels go out in ascending level
-order. Once the block is quiet (no delta in flight, STATUS zero), the levels
-last sent for every book equal the published book.
+order. Once the block is quiet (no delta in flight, STATUS zero), the levels last sent for every
+book equal the published book.
