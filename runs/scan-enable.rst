@@ -48,7 +48,7 @@ Results
 Check                                  Result on the placed database
 ====================================== ===================================================
 scan_enable, shift mode                18,683 loads timed (18,217 SDFH, 456 clock gates,
-                                       10 AND2 on the SRAM enables), last load 2,367.1 ps
+                                       10 AND2 on the SRAM enables), last load 2,420.0 ps
                                        after the port, worst slack +3,455.6 ps
 scan_enable on tests/cases/            fails: 18,683 of 18,683 loads not timed
 scan_enable_held.sdc
@@ -57,4 +57,18 @@ signoff --early                        SIGNOFF PARTIAL, constrained open on cros
 ====================================== ===================================================
 
 The figures are of a placement that is not timing-driven, on the RTL before the sequence-number
-and latency mends. The final database has not been checked yet.
+and latency mends.
+
+On the global-route database of the mended RTL (runs/mend-layout.rst), with propagated clocks,
+the first version of the check stopped with a Tcl domain error. The timer reads a pin's arrival
+only after a full timing update, and until then gave -INF at the port's buffer and at one load
+whose falling edge alone was timed, which Tcl's expr took for numbers. The check now times every
+path first, takes the later of the rising and falling arrivals, and counts a NaN or infinite
+figure as untimed. It then passed::
+
+  scan_enable: scan_en drives 19056 loads through 320 buffers and inverters
+  scan_enable: last load u_rebuild/g_published\[10\].sequence_q\[14\]$_DFF_P_/SE, 2636.8 ps after the port
+  scan_enable: worst slack 3187.3 ps at u_rebuild/g_published\[9\].sequence_q\[12\]$_DFF_P_/SE
+  scan_enable: PASS, all 19056 loads timed with slack
+
+The first figure of the table above is that of the check as it stands.

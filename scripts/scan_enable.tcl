@@ -47,12 +47,23 @@ if {[llength $loads] == 0} {
 set ::clock_tree_built [expr {[llength [get_nets -quiet clknet_*]] > 0}]
 read_constraints $constraints
 puts "scan_enable: wires [load_parasitics $database]"
+
+# Time every path before the pins are read, since a pin's arrival is not searched on its own
+report_worst_slack -max
+# Tell a timed figure from NaN or infinity, which Tcl's expr takes for numbers
+proc finite {value} {
+  return [expr {[string is double -strict $value] && ![regexp -nocase {nan|inf} $value]}]
+}
+
 # Take the arrival at the port's own loads as the start
 set port_arrival ""
 foreach term [[[$block findBTerm scan_en] getNet] getITerms] {
-  set arrival [get_property [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"] arrival_max_rise]
-  if {[string is double -strict $arrival] && ($port_arrival eq "" || $arrival < $port_arrival)} {
-    set port_arrival $arrival
+  set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    if {[finite $arrival] && ($port_arrival eq "" || $arrival < $port_arrival)} {
+      set port_arrival $arrival
+    }
   }
 }
 if {$port_arrival eq ""} {
@@ -69,9 +80,15 @@ set worst_slack ""
 set worst_pin ""
 foreach name $loads {
   set pin [get_pins -quiet $name]
-  set arrival [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
+  set arrival ""
+  foreach edge {rise fall} {
+    set value [expr {$pin eq "" ? "" : [get_property $pin arrival_max_$edge]}]
+    if {[finite $value] && ($arrival eq "" || $value > $arrival)} {
+      set arrival $value
+    }
+  }
   set slack [expr {$pin eq "" ? "" : [get_property $pin slack_max]}]
-  if {![string is double -strict $arrival] || ![string is double -strict $slack] || abs($slack) > 1e20} {
+  if {![finite $arrival] || ![finite $slack] || abs($slack) > 1e20} {
     lappend untimed $name
     continue
   }
