@@ -41,11 +41,17 @@ spread-tree            routed, SS   +26.6      0.000       +15.1 ps 0        0  
 spread-tree (eco)      routed, SS   -254.2     -3.769      -21.1 ps 0        0     33,496
 routed-repair          routed, SS   +18.3      0.000       -5.5 ps  0        1     33,479
 repair (margins)       routed, SS   +43.0      0.000       +4.9 ps  0        0     33,981
+scan-enable (probe)    placed       not timed  not timed   -        -        -     -
+mend-layout            placed       -4.1       -0.105      +31.0 ps -        -     31,841
+mend-layout            tree, hold   -25.9      -2.27       +9.2 ps  -        -     33,167
+mend-layout            global route -73.2      -3.12       -10.3 ps 0        -     33,412
+mend-layout            routed, SS   -37.9      -0.206      +12.0 ps 0        0     33,412
+mend-layout (eco)      stopped      -          -           -        -        -     -
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except
-in the detail-route rows and the first "routed, SS" rows of gated-route and spread-tree, where the
-detailed-route stage timed SS only. The signoff row is the sign-off's timing
+in the detail-route rows and the first "routed, SS" rows of gated-route, spread-tree and
+mend-layout, where the detailed-route stage timed SS only. The signoff row is the sign-off's timing
 at SS with maximum RC (setup) and FF (hold); the others use the flow's nominal extraction or
 estimates.
 
@@ -71,5 +77,10 @@ on their global routes (runs/routed-repair.rst). The repair (margins) row is tha
 the margins and the Steiner-tree hold estimate of commit 4159afe (runs/routed-repair.rst,
 margins run); its final database, after the threshold recovery (setup +10.2 ps), is the one that
 the eighth sign-off read (runs/signoff.rst).
+
+The scan-enable probe is the placed database of the RTL before the mends, on which the shift
+mode's timing of scan_en was first read (runs/scan-enable.rst). The mend-layout rows are the
+layout of the RTL with the sequence-number and estimate mends, from an empty build folder with
+the flow of 4159afe (runs/mend-layout.rst).
 
 Each run has a record beside this table.

@@ -10,11 +10,28 @@ each changed level to the trigger block. It is one flat ASAP7 block, `giske_tas`
 ![Routed design](runs/routed.png)
 
 The picture is the final database of commit 4159afe, the one signed off in the eighth run
-(runs/routed-repair.rst, margins run); drawn by `make picture` with flow/layout_picture.py: standard cells in grey
+(runs/routed-repair.rst, margins run), laid out from the RTL before the changes described under
+"Targets and results"; drawn by `make picture` with flow/layout_picture.py: standard cells in grey
 from their M1 shapes, the ten SRAMs outlined and named, and each signal pin as a red mark on
 the die's edge.
 
 ## Targets and results
+
+The RTL and the shift-mode constraints changed after the last signed-off database. An update now
+names the delta whose level it shows when a level change lands at a rebuild's capture edge
+(commit 4242add), a reference estimate is applied at c+3 so that a change in the fourth task it
+marks reaches the output within 22 cycles (8995d67, 1ff765e), and the switching of scan_en is
+timed in the shift mode (abdd982). The bench, coverage and mutant rows below are of the current
+sources (commit 1ff765e).
+
+The current RTL has not been laid out to a final database yet. Its layout (runs/mend-layout.rst)
+ran from an empty build folder through synthesis, placement, the tree, the global route (setup
+-73.2 ps, hold -10.3 ps at FF on the estimate) and a clean detailed route (setup -37.9 ps, hold
++12.0 ps at SS on the extraction). Its repair on the routed database found no setup violation
+after the slew repair and added 946 hold buffers, and its detailed route was stopped in the third
+iteration at the end of the working session. The layout, timing and kit-update rows below are
+therefore still those of 4159afe and of the post-ECO build, both laid out from the RTL before the
+changes, and neither layout is that of the current RTL.
 
 The original build's figures come from `signoff run signoff/giske_tas.toml -j 12 --record` on
 the final database of commit 4159afe (runs/signoff.rst, eighth run; runs/routed-repair.rst,
@@ -29,10 +46,10 @@ on the new one yet. A row that names another run says so.
 
 | Target | Limit | Original build (4159afe) | Post-ECO build (b0a95db) |
 |---|---|---|---|
-| Delta throughput, rebuild, latency | 2, 96, 22 cycles | interval 2, rebuild 72, latency 20 cycles; first delta after idle woken in 2 (sign-off bench) | the same bench passes |
-| Line and branch coverage | 90% | 100% lines, 99.3% branches (sign-off coverage of a59ecf0; the RTL is unchanged since) | passes |
-| Mutants caught | 85% all, 70% control | 96.7% all, 95.0% control, two survivors (below) | passes |
-| Size | about 50,000 instances, ceiling 150,000 | 106,311 synthesized cells (ORFS synthesis, 8c8857a) | passes |
+| Delta throughput, rebuild, latency | 2, 96, 22 cycles | interval 2, rebuild 72, latency 22 cycles (an estimate whose only change is in the fourth task it marks); first delta after idle woken in 2 (sign-off bench of 1ff765e) | passed on the RTL before the changes |
+| Line and branch coverage | 90% | 100% lines, 99.4% branches (sign-off coverage of 1ff765e) | passed on the RTL before the changes |
+| Mutants caught | 85% all, 70% control | 96.7% all, 95.0% control, two survivors (below; sign-off mutants of 1ff765e) | passed on the RTL before the changes |
+| Size | about 50,000 instances, ceiling 150,000 | 106,902 synthesized cells, 52.46% of the core with the macros (ORFS synthesis and floorplan of 1ff765e) | passed on the RTL before the changes |
 | Outline | die 57,831 to 57,832 um2 | 313.146 x 184.680 um, 57,831.8 um2 (floorplan stage, 8c8857a) | kept (sign-off frozen) |
 | clk 900 MHz, HCLK 250 MHz | slack >= 0 | setup +10.2 ps at SS; hold +4.9 ps at FF; met | setup -42.7 ps at SS on 16 of 39,585 endpoints; hold met; not met |
 | Slew | 320 ps | 18 pins over at SS and TT, 26 at FF, worst 350.8 ps at FF, all scan-enable pins of clock gates; not met | 60 pins over at SS, 58 at TT, 60 at FF, worst 856.9 ps; not met |
@@ -43,6 +60,7 @@ on the new one yet. A row that names another run says so.
 | Static IR drop | 2.5% per rail | 0.52% VDD, 0.57% VSS; met | 0.53% VDD, 0.57% VSS; met |
 | DRC | no marker | clean on the judged rules | clean on the judged rules |
 | LVS, routing | no open or short | LVS: no short; routing: no marker, open or short; met | LVS: no short; routing check clean; met |
+| scan_en switching | 4,000 ps on both clocks at the shift rate | timed in the shift mode: last load 2,636.8 ps after the port, worst slack +3,187.3 ps on the global-route database of 1ff765e (own scan_enable with propagated clocks on the placement estimate, runs/scan-enable.rst); the sign-off's crossing item is a 'tool:' row | not timed |
 | Kit update | no banned cell, layout frozen | 48 banned dummy loads (31 CKINVDCx5p33 and 17 CKINVDCx6p67, all RVT; own banned_cells on the final database of 4159afe), as in the gated-route build's | none left; 10 macros and 129,042 supply shapes unchanged; views match the netlist and the block's timing |
 
 Changed instances in the kit-update ECO, counted by the stage against the gated-route build's
@@ -107,7 +125,7 @@ UNDERFLOWS counter's clock-gate enable, which leaves the gate open but the regis
 | constraints/ | func and shift constraints |
 | flow/ | ORFS synthesis settings and the project's own OpenROAD stages |
 | signoff/ | Sign-off configuration, the locked limits and the pending list |
-| scripts/ | The project's own checks (scan shift, four-state reset, utilization, skew and insertion, SLVT share, idle power, banned cells, frozen layout, views) and the kit-update derivation |
+| scripts/ | The project's own checks (scan shift, four-state reset, utilization, skew and insertion, SLVT share, idle power, scan enable timing, banned cells, frozen layout, views) and the kit-update derivation |
 | runs/ | Run table and run records |
 | tests/cases/ | Bad inputs that the project's own checks are seen to fail on |
 | views/ | Hand-off abstract and timing models of the post-ECO database, generated by flow/views.tcl |
@@ -118,15 +136,24 @@ The project needs the `signoff` command, which is the project's sign-off, with O
 OpenROAD-flow-scripts (`FLOW_HOME`), Yosys with read_slang, Verilator 5 and the ASAP7 kit
 (`PDK_ROOT`). Only a `signoff run` that ends in SIGNOFF PASS signs the block off.
 
+One item of the command cannot serve this design and stays open in signoff/pending as a 'tool:'
+row, in the full and the early run. scan_en carries a budget on each clock in the shift mode, and
+each load is timed from its own clock's budget, with false paths from one clock's budget to the
+other clock's loads. The crossing check counts those as crossings without a bound, and no bound
+within one clk period can hold a path that starts 4,000 ps after its edge. The own check
+scripts/scan_enable.tcl stands in for it: every load of scan_en must be timed from the port in the
+shift mode, with slack (runs/scan-enable.rst).
+
 ## Use
 
 Test command: `make ci`
 
 It runs `signoff run signoff/giske_tas.toml --only lock,design,bench,coverage,mutants` beside the
-flow from synthesis through detailed placement with its floorplan and scan check, and then
+flow from synthesis through detailed placement with its floorplan and scan check and the scan
+enable check in the shift mode, and then
 `signoff run --early` on the placed database. `.ci/run` calls it. In this run global placement is
 not timing-driven (GPL_TIMING_DRIVEN=0), which saves about 35 minutes and leaves the checks of
-constraints, macros, supplies, floorplan and scan unchanged. A clean clone of commit 18d92a4, run by `.ci/run` with an empty HOME, passed in 13 min 17 s on 15 cores, beside a detailed route on 14 threads.
+constraints, macros, supplies, floorplan and scan unchanged. A clean clone of commit 55fd86a, run by `.ci/run` with an empty HOME, passed in 18 min 44 s on 15 cores, beside the layout's repair on the routed database.
 
 | Command | What it does |
 |---|---|
@@ -142,14 +169,15 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean clone of co
 | `make gds` | GDS streamed by KLayout |
 | `make kit_update` | Banned cells, layer RC and OpenRCX rules of the kit update, derived from the installed kit into build/giske_tas/kit_update |
 | `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, every net routed globally on the database without its signal wires, repairs on the updated wire capacitance with the changed nets on their global routes, every signal net routed again from its guides (7_kit_eco_route; ECO_SECOND_ROUTE=1 adds a second route of any violations' nets), threshold speed-up of failing paths and slew drivers and a threshold step up on failing hold paths (7_kit_eco_speed), then leakage recovery (7_kit_eco) |
-| `make kit_fix` | Trial stages beside the post-ECO chain: a repair round on the sped-up ECO database's extraction that first splits the nets over the slew limit on their routed wires, with its own route (7_kit_fix_route), then a threshold speed-up (7_kit_fix_speed); its three runs were stopped in the route (runs/kit-update.rst, third to fifth forms) |
+| `make kit_fix` | Trial stages beside the post-ECO chain: a repair round on the sped-up ECO database's extraction that first splits the nets over the slew limit on their routed wires, with its own route (7_kit_fix_route), then a threshold speed-up (7_kit_fix_speed); its three runs, at commits 326f363, 08b4cef and e432bf7, were stopped in the route (runs/kit-update.rst, third to fifth forms); neither `make signoff` nor CI runs it |
 | `make kit_gds` | GDS of the post-ECO database |
 | `make views` | Hand-off views of the post-ECO database in build/giske_tas/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC |
 | `make views-commit` | The views above, with the abstract and the timing models copied to views/ for committing |
 | `make signoff` | Everything above, then the full `signoff run` and own checks of the original build, and the same for the kit-update build (options in SIGNOFF_FLAGS, -j 12 by default) |
-| `make own-checks` | Scan shift, four-state reset, utilization, skew and insertion, SLVT share, idle power on FINAL_DB; with CHECKS="$(ECO_CHECKS)" also banned cells, frozen layout and views |
+| `make own-checks` | Scan shift, four-state reset, utilization, skew and insertion, SLVT share, idle power, scan enable timing on FINAL_DB; with CHECKS="$(ECO_CHECKS)" also banned cells, frozen layout and views |
 | `make own-cases` | Each own check on its bad input in tests/cases, which it must fail |
 | `make check_floorplan` | Utilization, keep-outs, pin sides, macro orientation by row, chains, layers |
+| `make check_placed_scan_enable` | Scan enable timing in the shift mode on the placed design |
 | `make picture` | Layout picture of the routed design |
 
 Each stage writes its database under build/giske_tas/ and runs again only when the content of its
