@@ -1,17 +1,18 @@
-# Giske-TAS threshold speed-up on the routed kit-update ECO database
+# Giske-TAS threshold speed-up on a routed database
 #
-# The ECO's repairs time new nets without wires (EST-0027), so a slew buffer can land on a long
-# net that it cannot drive, and after the route the slow corner misses setup and slew on such
-# nets. This stage lowers the threshold of the cells on each failing setup path and of the
-# drivers of each net over the slew limit, to SLVT. A threshold swap keeps the footprint, the
-# pins and every wire, so the route and its SPEF stay valid and nothing is routed again. Swaps
-# that make a hold endpoint at either corner end below its starting slack or zero, whichever is
-# lower, are undone. Hold misses that remain then get cells on their paths raised by one
-# threshold step where setup allows.
+# The repairs before a route time the nets that they create on estimates, so a buffer can land
+# on a long net that it cannot drive, and after the route the slow corner misses setup and slew
+# on such nets. This stage lowers the threshold of the cells on each failing setup path and of
+# the drivers of each net over the slew limit, to SLVT. A threshold swap keeps the footprint,
+# the pins and every wire, so the route and its SPEF stay valid and nothing is routed again.
+# Swaps that make a hold endpoint at either corner end below its starting slack or zero,
+# whichever is lower, are undone. Hold misses that remain then get cells on their paths raised
+# by one threshold step where setup allows, and those with no data cell to raise get a step on
+# a clock cell that only one side of the path passes. It runs after the routed repair
+# (5_4_speed) and after the kit-update ECO's route (7_kit_eco_speed).
 #
 # Environment: SPEED_FROM (stage read), SPEED_SPEF (its SPEF), SPEED_TO (stage written) and
-# BANNED_CELLS (masters that must not appear).
-
+# BANNED_CELLS (masters that must not appear; "none" before the kit update, which bans none).
 source flow/stage.tcl
 source flow/corners.tcl
 source flow/eco_lib.tcl
@@ -33,7 +34,7 @@ if {![file exists $::env(SPEED_SPEF)]} {
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(SPEED_SPEF)
 }
-set banned [read_banned_cells $::env(BANNED_CELLS)]
+set banned [expr {$::env(BANNED_CELLS) eq "none" ? {} : [read_banned_cells $::env(BANNED_CELLS)]}]
 set barred [dict create]
 foreach name $banned {
   dict set barred $name 1
@@ -215,6 +216,152 @@ if {[corner_slack max slow] < min($margin, $setup_before_hold) - 0.01} {
   set slowed [dict create]
 }
 puts "Hold step raised the threshold of [dict size $slowed] cells"
+
+# Threshold step on clock cells for hold misses that the data side cannot mend
+# A scan path from one flop's output straight to the next flop's scan input has no data cell to
+# slow down, and it misses hold where the capturing flop's clock arrives later than the
+# launching flop's. Such a miss is mended by a threshold step on a clock cell that only one side
+# of the path passes: one step faster on the capturing side, one step slower on the launching
+# side, nearest to the flops first. A step stays only if the sum of the hold misses at both
+# corners shrinks, no hold endpoint misses that did not, setup at the slow corner keeps the
+# lower of the margin and its value before the step, and no pin that the cell drives gets over
+# 55 ps of slew (the tree's target under the 60 ps limit at TT) beyond what it had.
+set faster_step {R L L SL}
+set clock_slower_step {SL L L R}
+# Clock cells from the clock pin of a pin's flop back to the clock port, the flop's nearest
+# first; the flop is found through the timer, since the database spells names with brackets
+# without the timer's escapes
+proc clock_chain {pin} {
+  set chain {}
+  set cells [get_cells -quiet -of_objects [get_pins -quiet $pin]]
+  if {![llength $cells]} {
+    return $chain
+  }
+  set inst [sta::sta_to_db_inst $cells]
+  if {$inst eq "NULL" || [set term [$inst findITerm CLK]] eq "NULL"} {
+    return $chain
+  }
+  set net [$term getNet]
+  while {$net ne "NULL" && [llength $chain] < 40} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+        break
+      }
+    }
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    lappend chain [$cell getName]
+    set net NULL
+    foreach term [$cell getITerms] {
+      if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} {
+        set net [$term getNet]
+        break
+      }
+    }
+  }
+  return $chain
+}
+# The failing hold endpoints at both corners and the sum of their slacks
+proc hold_misses {} {
+  set ends [dict create]
+  set sum 0.0
+  foreach corner {fast slow} {
+    foreach end [find_timing_paths -path_delay min -scenes $corner -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$end slack]]
+      set sum [expr {$sum + $slack}]
+      dict set ends [list $corner [get_full_name [[$end vertex] pin]]] [list $slack [get_full_name [get_property $end startpoint]]]
+    }
+  }
+  return [list $sum $ends]
+}
+proc driven_slews {name} {
+  set slews [dict create]
+  foreach output [get_pins -quiet $name/* -filter "direction==output"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction==input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne ""} {
+        dict set slews [get_full_name $pin] $slew
+      }
+    }
+  }
+  return $slews
+}
+proc try_clock_step {name step} {
+  global clock_stepped margin
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^((?:BUF|INV|HB|ICG)\w+_ASAP7_75t_)(SL|L|R)$} $master -> base threshold] ||
+      ![dict exists $step $threshold]} {
+    return 0
+  }
+  set other $base[dict get $step $threshold]
+  if {[[ord::get_db] findMaster $other] eq "NULL"} {
+    return 0
+  }
+  lassign [hold_misses] sum_before ends_before
+  set setup_before [corner_slack max slow]
+  set slews_before [driven_slews $name]
+  swap_master $name $other
+  lassign [hold_misses] sum_after ends_after
+  set keep [expr {$sum_after > $sum_before + 0.01 &&
+                  [corner_slack max slow] >= min($margin, $setup_before) - 0.01}]
+  foreach key [dict keys $ends_after] {
+    if {![dict exists $ends_before $key]} {
+      set keep 0
+    }
+  }
+  dict for {pin slew} [driven_slews $name] {
+    set old [expr {[dict exists $slews_before $pin] ? [dict get $slews_before $pin] : 0.0}]
+    if {$slew > 55.0 && $slew > $old + 0.5} {
+      set keep 0
+    }
+  }
+  if {!$keep} {
+    swap_master $name $master
+    return 0
+  }
+  if {![dict exists $clock_stepped $name]} {
+    dict set clock_stepped $name $master
+  }
+  puts [format "  %s %s to %s: hold misses %.1f to %.1f ps in sum" $name $master $other $sum_before $sum_after]
+  return 1
+}
+set clock_stepped [dict create]
+for {set round 1} {$round <= 5} {incr round} {
+  set stepped 0
+  lassign [hold_misses] sum ends
+  dict for {key value} $ends {
+    lassign $key corner pin
+    lassign $value slack start
+    set capture [clock_chain $pin]
+    set launch [clock_chain $start]
+    set candidates {}
+    set count [expr {max([llength $capture], [llength $launch])}]
+    for {set i 0} {$i < $count} {incr i} {
+      set cell [lindex $capture $i]
+      if {$cell ne "" && $cell ni $launch} {
+        lappend candidates $cell $faster_step
+      }
+      set cell [lindex $launch $i]
+      if {$cell ne "" && $cell ni $capture} {
+        lappend candidates $cell $clock_slower_step
+      }
+    }
+    foreach {cell step} $candidates {
+      if {[try_clock_step $cell $step]} {
+        incr stepped
+        break
+      }
+    }
+  }
+  lassign [hold_misses] sum ends
+  puts [format "Clock step round %d: %d clock cells one threshold step, %d hold endpoints below zero, %.1f ps in sum; hold %.1f ps slow and %.1f ps fast, setup %.1f ps" \
+    $round $stepped [dict size $ends] $sum [corner_slack min slow] [corner_slack min fast] [corner_slack max slow]]
+  if {!$stepped} break
+}
+puts "Clock step changed the threshold of [dict size $clock_stepped] clock cells"
 
 set changed 0
 dict for {name master} $original {
