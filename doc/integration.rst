@@ -14,6 +14,10 @@ Views
 The views are written by ``make views`` (flow/views.tcl) from the post-ECO database, the final
 database after the kit-update ECO, with its wires extracted on the updated kit's capacitance.
 The abstract and the three timing models are also kept in the repository under views/.
+The committed views come from the post-ECO database of an earlier layout, whose RTL numbered an
+update and applied a reference estimate as the specification's "Sequence numbers" and
+"Pipeline" sections stood before their present form; the kit-update ECO has not yet been run on
+the layout of the present RTL. The ports and pins are the same in both.
 
 ======================= ===========================================================================
 File                    Contents

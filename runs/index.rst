@@ -46,7 +46,11 @@ mend-layout            placed       -4.1       -0.105      +31.0 ps -        -  
 mend-layout            tree, hold   -25.9      -2.27       +9.2 ps  -        -     33,167
 mend-layout            global route -73.2      -3.12       -10.3 ps 0        -     33,412
 mend-layout            routed, SS   -37.9      -0.206      +12.0 ps 0        0     33,412
-mend-layout (eco)      stopped      -          -           -        -        -     -
+mend-layout (eco)      routed, SS   -17.8      -0.108      -6.5 ps  0        0     34,137
+mend-layout (speed-up) routed, SS   +21.7      0.000       +0.2 ps  0        0     34,137
+mend-layout (final)    routed, SS   +10.1      0.000       +0.2 ps  0        0     34,137
+signoff (ninth)        routed, SS   +10.1      0.000       +0.2 ps  0        0     34,137
+signoff (ninth)        routed, SS   +10.1      0.000       +0.2 ps  0        0     34,137
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except

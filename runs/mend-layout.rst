@@ -5,6 +5,9 @@ Run: ``make gds views`` in build/giske_tas from an empty build folder, on commit
 with the sequence-number and estimate mends and the shift-mode constraints of commit abdd982. The
 flow's scripts are those of 4159afe, so the run differs from the build signed off in the eighth
 run only by the RTL. Placement, tree and global route ran at 8 threads, the detailed route at 14.
+It was stopped in the routed repair's route; ``make gds`` on commit 880b617 ran that stage again,
+and on commit a18dbbe the threshold speed-up, recovery, final and GDS stages, each earlier stage
+kept by its hash.
 
 Synthesis and floorplan
 -----------------------
@@ -84,22 +87,81 @@ Repair on the routed database
 
 The stage read the detailed route's extraction: setup -37.9 ps at SS, hold +12.0 ps at SS and
 -8.5 ps at FF. After every net was routed globally on the database without its signal wires
-(493 s, beside a run of continuous integration), the slew and wire-length repair inserted 270
-buffers on 212 nets (121 slew violations, 101 long wires) and resized 4 cells, after which the
-setup repair found no violation within its 10 ps margin. The hold repair, on Steiner estimates of
-the nets that it changes, inserted 946 buffers for 8,434 endpoints under its 20 ps margin. Of the
-18,051 changed nets with guides, none has guides more than 40 um beyond its pins. In all, the
-repair changed or added 9,182 cells.
+(540 s), the slew and wire-length repair inserted 270 buffers on 212 nets (121 slew violations,
+101 long wires) and resized 4 cells, after which the setup repair found no violation within its
+10 ps margin. The hold repair, on Steiner estimates of the nets that it changes, inserted 946
+buffers for 8,434 endpoints under its 20 ps margin. Of the 18,051 changed nets with guides, none
+has guides more than 40 um beyond its pins. In all, the repair changed or added 9,182 cells.
 
-The detailed route of every signal net from its
-guides left 79,416 violations after iteration 0 and 27,236 after iteration 1 (the margins run of
-4159afe: 0 after 13 iterations in 4,574 s). The run was stopped at 90% of iteration 2 (24,585
-violations), an hour into the route, at the end of the working session, so no 5_3 database was
-saved and nothing after it ran.
+The first run of the stage was stopped in the third iteration of its route at the end of a
+working session. The second, on commit 880b617 with the same flow, repeated the first's figures
+to the marker (79,416 and 27,236 violations after iterations 0 and 1) and ended with no
+violation after its 13th iteration, in 6,462 s (stage 8,455 s, peak 47.8 GB, about 8 GB of swap
+in use)::
+
+  iteration  violations      elapsed
+  0               79416     00:20:24
+  1               27236     00:24:41
+  2               24379     00:19:51
+  3                4111     00:12:19
+  4                1842     00:04:11
+  5                 837     00:02:34
+  6                 464     00:02:09
+  7                 277     00:02:04
+  8                 109     00:02:22
+  9                  92     00:03:32
+  10                 18     00:02:21
+  11                 14     00:00:19
+  12                 14     00:00:20
+  13                  0     01:39:45
+
+(The last row's elapsed time is the router's total.) On the stage's extraction after the route:
+setup -17.8 ps at SS (TNS -0.108 ns), from u_window/captured_outright_base[1] to
+u_window/outright_best_tick[14] through a BUFx16f that the wire-length repair put on the
+capture's fan-out; hold +15.3 ps at SS and -6.5 ps at FF on 11 scan inputs; 39 pins over the
+320 ps slew limit, the worst 371.6 ps at u_ingress/_10437_/A2 on nets beside the SRAM pins that
+u_ingress reads, and 13 B pins of u_window cells up to 344.9 ps. Tree at SS: insertion 429.0 ps,
+skew 116.9 ps (the stage's own report); 240 clock pins over 55 ps of slew at SS, the worst
+117.0 ps at gate_copy_150/CLK.
+
+Threshold speed-up (5_4_speed)
+------------------------------
+
+Commit a18dbbe puts the threshold speed-up of the kit-update chain (flow/speed.tcl) after the
+routed repair, on the repair's database and SPEF, with no wire changed, and gives it a step for
+hold misses that no data cell can mend. Run by ``make gds`` on that commit, every earlier stage
+kept by its hash:
+
+- Setup: 115 cells on failing paths and driving nets over the slew limit went to SLVT in one
+  round, taking setup at SS from -17.8 to +21.7 ps and the slew misses at SS from 39 to 19. No
+  hold endpoint got worse, so no swap was undone.
+- Hold: the 11 misses at FF (-6.5 ps, -25.0 ps in sum) run from one flop's output straight to
+  the next flop's scan input, where the capturing flop's clock arrives later than the
+  launching one's; the worst, from u_window/captured_tas_bitmap[30] to
+  u_window/captured_outright_bitmap[19], had 59.3 ps of clock skew against it. The data-side
+  hold step found no cell to raise, since the paths hold only the RVT flops. The clock step then
+  took 15 threshold steps on 10 clock cells that only one side of a failing path passes (eight
+  buffers in the trees below the launching flops' clock gates one or two steps slower, the
+  capturing side's hang buffer and gate_copy_275 one step faster), each kept only because the misses shrank in sum, no endpoint
+  missed that had not, setup kept its margin and no driven pin went over 55 ps of slew. Hold at
+  FF came to +0.2 ps, with no endpoint below zero at either corner.
+- The stage took 349 s.
+
+The leakage recovery that follows (5_4_recover) traded setup down to +10.1 ps, its margin, and
+cut cell leakage at SS from 1.7554 to 1.6010 mW (8.8%); hold stayed +15.3 ps at SS and +0.2 ps at
+FF. It undid 21 swaps on paths that ended worse and 8 that drove 37 pins over the slew limit,
+which left 12 slew pins at SS, all in u_ingress, the worst 387.6 ps at
+u_ingress/g_read_row[2].row_word[8]/D. That pin was under the limit before the recovery, and the
+recovery's guard found no swapped driver of it or of its driver's inputs to undo, so a swap two
+or more cells upstream made it; the guard does not look that far.
+
+Final stage: no antenna violation; 730,497 fillers. Cell area 34,137 um2 with the macros, 60%
+of the core. Thresholds: 94.0% RVT, 2.9% LVT, 3.1% SLVT.
+
+The sign-off of this database is in runs/signoff.rst (ninth run).
 
 Not run
 -------
 
-The threshold recovery, the final stage, the GDS, the kit-update ECO on the new database, the
-views, the own checks on a final database and both sign-offs. The scan-enable check ran on the
-global-route database only (runs/scan-enable.rst).
+The kit-update ECO on this database, the hand-off views from it and the post-ECO sign-off; the
+committed views are still those of the earlier layout.

@@ -1,6 +1,57 @@
 Sign-off of the routed design
 =============================
 
+Ninth run: the original build on the layout of the mended RTL (commit a18dbbe)
+-------------------------------------------------------------------------------
+
+``signoff run signoff/giske_tas.toml -j 12 --record`` (signoff 1.6d) on commit a18dbbe, on the
+final database and GDS of the mended RTL's layout (runs/mend-layout.rst: stages up to the routed
+repair on commit 880b617, the threshold speed-up, recovery, final and GDS stages on commit
+a18dbbe), with the pending list of commit abdd982. The own checks, the layout picture and a run
+of continuous integration on a clean clone of a18dbbe ran beside it. Its last line::
+
+  SIGNOFF OPEN giske_tas (not signed off): 25 passed; open: clocks, electrical, constrained;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Against the eighth run:
+
+=============== ======================================== ==========================================
+Check           Eighth run (4159afe database)            Ninth run (a18dbbe database)
+=============== ======================================== ==========================================
+setup, SS       +10.2 ps                                 +10.1 ps
+hold, FF        +4.9 ps                                  +0.2 ps
+slew            18 / 18 / 26 pins at SS / TT / FF, worst 12 / 10 / 10 pins at SS / TT / FF, worst
+                350.8 ps at FF, all scan-enable pins of  387.6 ps at SS, all in u_ingress
+                clock gates
+clock slew, TT  3 pins over 60 ps, worst 63.1 ps         22 of 18,301 pins over, worst 82.2 ps at
+                                                         u_window/g_outright[12].occupancy[15]
+routing         no marker, no open, no short (4,541 s)   no marker, no open, no short (6,975 s)
+LVS             no short                                 no short
+IR, VDD / VSS   0.52% / 0.57%                            0.66% / 0.57%
+power           60.0 mW on the workload                  60.4 mW on the workload
+=============== ======================================== ==========================================
+
+Every miss stood under a pending row, so the run ended open: slew on 12 pins at SS and 10 at TT
+and FF, all in u_ingress; 22 clock pins at TT up to 82.2 ps; and the 'tool:' row of the shift
+mode's scan-enable crossings. The figures of the slew and clock rows were the eighth run's and
+now carry this run's. Slack (36 items), routing, LVS, DRC, IR, power, bench (latency 22 cycles),
+coverage (100% lines, 99.35% branches), mutants (96.7% all, 95.0% control, the same two
+survivors), gatesim, equiv, rtl, crossings and the rest passed. The setup and hold figures
+equal the flow's own on its extraction (+10.1 and +0.2 ps). The routing check ended 6,975 s into the run;
+continuous integration ran beside it for 24 minutes.
+
+It wrote 20 figures under giske_tas to runs/signoff.csv; among them bench_update_latency_cycles
+(22), cell_area_um2 (18,397), hold_slack_ns (0.000161), setup_slack_ns (0.01008), synth_cells
+(106,902) and wire_length_um (1,471,410) changed.
+
+Own checks on the same database (``make own-checks``, commit a18dbbe): scan_shift (16 of 16
+chains), reset_x, utilization (45.09% of the core outside the macros), vt_share (3.11% SLVT),
+idle_power (13.8% at SS, 4.8% at TT) and scan_enable (19,056 loads, the last 3,366.6 ps after
+the port, worst slack +2,407.0 ps, on the extracted wires) passed; clock_skew failed (116.9 ps
+skew, 429.0 ps insertion, over 18,224 sinks). The own banned_cells check (``make kit_update``
+and ``make check_banned_cells``) found the 30 cells that the kit update bans (21 CKINVDCx5p33 and
+9 CKINVDCx6p67, all RVT); the kit-update ECO that swaps them has not been run on this database.
+
 Eighth run: the original build on the margins run of commit 4159afe
 -------------------------------------------------------------------
 

@@ -9,33 +9,29 @@ each changed level to the trigger block. It is one flat ASAP7 block, `giske_tas`
 
 ![Routed design](runs/routed.png)
 
-The picture is the final database of commit 4159afe, the one signed off in the eighth run
-(runs/routed-repair.rst, margins run), laid out from the RTL before the changes described under
-"Targets and results"; drawn by `make picture` with flow/layout_picture.py: standard cells in grey
+The picture is the final database of the current RTL's layout, the one signed off in the ninth
+run (runs/mend-layout.rst; stages up to the routed repair on commit 880b617, the threshold
+speed-up onward on commit a18dbbe); drawn by `make picture` with flow/layout_picture.py: standard cells in grey
 from their M1 shapes, the ten SRAMs outlined and named, and each signal pin as a red mark on
 the die's edge.
 
 ## Targets and results
 
-The RTL and the shift-mode constraints changed after the last signed-off database. An update now
+The RTL and the shift-mode constraints changed after the build of commit 4159afe. An update now
 names the delta whose level it shows when a level change lands at a rebuild's capture edge
 (commit 4242add), a reference estimate is applied at c+3 so that a change in the fourth task it
 marks reaches the output within 22 cycles (8995d67, 1ff765e), and the switching of scan_en is
-timed in the shift mode (abdd982). The bench, coverage and mutant rows below are of the current
-sources (commit 1ff765e).
+timed in the shift mode (abdd982).
 
-The current RTL has not been laid out to a final database yet. Its layout (runs/mend-layout.rst)
-ran from an empty build folder through synthesis, placement, the tree, the global route (setup
--73.2 ps, hold -10.3 ps at FF on the estimate) and a clean detailed route (setup -37.9 ps, hold
-+12.0 ps at SS on the extraction). Its repair on the routed database found no setup violation
-after the slew repair and added 946 hold buffers, and its detailed route was stopped in the third
-iteration at the end of the working session. The layout, timing and kit-update rows below are
-therefore still those of 4159afe and of the post-ECO build, both laid out from the RTL before the
-changes, and neither layout is that of the current RTL.
-
-The original build's figures come from `signoff run signoff/giske_tas.toml -j 12 --record` on
-the final database of commit 4159afe (runs/signoff.rst, eighth run; runs/routed-repair.rst,
-margins run), and its own checks from `make own-checks` on the same database. The post-ECO figures come from
+The current RTL was laid out from an empty build folder (runs/mend-layout.rst) with the flow of
+4159afe and one stage added on the routed database by commit a18dbbe: a threshold speed-up of
+the paths and slew drivers that the routed repair leaves failing, with a threshold step on clock
+cells for scan hold misses that have no data cell to slow. The original build's figures come
+from `signoff run signoff/giske_tas.toml -j 12 --record` on commit a18dbbe, on that layout's
+final database (runs/signoff.rst, ninth run), and its own checks from `make own-checks` on the
+same database. The kit-update ECO has not been run on this database, so the post-ECO column and
+the committed views are those of an earlier layout, from the RTL before the changes. The
+post-ECO figures come from
 `signoff run signoff/giske_tas_eco.toml -j 7` on commit b0a95db, on the post-ECO database of the
 second form of the ECO (commits 2f7ae04 and b0a95db, runs/kit-update.rst; runs/signoff.rst, fifth
 run), repeated with the same figures by `signoff run signoff/giske_tas_eco.toml -j 14 --record`
@@ -44,37 +40,37 @@ from `make own-checks` on commit b0a95db. That ECO was built on the final databa
 gated-route build (commit 7b0ab73), not on the one of the original column, and has not been run
 on the new one yet. A row that names another run says so.
 
-| Target | Limit | Original build (4159afe) | Post-ECO build (b0a95db) |
+| Target | Limit | Original build (a18dbbe) | Post-ECO build (b0a95db) |
 |---|---|---|---|
-| Delta throughput, rebuild, latency | 2, 96, 22 cycles | interval 2, rebuild 72, latency 22 cycles (an estimate whose only change is in the fourth task it marks); first delta after idle woken in 2 (sign-off bench of 1ff765e) | passed on the RTL before the changes |
-| Line and branch coverage | 90% | 100% lines, 99.4% branches (sign-off coverage of 1ff765e) | passed on the RTL before the changes |
-| Mutants caught | 85% all, 70% control | 96.7% all, 95.0% control, two survivors (below; sign-off mutants of 1ff765e) | passed on the RTL before the changes |
+| Delta throughput, rebuild, latency | 2, 96, 22 cycles | interval 2, rebuild 72, latency 22 cycles (an estimate whose only change is in the fourth task it marks); first delta after idle woken in 2 (sign-off bench, ninth run) | passed on the RTL before the changes |
+| Line and branch coverage | 90% | 100% lines, 99.4% branches (sign-off coverage, ninth run) | passed on the RTL before the changes |
+| Mutants caught | 85% all, 70% control | 96.7% all, 95.0% control, two survivors (below; sign-off mutants, ninth run) | passed on the RTL before the changes |
 | Size | about 50,000 instances, ceiling 150,000 | 106,902 synthesized cells, 52.46% of the core with the macros (ORFS synthesis and floorplan of 1ff765e) | passed on the RTL before the changes |
 | Outline | die 57,831 to 57,832 um2 | 313.146 x 184.680 um, 57,831.8 um2 (floorplan stage, 8c8857a) | kept (sign-off frozen) |
-| clk 900 MHz, HCLK 250 MHz | slack >= 0 | setup +10.2 ps at SS; hold +4.9 ps at FF; met | setup -42.7 ps at SS on 16 of 39,585 endpoints; hold met; not met |
-| Slew | 320 ps | 18 pins over at SS and TT, 26 at FF, worst 350.8 ps at FF, all scan-enable pins of clock gates; not met | 60 pins over at SS, 58 at TT, 60 at FF, worst 856.9 ps; not met |
-| Clock-pin slew | 60 ps at TT | 3 of 18,217 pins over, worst 63.1 ps; not met | 9 of 18,217 pins over, worst 108.3 ps; not met |
-| Skew, insertion delay | 80 ps, 350 ps at SS | 105.1 ps and 430.0 ps (own clock_skew); not met | 91.1 ps and 409.8 ps; not met |
-| SLVT share | 25% of cells | 2.98% (own vt_share) | 4.07% |
-| Idle power | 15% of full load | 13.8% at SS, 4.9% at TT (own idle_power); met | 13.8% at SS, 4.5% at TT; met |
-| Static IR drop | 2.5% per rail | 0.52% VDD, 0.57% VSS; met | 0.53% VDD, 0.57% VSS; met |
+| clk 900 MHz, HCLK 250 MHz | slack >= 0 | setup +10.1 ps at SS; hold +0.2 ps at FF; met | setup -42.7 ps at SS on 16 of 39,585 endpoints; hold met; not met |
+| Slew | 320 ps | 12 pins over at SS, 10 at TT and FF, worst 387.6 ps at SS, all in u_ingress; not met | 60 pins over at SS, 58 at TT, 60 at FF, worst 856.9 ps; not met |
+| Clock-pin slew | 60 ps at TT | 22 of 18,301 pins over, worst 82.2 ps; not met | 9 of 18,217 pins over, worst 108.3 ps; not met |
+| Skew, insertion delay | 80 ps, 350 ps at SS | 116.9 ps and 429.0 ps over 18,224 sinks (own clock_skew); not met | 91.1 ps and 409.8 ps; not met |
+| SLVT share | 25% of cells | 3.11% (own vt_share) | 4.07% |
+| Idle power | 15% of full load | 13.8% at SS, 4.8% at TT (own idle_power); met | 13.8% at SS, 4.5% at TT; met |
+| Static IR drop | 2.5% per rail | 0.66% VDD, 0.57% VSS; met | 0.53% VDD, 0.57% VSS; met |
 | DRC | no marker | clean on the judged rules | clean on the judged rules |
 | LVS, routing | no open or short | LVS: no short; routing: no marker, open or short; met | LVS: no short; routing check clean; met |
-| scan_en switching | 4,000 ps on both clocks at the shift rate | timed in the shift mode: last load 2,636.8 ps after the port, worst slack +3,187.3 ps on the global-route database of 1ff765e (own scan_enable with propagated clocks on the placement estimate, runs/scan-enable.rst); the sign-off's crossing item is a 'tool:' row | not timed |
-| Kit update | no banned cell, layout frozen | 48 banned dummy loads (31 CKINVDCx5p33 and 17 CKINVDCx6p67, all RVT; own banned_cells on the final database of 4159afe), as in the gated-route build's | none left; 10 macros and 129,042 supply shapes unchanged; views match the netlist and the block's timing |
+| scan_en switching | 4,000 ps on both clocks at the shift rate | timed in the shift mode: 19,056 loads, the last 3,366.6 ps after the port, worst slack +2,407.0 ps (own scan_enable on the final database's extracted wires); the sign-off's crossing item is a 'tool:' row | not timed |
+| Kit update | no banned cell, layout frozen | 30 banned dummy loads (21 CKINVDCx5p33 and 9 CKINVDCx6p67, all RVT; own banned_cells on the final database); the ECO that swaps them has not been run on this database | none left; 10 macros and 129,042 supply shapes unchanged; views match the netlist and the block's timing |
 
-Changed instances in the kit-update ECO, counted by the stage against the gated-route build's
-final database: 367 added (35 slew, 38 setup and 294 hold buffers), none removed, 490 resized (the
+Changed instances in the post-ECO build's kit-update ECO, counted by the stage against the
+gated-route build's final database: 367 added (35 slew, 38 setup and 294 hold buffers), none removed, 490 resized (the
 48 banned cells, the setup repair's 420 and the stage's 33 clock-gate swaps, a few cells counted
 in two of these), none of the old cells moved; then 628 cells swapped to SLVT by the speed-up.
 Every signal net was routed again.
 
 The block is not signed off, and release 1.0 is not tagged. The original build's sign-off ends
-in SIGNOFF FAIL (eighth run: 24 passed), failed only on pending rows of the seventh run under
-which nothing fails any more: hold at FF now holds (+4.9 ps) and the route has no marker. Its
-misses stand in signoff/pending with their figures: 18 to 26 scan-enable pins of clock gates
-up to 30.8 ps over the slew limit, 18 of them on one enable net; 3 clock pins up to 3.1 ps over
-60 ps at TT; and, in the own checks, the tree's skew and insertion.
+in SIGNOFF OPEN (ninth run: 25 passed; open: clocks, electrical, constrained), with every miss
+under its row in signoff/pending: 10 to 12 pins in u_ingress up to 67.6 ps over the slew limit,
+one of them put over by the threshold recovery; 22 clock pins up to 22.2 ps over 60 ps at TT; the
+'tool:' row of the shift mode's scan-enable crossings; and, in the own checks, the tree's skew
+and insertion.
 
 This build comes from three changes made after the gated-route build. The tree stage spreads
 the cells that it adds out of 8 um bins over 70% of their room (flow/density.tcl,
@@ -86,14 +82,17 @@ SRAMs, up to six times their length. And the routed repair now repairs hold at a
 with the nets that it changes timed on their Steiner trees, slew at a 20% margin, and wires over
 150 um by their length (commit 4159afe, runs/routed-repair.rst, margins run): hold at FF went
 from -5.5 to +4.9 ps and the route ended clean, but the wire-length repair put a buffer part way
-along a long scan-enable net and left 98 loads on it, which hold 18 of the slew misses above. A trial that
+along a long scan-enable net and left 98 loads on it, which held 18 of that build's slew misses. A trial that
 runs the wire-length repair with the scan enable held (commit de0ef32, taken back by the next
 commit) split that net as before but left 26 u_window clock-gate enable pins up to 326.1 ps and
 two M3 markers, one a short, in its route (runs/routed-repair.rst, scan-enable trial).
 
-The threshold recovery of that database kept 9,099 swaps: 12.0% less cell leakage at SS, idle
-power 13.8% at SS, setup from +43.0 to +10.2 ps, hold and slew unchanged
-(runs/routed-repair.rst). The signed-off figures above are those of the recovered database.
+On the current RTL's layout the routed repair left setup -17.8 ps at SS, hold -6.5 ps at FF on
+11 scan inputs and 39 slew pins. The threshold speed-up (5_4_speed) took them to +21.7 ps, +0.2 ps
+and 19 pins with 115 cells to SLVT and 15 threshold steps on 10 clock cells, and the threshold
+recovery then traded setup down to +10.1 ps for 8.8% less cell leakage at SS and left 12 slew
+pins, one of which it made (runs/mend-layout.rst). The figures above are those of the recovered
+database.
 
 Where the three-attempt rule stands: the tree's skew and insertion missed on three recorded
 trunk variants and on the routed designs built from them (runs/activity-gate-tree.rst,
@@ -104,7 +103,7 @@ clean route together; its stages now take the routed repair's new global route, 
 margins. On the previous final database they ran through their repair and fill and were stopped
 before their detailed route; they have not been run to the end with them.
 
-Hand-off views of the post-ECO database are written by `make views` (GDS, netlist, LEF abstract,
+Hand-off views of the post-ECO database (of the earlier layout, as above) are written by `make views` (GDS, netlist, LEF abstract,
 Liberty at SS, TT and FF, SPEF, stand-alone SDC); the abstract and the three models are
 committed under views/ and compared by the kit-update sign-off. doc/integration.rst gives the
 clock latencies, port budgets, resets, scan and supply rules that the top needs.
@@ -153,7 +152,7 @@ flow from synthesis through detailed placement with its floorplan and scan check
 enable check in the shift mode, and then
 `signoff run --early` on the placed database. `.ci/run` calls it. In this run global placement is
 not timing-driven (GPL_TIMING_DRIVEN=0), which saves about 35 minutes and leaves the checks of
-constraints, macros, supplies, floorplan and scan unchanged. A clean clone of commit 55fd86a, run by `.ci/run` with an empty HOME, passed in 18 min 44 s on 15 cores, beside the layout's repair on the routed database.
+constraints, macros, supplies, floorplan and scan unchanged. A clean clone of commit a18dbbe, run by `.ci/run` with an empty HOME, passed in 24 min 9 s on 15 cores, beside the sign-off of the layout.
 
 | Command | What it does |
 |---|---|
