@@ -14,10 +14,7 @@ Views
 The views are written by ``make views`` (flow/views.tcl) from the post-ECO database, the final
 database after the kit-update ECO, with its wires extracted on the updated kit's capacitance.
 The abstract and the three timing models are also kept in the repository under views/.
-The committed views come from the post-ECO database of an earlier layout, whose RTL numbered an
-update and applied a reference estimate as the specification's "Sequence numbers" and
-"Pipeline" sections stood before their present form; the kit-update ECO has not yet been run on
-the layout of the present RTL. The ports and pins are the same in both.
+The committed views come from the post-ECO database of the present RTL's layout.
 
 ======================= ===========================================================================
 File                    Contents
@@ -76,15 +73,16 @@ HCLK         south edge             none set                      none set
 ============ ====================== ============================= ================
 
 The insertion delay of each clock at each corner is given by the models. The released models
-(post-ECO database of the second form of the ECO, runs/kit-update.rst) give:
+(post-ECO database of the present RTL's layout, runs/kit-update.rst, ECO on the mended layout)
+give, for the rising edge:
 
 ====== ======================= ======================= ===========================
 Corner clk earliest / latest   HCLK earliest / latest  Mean arrival at the budgets'
                                                        reference, clk / HCLK
 ====== ======================= ======================= ===========================
-SS     286.4 / 391.3 ps        96.3 / 117.1 ps         341.7 / 124.4 ps
-TT     220.3 / 324.2 ps        75.5 / 89.5 ps          272.9 / 93.2 ps
-FF     179.1 / 289.1 ps        64.0 / 74.5 ps          237.3 / 76.1 ps
+SS     290.8 / 418.0 ps        97.0 / 115.1 ps         349.9 / 124.7 ps
+TT     225.3 / 343.7 ps        76.1 / 87.4 ps          280.2 / 93.1 ps
+FF     180.0 / 306.3 ps        64.5 / 72.3 ps          244.1 / 75.9 ps
 ====== ======================= ======================= ===========================
 
 The models' figures are those of ``min_clock_tree_path`` and ``max_clock_tree_path``; the mean
@@ -203,24 +201,27 @@ Misses that stand
 -----------------
 
 The block is not signed off. These misses of the post-ECO build, from which the views are
-written, stand at hand-off (sign-off run record, fifth run, and the kit-update run record,
-second form of the ECO):
+written, stand at hand-off (sign-off run record, tenth run, and the kit-update run record, ECO
+on the mended layout):
 
 =========================== ====================== ===================================================
 Target                      Limit                  State in the post-ECO build
 =========================== ====================== ===================================================
-Setup at SS                 Slack of at least zero -42.7 ps on 16 of 39,585 endpoints in func mode;
-                                                   the worst path runs from u_ingress to a u_window
-                                                   clock gate's enable, inside the block. The 16
-                                                   endpoints were not all read for ports.
-Slew                        320 ps                 60 pins over at SS, 58 at TT, 60 at FF, worst
-                                                   856.9 ps, inside u_ingress.
-Clock-pin slew              60 ps at TT            9 of 18,217 pins over, worst 108.3 ps.
-clk insertion delay and     350 ps and 80 ps at SS 409.8 ps and 91.1 ps over 18,140 sinks. Balance
+Hold at FF                  Slack of at least zero -1.4 ps on 2 scan inputs inside u_rebuild (direct
+                                                   Q-to-SI paths), timed in both modes. No port is
+                                                   on these paths.
+Slew                        320 ps                 45 pins over at SS and TT, 48 at FF, worst
+                                                   416.9 ps, inside the block: the chip-enable gates
+                                                   of the outright SRAMs, scan-enable pins of clock
+                                                   gates and flops, and u_ingress beside its SRAMs.
+Clock-pin slew              60 ps at TT            24 of 18,301 pins over, worst 90.2 ps.
+clk insertion delay and     350 ps and 80 ps at SS 436.8 ps and 115.9 ps over 18,224 sinks. Balance
 skew                                               your tree with the models' figures above.
+Routing                     No marker              One M3 spacing marker inside the block, at an SRAM
+                                                   pin of u_synthetic_book.
 =========================== ====================== ===================================================
 
-Hold passes at every corner, and the routing check and LVS pass. The timing models hold the
+Setup passes at every corner (+10.0 ps at SS), and LVS passes. The timing models hold the
 block's interface arcs only, so a top timed with them does not see a miss between two of the
-block's own registers. A miss of insertion delay or skew
-changes the clock balance that you build, so take the clock figures from the models.
+block's own registers. A miss of insertion delay or skew changes the clock balance that you
+build, so take the clock figures from the models.

@@ -50,7 +50,10 @@ mend-layout (eco)      routed, SS   -17.8      -0.108      -6.5 ps  0        0  
 mend-layout (speed-up) routed, SS   +21.7      0.000       +0.2 ps  0        0     34,137
 mend-layout (final)    routed, SS   +10.1      0.000       +0.2 ps  0        0     34,137
 signoff (ninth)        routed, SS   +10.1      0.000       +0.2 ps  0        0     34,137
-signoff (ninth)        routed, SS   +10.1      0.000       +0.2 ps  0        0     34,137
+kit-eco (mend)         routed, SS   -61.9      -1.229      -11.1 ps 0        1     34,363
+kit-eco (mend, fast)   routed, SS   -5.2       -0.005      -1.4 ps  0        1     34,363
+kit-eco (mend, final)  routed, SS   -5.2       -0.005      -1.4 ps  0        1     34,363
+signoff (tenth)        routed, SS   +10.0      0.000       -1.4 ps  0        1     34,363
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except
@@ -68,7 +71,9 @@ speed-up; "third" is the repair round on the second form's extraction (commit 32
 route was stopped in iteration 15 with 947 violations after iteration 14, and which saved no
 database; "fourth" (commit 08b4cef, its cells kept out of the densest bins) was stopped with 2,980
 violations after iteration 5, and "fifth" (commit e432bf7, only the select nets split) with 1,936
-after iteration 7, neither with a database.
+after iteration 7, neither with a database. The "mend" rows are the ECO of the committed flow on
+the final database of the mended RTL's layout (commit a18dbbe): after its route, after the
+threshold speed-up ("fast") and after the recovery, which is the post-ECO database.
 
 The spread-tree rows are the rebuild from the tree stage with the added cells spread out of
 dense bins (commit 0b09895); "eco" is its routed repair, after which setup and slew missed on a

@@ -5,7 +5,9 @@ Runs: ``make kit_update`` and probes of the kit-update ECO on the final database
 design (runs/gated-route.rst, final stage of commit a59ecf0), in build/giske_tas2; then the ECO
 end to end on the final database of commit 7b0ab73 (below), its views and its sign-off
 (runs/signoff.rst, fourth run); then the second form of the ECO (commits 2f7ae04 and b0a95db,
-below) on the same database.
+below) on the same database; then trial forms that were stopped; then the ECO of the committed
+flow on the final database of the mended RTL's layout (commit a18dbbe, last section), from which
+the post-ECO database, the views and the kit-update sign-off now come.
 
 Derived kit
 -----------
@@ -229,9 +231,9 @@ a route of the nets that it changes.
 
 Against the first form: the route is clean (0 violations against 4), setup is worse (-42.7 ps
 against +7.9 ps after the speed-up), slew pins 62 against 27, hold at FF +1.7 ps against -0.7 ps.
-The post-ECO database, the views and the kit-update sign-off now come from this form, since the
-committed flow builds it; the first form's database is kept outside the repository for
-comparison only.
+The post-ECO database, the views and the kit-update sign-off came from this form until the
+ECO was run on the mended layout (last section); the first form's database is kept outside the
+repository for comparison only.
 
 Third form: a repair round on the first round's extraction (commit 326f363), stopped
 ------------------------------------------------------------------------------------
@@ -411,27 +413,116 @@ the same 17 bins, and its setup after the stage's repair was -42.7 ps against -3
 391.4 ps, skew 62.3 ps at SS on the estimate). Padding at that point moves the cells only within
 the space around them; the copies' places, and the leaf trees built on them, have to change.
 
+ECO on the mended layout (final database of commit a18dbbe)
+-----------------------------------------------------------
+
+``make kit_eco`` and then ``make views-commit`` on commit e844be4, whose flow is that of commit
+a18dbbe, on the final database of the mended RTL's layout (runs/mend-layout.rst), alone on the
+machine up to the end of the route. The stages are those that the README lists: the banned cells
+are swapped; the signal wires are taken off and every net is routed globally; slew, setup and
+hold are repaired on the updated capacitance, with the nets that keep their wires timed on the
+extraction and the changed nets on their global routes; every signal net is then routed from its
+guides (7_kit_eco_route). The threshold speed-up with its clock step (7_kit_eco_speed,
+flow/speed.tcl) and the threshold recovery (7_kit_eco) follow. The second route of the markers'
+nets (ECO_SECOND_ROUTE) was left out.
+
+Start, the final database timed on the derived rules in the stage: setup -35.5 ps at SS, hold
++18.7 ps at SS and -1.9 ps at FF, 68 pins over 320 ps of slew at SS (the ninth run read 12 on the
+kit's rules). 30 banned cells, all dummy loads on clock nets, were swapped: 21 CKINVDCx5p33_R for
+INVx6_R and 9 CKINVDCx6p67_R for INVx8_R; the netlist holds no adder. The wires were taken off
+131,045 signal nets, and the global route of every net took 523 s with no overflow.
+
+Repair (7_kit_eco_route): 454 buffers on 300 nets for 258 slew misses and 54 long wires, and 3
+cells resized; 63 clock gates swapped to SLVT for their enables; setup from 830 endpoints at
+-41.2 ps with 1,058 cells resized (1,008 threshold swaps, 50 up), 89 buffers and 14 pin swaps, to
++2.0 ps; 276 hold buffers, to +20.0 ps at FF. On the stage's timing after the repair, 13 pins
+stayed over the slew limit, the worst 669.7 ps at u_ingress/_10453_/A2. The stage's own count
+against the final database: 2,232 instances added, none removed, 1,100 resized, none of the old
+ones moved, 6,722 changed nets; the count of added instances is larger than the 819 buffers
+that the repairs report, and the difference was not traced. 11 changed nets have guides more
+than 40 um longer than their pins' span, the longest net42141 (134.4 um of pins, 175.6 um of
+guides).
+
+The router ended after 20 iterations in 8,851 s with 1 violation, peak memory 48.9 GB, with about
+10 GB in swap from the first iteration on (stage 11,306 s)::
+
+  iteration  violations      elapsed  memory (MB)
+  0               77573     00:28:11     44540.39
+  1               25900     00:31:56     41950.86
+  2               23168     00:26:32     39798.41
+  3                3391     00:15:12     39011.41
+  4                1411     00:04:48     38524.69
+  5                 713     00:03:21     38082.47
+  6                 401     00:02:53     38082.47
+  7                 326     00:02:03     38072.86
+  8                 178     00:01:52     38072.86
+  9                  86     00:02:38     38072.86
+  10                 42     00:05:35     38073.59
+  11                 31     00:02:21     38073.62
+  12                 14     00:02:17     38073.66
+  13                 14     00:02:06     38073.68
+  14                  1     00:03:26     38073.75
+  15                  1     00:00:00     38073.75
+  16                  1     00:00:10     38073.75
+  17                  1     00:00:07     38073.75
+  18                  1     00:00:00     38073.75
+  19                  1     00:00:09     38073.75
+  20                  1     02:16:03     38073.89
+
+(The last row's elapsed time is the router's total.) The marker is a metal spacing on M3 at
+(269.78, 136.79) um, between the net u_synthetic_book.read_data[3] and its own SRAM macro, at the
+macro's pin.
+
+Timed on the new wires, extracted with the derived rules: setup -61.9 ps at SS, hold +17.7 ps at
+SS and -11.1 ps at FF, 59 pins over 320 ps of slew at SS. The tree at SS: insertion 459.8 ps,
+skew 128.4 ps (the stage's own report; the ninth run's own clock_skew read 429.0 and 116.9 ps
+on the final database).
+
+Speed-up (7_kit_eco_speed): 707 cells to SLVT in two rounds (699 and 8), which took setup to
+-5.2 ps and the slew misses to 48. The data-side hold step found 13 endpoints below zero and no
+cell to raise. The clock step made 22 threshold steps in three rounds on 13 clock buffers: 10 on
+u_rebuild's stage clocks, one on a u_window capture clock and two on gate copies. The steps
+took the sum of the hold misses at FF from -53.3 ps to -1.8 ps and the worst to -1.4 ps, at
+u_rebuild/g_stage_five[5].slice_q[21]/SI, with setup unchanged; a fourth round found no step that
+kept its conditions.
+
+Recovery (7_kit_eco): 2,539 threshold swaps kept (765 SL to L, 899 SL to R, 875 L to R), 16 undone
+for slew; cell leakage at SS from 1.7340 to 1.6187 mW (6.6% less; 3.0230 to 2.9077 mW with the
+SRAMs); setup and hold unchanged at -5.2 ps and -1.4 ps, 48 slew pins.
+
+The 48 slew pins on the stage's timing: the B pins of the four AND2 cells at the top level that
+gate the outright SRAMs' chip enables (_37_ to _40_, up to 416.9 ps), all driven by net41722, a
+net that the repair made, whose guides run 141.4 um for 100.4 um of pins; 26 scan-enable pins of
+gate copies and of u_rebuild's stage-five flops; 12 in u_ingress beside its SRAM pins, as in the
+original build; 5 in u_window and one load-splitting buffer's input. The setup miss runs from
+the port upd_ready through its port buffer and an AO21x2 (105 ps into 19 fF) to the enable of the
+activity gate, whose check is taken at the gate's clock 56 ps after the port while the port's
+budget counts from the reference register at about 400 ps.
+
+Against the second form on the earlier layout, after the speed-up and recovery: setup -5.2 ps
+against -42.7 ps, slew pins 48 against 62, hold at FF -1.4 ps against +1.7 ps, one route marker
+against none.
+
+Sign-off (runs/signoff.rst, tenth run): setup +10.0 ps at SS, hold -1.4 ps at FF on the same 2
+scan inputs, 45 / 45 / 48 slew pins at SS / TT / FF (worst 416.9 ps), 24 clock pins over 60 ps
+at TT (worst 90.2 ps), the one M3 marker, LVS and DRC clean, IR 0.68% VDD and 0.59% VSS, power
+60.9 mW on the workload.
+
 Open
 ----
 
-- Post-ECO sign-off misses (runs/signoff.rst, fifth run): setup -42.7 ps at SS on 16 endpoints,
-  60 slew pins at SS (worst 849.9 ps; 856.9 ps at FF), 9 clock pins over 60 ps at TT (worst
-  108.3 ps); the skew and insertion of the tree (91.1 ps and 409.8 ps, own clock_skew) as in the
-  original build.
-- The repair's changed nets are timed on the placement estimate, and the routed wires of long
-  nets and of nets in the crowded spot beside the u_ingress SRAM pins come out 2 to 3 times the
-  estimate. The repair round on the extraction (third form) reaches +19.7 ps before its route,
-  but its route did not converge in the dense u_window box (x 82 to 99 um, y 59 to 74 um), which
-  was already the second form's last spot. Keeping the round's cells out of the densest bins
-  (fourth form) and leaving the scan-enable nets unsplit (fifth form) did not make it converge
-  either; room in the box has to come from the original build's tree stage, which stacks 81 gate
-  copies and 137 of their leaf buffers there and takes the box from 58% to 83% of cells (fifth
-  form), and each try
-  costs a route of about two to four hours on this machine, since a router started on a routed
-  database in a new session works over the whole die (runs/eco.rst).
-- The post-route timing and slew of the third to fifth forms are not known: their split nets
-  were never routed and extracted.
-- The speed-up's hold step found no failing hold endpoint on this database, so it has not been
-  seen to act.
-- Idle power on the post-ECO database: 13.8% at SS and 4.5% at TT of full load (own idle_power,
-  commit b0a95db), within the 15% limit.
+- Post-ECO misses (runs/signoff.rst, tenth run): hold -1.4 ps at FF on 2 scan inputs of
+  u_rebuild; 45 slew pins at SS and TT and 48 at FF (worst 416.9 ps, at the outright SRAMs'
+  chip-enable gates behind net41722, a net that the repair made, whose guides are 41% longer
+  than its pins' span); 24 clock pins over 60 ps at TT (worst 90.2 ps); the skew and insertion of the tree (115.9 ps and 436.8 ps, own
+  clock_skew).
+- The ECO's route left one M3 spacing marker at an SRAM pin of u_synthetic_book; the second route
+  of the markers' nets (ECO_SECOND_ROUTE) was not run on this database.
+- The stage's own timing read setup -5.2 ps at SS from upd_ready to the activity gate's enable,
+  and the sign-off +10.0 ps; the difference was not traced.
+- The stage counts 2,232 added instances against 819 buffers that its repairs report; the
+  difference was not traced.
+- The route ran with about 10 GB in swap on this machine (47 GB of memory), which made its first
+  three iterations about 50% slower than the second form's.
+- The repair round on the routed extraction (third to fifth forms) was never run to the end:
+  its route did not converge in the dense u_window box of the earlier layout.

@@ -1,6 +1,74 @@
 Sign-off of the routed design
 =============================
 
+Tenth run: the kit-update build on the layout of the mended RTL (files of commit 781eee0)
+-----------------------------------------------------------------------------------------
+
+``signoff run signoff/giske_tas_eco.toml -j 12 --record`` (signoff 1.6d) on the files of commit
+781eee0, on the post-ECO database and GDS that ``make kit_eco`` built from the ninth run's final
+database (runs/kit-update.rst, ECO on the mended layout), with the views that ``make
+views-commit`` had just rebuilt from it and the pending list of that commit, whose post-ECO rows
+carried the stage's own figures. The own checks of the post-ECO build and a run of continuous
+integration on a clean clone of 781eee0 (pinned to three cores) ran beside it. Its last line::
+
+  SIGNOFF FAIL giske_tas_eco (not signed off): 25 passed; failed: slack, constrained; open:
+  routing, clocks, electrical; not applicable: antenna, levels, faults, record
+
+lock, rebuilt (4 views), size, bench (latency 22 cycles), design, structure, coverage (100%
+lines, 99.35% branches), equiv, mutants (96.7% all, 95.0% control), frozen (7 items), gatesim,
+rtl, crossings, grid, macros, LVS, DRC, placement, parasitics, corners and power (60.9 mW on
+the workload) passed. exceptions, sdc and IR (0.68% VDD, 0.59% VSS) passed too.
+
+Slack: setup +10.0 ps at SS passed, where the stage's own timing had read -5.2 ps on the path from
+upd_ready to the activity gate's enable; the difference was not traced. Hold at FF missed by
+1.4 ps on 2 scan inputs, in the shift mode and in func, which times the same SI pins. The
+pending list had a row for setup at SS and one for hold in the shift mode only, so slack failed
+on a row under which nothing fails and on the func hold miss without a row. The rows now follow
+this run, and ``signoff run signoff/giske_tas_eco.toml --only slack -j 3`` on the corrected list
+ended SIGNOFF PARTIAL with slack open (the two hold
+rows), 34 of 36 items passed, in 2,115 s beside the rest of this run.
+
+Electrical, open under its rows: 45 slew pins at SS and TT and 48 at FF, worst 416.9 ps at FF at
+the B pins of the four AND2 cells that gate the outright SRAMs' chip enables, behind net41722,
+a net that the ECO's repair made.
+
+Clocks, open under its rows: 24 of 18,301 clock pins over 60 ps at TT, worst 90.2 ps at
+u_window/g_outright[10].occupancy[28].
+
+Constrained failed on the shift mode's scan-enable crossings, the item of the 'tool:' row that
+the original build's list carries (README, Tools): the list had no such row for the kit-update
+build. The row is now in the list.
+
+Against the fifth run (second form of the ECO on the earlier layout):
+
+=============== ======================================== ==========================================
+Check           Fifth run (second form, b0a95db)         Tenth run (781eee0)
+=============== ======================================== ==========================================
+setup, SS       -42.7 ps, 16 of 39,585 endpoints (func)  +10.0 ps
+hold, FF        met                                      -1.4 ps, 2 scan endpoints
+slew            60 / 58 / 60 pins at SS / TT / FF, worst 45 / 45 / 48 pins, worst 416.9 ps at FF
+                856.9 ps at FF
+clock slew, TT  9 pins over 60 ps, worst 108.3 ps        24 of 18,301 pins over, worst 90.2 ps
+routing         pass (4,211 s)                           1 M3 spacing marker at an SRAM pin (7,361 s)
+LVS             no short                                 no short
+IR, VDD / VSS   0.53% / 0.57%                            0.68% / 0.59%
+=============== ======================================== ==========================================
+
+Routing, open under its row: the one M3 spacing marker that the ECO's route left, between
+u_synthetic_book.read_data[3] and its SRAM macro at (269.79, 136.79) um; the check ended 7,361 s
+into the run.
+
+It wrote 20 figures under giske_tas_eco to runs/signoff.csv; among them cell_area_um2 (18,623),
+hold_slack_ns (-0.001366), power_mw (60.883), setup_slack_ns (0.010007) and wire_length_um
+(1,473,200) changed.
+
+Own checks on the post-ECO database (``make own-checks`` with the kit-update list, on the files of
+commit 781eee0): scan_shift (16 of 16 chains), reset_x, utilization (45.64% of the core outside
+the macros), vt_share (3.12% SLVT), idle_power (13.8% at SS, 4.8% at TT), scan_enable (19,056
+loads, the last 3,406.8 ps after the port, worst slack +2,391.7 ps), banned_cells (none of the
+120 banned masters), frozen_layout (10 macros and 129,042 supply shapes unchanged) and views (18
+checks) passed; clock_skew failed (115.9 ps skew, 436.8 ps insertion, over 18,224 sinks).
+
 Ninth run: the original build on the layout of the mended RTL (commit a18dbbe)
 -------------------------------------------------------------------------------
 

@@ -29,48 +29,52 @@ the paths and slew drivers that the routed repair leaves failing, with a thresho
 cells for scan hold misses that have no data cell to slow. The original build's figures come
 from `signoff run signoff/giske_tas.toml -j 12 --record` on commit a18dbbe, on that layout's
 final database (runs/signoff.rst, ninth run), and its own checks from `make own-checks` on the
-same database. The kit-update ECO has not been run on this database, so the post-ECO column and
-the committed views are those of an earlier layout, from the RTL before the changes. The
-post-ECO figures come from
-`signoff run signoff/giske_tas_eco.toml -j 7` on commit b0a95db, on the post-ECO database of the
-second form of the ECO (commits 2f7ae04 and b0a95db, runs/kit-update.rst; runs/signoff.rst, fifth
-run), repeated with the same figures by `signoff run signoff/giske_tas_eco.toml -j 14 --record`
-on commit de696b2 (sixth run, SIGNOFF OPEN, every miss under its pending row), and its own checks
-from `make own-checks` on commit b0a95db. That ECO was built on the final database of the
-gated-route build (commit 7b0ab73), not on the one of the original column, and has not been run
-on the new one yet. A row that names another run says so.
+same database. The post-ECO figures come from `signoff run signoff/giske_tas_eco.toml -j 12
+--record` on the files of commit 781eee0 (runs/signoff.rst, tenth run), on the post-ECO database
+that `make kit_eco` built from that final database with the flow of a18dbbe (runs/kit-update.rst,
+ECO on the mended layout), and its own checks from `make own-checks` on the same database. A row
+that names another run says so.
 
-| Target | Limit | Original build (a18dbbe) | Post-ECO build (b0a95db) |
+| Target | Limit | Original build (a18dbbe) | Post-ECO build (781eee0) |
 |---|---|---|---|
-| Delta throughput, rebuild, latency | 2, 96, 22 cycles | interval 2, rebuild 72, latency 22 cycles (an estimate whose only change is in the fourth task it marks); first delta after idle woken in 2 (sign-off bench, ninth run) | passed on the RTL before the changes |
-| Line and branch coverage | 90% | 100% lines, 99.4% branches (sign-off coverage, ninth run) | passed on the RTL before the changes |
-| Mutants caught | 85% all, 70% control | 96.7% all, 95.0% control, two survivors (below; sign-off mutants, ninth run) | passed on the RTL before the changes |
-| Size | about 50,000 instances, ceiling 150,000 | 106,902 synthesized cells, 52.46% of the core with the macros (ORFS synthesis and floorplan of 1ff765e) | passed on the RTL before the changes |
+| Delta throughput, rebuild, latency | 2, 96, 22 cycles | interval 2, rebuild 72, latency 22 cycles (an estimate whose only change is in the fourth task it marks); first delta after idle woken in 2 (sign-off bench, ninth run) | passed: interval 2, rebuild 72, latency 22 cycles (sign-off bench, tenth run) |
+| Line and branch coverage | 90% | 100% lines, 99.4% branches (sign-off coverage, ninth run) | 100% lines, 99.35% branches (tenth run) |
+| Mutants caught | 85% all, 70% control | 96.7% all, 95.0% control, two survivors (below; sign-off mutants, ninth run) | 96.7% all, 95.0% control (tenth run) |
+| Size | about 50,000 instances, ceiling 150,000 | 106,902 synthesized cells, 52.46% of the core with the macros (ORFS synthesis and floorplan of 1ff765e) | passed, the same synthesized netlist (tenth run) |
 | Outline | die 57,831 to 57,832 um2 | 313.146 x 184.680 um, 57,831.8 um2 (floorplan stage, 8c8857a) | kept (sign-off frozen) |
-| clk 900 MHz, HCLK 250 MHz | slack >= 0 | setup +10.1 ps at SS; hold +0.2 ps at FF; met | setup -42.7 ps at SS on 16 of 39,585 endpoints; hold met; not met |
-| Slew | 320 ps | 12 pins over at SS, 10 at TT and FF, worst 387.6 ps at SS, all in u_ingress; not met | 60 pins over at SS, 58 at TT, 60 at FF, worst 856.9 ps; not met |
-| Clock-pin slew | 60 ps at TT | 22 of 18,301 pins over, worst 82.2 ps; not met | 9 of 18,217 pins over, worst 108.3 ps; not met |
-| Skew, insertion delay | 80 ps, 350 ps at SS | 116.9 ps and 429.0 ps over 18,224 sinks (own clock_skew); not met | 91.1 ps and 409.8 ps; not met |
-| SLVT share | 25% of cells | 3.11% (own vt_share) | 4.07% |
-| Idle power | 15% of full load | 13.8% at SS, 4.8% at TT (own idle_power); met | 13.8% at SS, 4.5% at TT; met |
-| Static IR drop | 2.5% per rail | 0.66% VDD, 0.57% VSS; met | 0.53% VDD, 0.57% VSS; met |
+| clk 900 MHz, HCLK 250 MHz | slack >= 0 | setup +10.1 ps at SS; hold +0.2 ps at FF; met | setup +10.0 ps at SS; hold -1.4 ps at FF on 2 scan inputs; not met |
+| Slew | 320 ps | 12 pins over at SS, 10 at TT and FF, worst 387.6 ps at SS, all in u_ingress; not met | 45 pins over at SS and TT, 48 at FF, worst 416.9 ps at FF; not met |
+| Clock-pin slew | 60 ps at TT | 22 of 18,301 pins over, worst 82.2 ps; not met | 24 of 18,301 pins over, worst 90.2 ps; not met |
+| Skew, insertion delay | 80 ps, 350 ps at SS | 116.9 ps and 429.0 ps over 18,224 sinks (own clock_skew); not met | 115.9 ps and 436.8 ps over 18,224 sinks (own clock_skew); not met |
+| SLVT share | 25% of cells | 3.11% (own vt_share) | 3.12% (own vt_share) |
+| Idle power | 15% of full load | 13.8% at SS, 4.8% at TT (own idle_power); met | 13.8% at SS, 4.8% at TT (own idle_power); met |
+| Static IR drop | 2.5% per rail | 0.66% VDD, 0.57% VSS; met | 0.68% VDD, 0.59% VSS; met |
 | DRC | no marker | clean on the judged rules | clean on the judged rules |
-| LVS, routing | no open or short | LVS: no short; routing: no marker, open or short; met | LVS: no short; routing check clean; met |
-| scan_en switching | 4,000 ps on both clocks at the shift rate | timed in the shift mode: 19,056 loads, the last 3,366.6 ps after the port, worst slack +2,407.0 ps (own scan_enable on the final database's extracted wires); the sign-off's crossing item is a 'tool:' row | not timed |
-| Kit update | no banned cell, layout frozen | 30 banned dummy loads (21 CKINVDCx5p33 and 9 CKINVDCx6p67, all RVT; own banned_cells on the final database); the ECO that swaps them has not been run on this database | none left; 10 macros and 129,042 supply shapes unchanged; views match the netlist and the block's timing |
+| LVS, routing | no open or short | LVS: no short; routing: no marker, open or short; met | LVS: no short; routing: 1 M3 spacing marker at an SRAM pin, no open or short; not met |
+| scan_en switching | 4,000 ps on both clocks at the shift rate | timed in the shift mode: 19,056 loads, the last 3,366.6 ps after the port, worst slack +2,407.0 ps (own scan_enable on the final database's extracted wires); the sign-off's crossing item is a 'tool:' row | timed in the shift mode: 19,056 loads, the last 3,406.8 ps after the port, worst slack +2,391.7 ps (own scan_enable); the crossing item is a 'tool:' row |
+| Kit update | no banned cell, layout frozen | 30 banned dummy loads (21 CKINVDCx5p33 and 9 CKINVDCx6p67, all RVT; own banned_cells on the final database), which the kit-update ECO swaps | none left (own banned_cells); 10 macros and 129,042 supply shapes unchanged (own frozen_layout, sign-off frozen); views match the netlist and the block's timing (own views, sign-off rebuilt) |
 
-Changed instances in the post-ECO build's kit-update ECO, counted by the stage against the
-gated-route build's final database: 367 added (35 slew, 38 setup and 294 hold buffers), none removed, 490 resized (the
-48 banned cells, the setup repair's 420 and the stage's 33 clock-gate swaps, a few cells counted
-in two of these), none of the old cells moved; then 628 cells swapped to SLVT by the speed-up.
-Every signal net was routed again.
+Changed instances in the post-ECO build's kit-update ECO, from the stage's repair reports against
+the original build's final database: the 30 banned cells swapped for like inverters; 454 slew and
+long-wire buffers, 89 setup buffers and 276 hold buffers; 1,058 cells resized by the setup repair
+(1,008 threshold swaps) and 63 clock gates swapped to SLVT; none of the old cells moved. The
+stage's own count reads 2,232 instances added, none removed and 1,100 resized; the difference
+from the 819 buffers reported was not traced. Every signal net was routed again. Then 707 cells
+went to SLVT and 13 clock buffers took 22 threshold steps in the speed-up, and the recovery kept
+2,539 threshold swaps down.
 
 The block is not signed off, and release 1.0 is not tagged. The original build's sign-off ends
 in SIGNOFF OPEN (ninth run: 25 passed; open: clocks, electrical, constrained), with every miss
 under its row in signoff/pending: 10 to 12 pins in u_ingress up to 67.6 ps over the slew limit,
 one of them put over by the threshold recovery; 22 clock pins up to 22.2 ps over 60 ps at TT; the
 'tool:' row of the shift mode's scan-enable crossings; and, in the own checks, the tree's skew
-and insertion.
+and insertion.The post-ECO build's sign-off (tenth run) ended in SIGNOFF FAIL
+(25 passed; failed: slack, constrained; open: routing, clocks, electrical): it failed on two rows
+that the pending list lacked or held wrongly (hold at FF in func, where setup had the row; the
+'tool:' crossing row of the kit-update build), which the list now has; a slack-only run on the
+corrected list ended open. Its misses: hold -1.4 ps at FF on 2 scan inputs, 45 to 48 slew pins,
+24 clock pins up to 90.2 ps at TT, one route marker, and, in the own checks, the skew and
+insertion.
 
 This build comes from three changes made after the gated-route build. The tree stage spreads
 the cells that it adds out of 8 um bins over 70% of their room (flow/density.tcl,
@@ -96,14 +100,15 @@ database.
 
 Where the three-attempt rule stands: the tree's skew and insertion missed on three recorded
 trunk variants and on the routed designs built from them (runs/activity-gate-tree.rst,
-runs/gated-route.rst, runs/routed-repair.rst). The kit-update ECO's repair has been tried in five
-forms (new nets timed on their pins alone, on the placement estimate, and a second round on the
-routed extraction in three variants, each stopped in its route), and none met setup, slew and a
-clean route together; its stages now take the routed repair's new global route, estimate and
-margins. On the previous final database they ran through their repair and fill and were stopped
-before their detailed route; they have not been run to the end with them.
+runs/gated-route.rst, runs/routed-repair.rst). The kit-update ECO's repair has been tried in six
+forms: new nets timed on their pins alone, on the placement estimate, a second round on the
+routed extraction in three variants (each stopped in its route), and, on the current layout's
+final database, the committed stages, which take the routed repair's global route of every net
+with the changed nets timed on it (runs/kit-update.rst, ECO on the mended layout). None met
+setup, slew and a clean route together: the sixth left setup -5.2 ps at SS, hold -1.4 ps at FF,
+48 slew pins and one route marker on the stage's own timing.
 
-Hand-off views of the post-ECO database (of the earlier layout, as above) are written by `make views` (GDS, netlist, LEF abstract,
+Hand-off views of the post-ECO database are written by `make views` (GDS, netlist, LEF abstract,
 Liberty at SS, TT and FF, SPEF, stand-alone SDC); the abstract and the three models are
 committed under views/ and compared by the kit-update sign-off. doc/integration.rst gives the
 clock latencies, port budgets, resets, scan and supply rules that the top needs.
@@ -152,7 +157,7 @@ flow from synthesis through detailed placement with its floorplan and scan check
 enable check in the shift mode, and then
 `signoff run --early` on the placed database. `.ci/run` calls it. In this run global placement is
 not timing-driven (GPL_TIMING_DRIVEN=0), which saves about 35 minutes and leaves the checks of
-constraints, macros, supplies, floorplan and scan unchanged. A clean clone of commit a18dbbe, run by `.ci/run` with an empty HOME, passed in 24 min 9 s on 15 cores, beside the sign-off of the layout.
+constraints, macros, supplies, floorplan and scan unchanged. A clean clone of commit 781eee0, run by `.ci/run` with an empty HOME on three of the 15 cores, beside the sign-off of the kit-update build, passed in 29 min 59 s.
 
 | Command | What it does |
 |---|---|
