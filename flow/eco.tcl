@@ -63,6 +63,8 @@ puts "Repair changed or added [expr {[llength [dict get $changes added]] + [llen
 
 # Route the changed nets globally, then every signal net in detail from its guides
 global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
+puts "Slew after the incremental global route: changed nets on their global route, the others extracted"
+report_check_types -max_slew -violators
 report_far_guides [dict keys $rerouted] 40
 reroute_from_guides 5_3
 global_connect

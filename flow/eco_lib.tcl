@@ -74,6 +74,33 @@ proc bar_banned_cells {banned} {
   }
 }
 
+# Run a script with the repair's wire model on the resistance of the lower signal layers
+# The repair sizes and buffers a net on its own per-um wire model (set_wire_rc), whose resistance
+# is the mean of M2 to M7 in the platform's values. On the mended RTL's layout the repair left
+# buffers at u_calendar_bank[0]'s read pins that drive 72 to 132 um of pins' box to u_ingress
+# over jogs on M2 and M3: they read 347 to 372 ps of slew extracted and 330 to 415 ps on the
+# global-route estimate, which prices each layer (runs/tree-repair.rst), and net32727 extracted at
+# about 59 ohm per um of its box against the model's 24 ohm per um. So the repair's model takes
+# 1.7 times the resistance, the mean of M2 and M3 over the mean of M2 to M7: a net that it builds
+# is priced as if it ran on the lower layers. Capacitance, the clock's values and the timer's
+# estimates of routed nets stay as they are.
+set repair_resistance_scale 1.7
+proc with_repair_wire_resistance {script} {
+  global repair_resistance_scale
+  set corner [sta::cmd_scene]
+  set metre_per_um [sta::distance_ui_sta 1.0]
+  set resistance [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $corner] * $metre_per_um}]]
+  set capacitance [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $corner] * $metre_per_um}]]
+  if {$resistance <= 0 || $capacitance <= 0} {
+    error "No signal wire values to scale: $resistance kohm/um, $capacitance fF/um"
+  }
+  set_wire_rc -signal -resistance [expr {$resistance * $repair_resistance_scale}] -capacitance $capacitance
+  puts [format "Repair wire model: %.4f kohm/um and %.4f fF/um" [expr {$resistance * $repair_resistance_scale}] $capacitance]
+  catch {uplevel 1 $script} message options
+  set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+  return -options $options $message
+}
+
 # Repair slew, capacitance, setup and hold
 # Case analysis holds scan_en, and the repair passes over a constant net, so the enable is freed
 # while its buffers go in: its slew at the clock gates' SE pins is judged in every mode. Setup is
@@ -104,7 +131,9 @@ proc repair_on_wires {{banned {}}} {
   bar_cells
   bar_banned_cells $banned
   free_scan_enable
-  repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 150
+  with_repair_wire_resistance {
+    repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 150
+  }
   hold_scan_enable
 
   # Swap late clock gates to SLVT

@@ -23,9 +23,15 @@ a buffer that the repair put at a read pin of u_calendar_bank[0]'s SRAM and that
              extraction: 7,562 ohm, 47.5 fF     far load u_ingress/_10437_/A2 at 366.4 ps
 
 That is about 59 ohm per um of the pins' box, the resistance of the thinnest layers in the
-platform's values (46 ohm per um on M2, 36 on M3, 12 to 20 on M4 to M7). The repair timed these
-nets on their global route and left them within its 20% slew margin; what that estimate read for
-them was not recorded. The other two pins sit behind weak drivers on 55 and 70 um nets: an OR4x1 that the
+platform's values (46 ohm per um on M2, 36 on M3, 12 to 20 on M4 to M7); the net's route in
+the final database jogs on M2 and M3 for much of its length. flow/slew_estimate.tcl, run on that
+layout's routed repair (its 5_3 database with the global routes it keeps, and its SPEF), times the
+loads of SRAM-fed nets at SS on the global-route estimate, which prices each layer, and on the
+extraction. It read the twelve slowest loads, on these nets, at 329.9 to 414.9 ps against 347.2
+to 371.6 ps extracted, and 1.011 times the extracted slew on the mean over the 1,544 loads of
+nets whose box exceeds 50 um. So the estimate prices these wires as they route; the repair built
+the nets on its own per-um wire model, whose resistance is the mean of M2 to M7, 24.4 ohm per
+um. The other two pins sit behind weak drivers on 55 and 70 um nets: an OR4x1 that the
 threshold recovery's guard did not trace (a swap two or more cells ahead of it), and a BUFx2.
 
 Clock-pin slew. All 22 pins are flops of u_window on leaf nets that one leaf buffer drives over
@@ -54,6 +60,11 @@ Changes tried
 
 - The wire-length repair buffered nets over 100 um instead of 150 um, on the reasoning that slew
   on a wire goes with the square of its length.
+- The slew repair builds its nets on a wire model of 1.7 times the resistance, the mean of M2
+  and M3 over the mean of M2 to M7 (41.5 instead of 24.4 ohm per um), so that a net it buffers
+  beside the SRAMs is priced as the lower layers that it routes on (flow/eco_lib.tcl). The
+  capacitance and the timer's estimates of routed nets are unchanged. After the incremental
+  global route the stage lists the slew violations on the changed nets' global routes.
 - The threshold recovery's slew guard undoes swaps up to four cells back from a pin that it took
   over the limit, instead of two (flow/vt_recover.tcl). Not run yet.
 - Before its global route, the routed repair splits every leaf net whose flops span over 45 um:
