@@ -57,15 +57,30 @@ repair_on_wires
 
 # Legalize the new and changed cells
 place_changed_cells [lindex $before 0]
-set changes [snapshot_changes $before]
-set rerouted [dict get $changes nets]
-puts "Repair changed or added [expr {[llength [dict get $changes added]] + [llength [dict get $changes resized]] + [llength [dict get $changes moved]]}] cells and removed [llength [dict get $changes removed]]"
 
-# Route the changed nets globally, then every signal net in detail from its guides
+# Route the changed nets globally
 global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
 puts "Slew after the incremental global route: changed nets on their global route, the others extracted"
 report_check_types -max_slew -violators
-report_far_guides [dict keys $rerouted] 40
+
+# Buffer halfway the nets still over their slew limit on their global routes, in up to two rounds
+foreach round {1 2} {
+  global_route -start_incremental
+  set buffered [buffer_slow_nets BUFx12f_ASAP7_75t_R slew_half]
+  if {$buffered} {
+    place_changed_cells [lindex $before 0]
+  }
+  global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
+  if {!$buffered} break
+  puts "Slew after round $round of halfway buffers"
+  report_check_types -max_slew -violators
+}
+set changes [snapshot_changes $before]
+puts "Repair changed or added [expr {[llength [dict get $changes added]] + [llength [dict get $changes resized]] + [llength [dict get $changes moved]]}] cells and removed [llength [dict get $changes removed]]"
+report_slacks "After repair, on the extraction and the changed nets' global routes"
+
+# Route every signal net in detail from its guides
+report_far_guides [dict keys [dict get $changes nets]] 40
 reroute_from_guides 5_3
 global_connect
 check_supplies

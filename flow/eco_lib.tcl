@@ -154,6 +154,88 @@ proc repair_on_wires {{banned {}}} {
   repair_timing -hold -hold_margin 20
 }
 
+# Return the pins over their slew limit, with their slew in ps, as the timer's violator report
+# lists them
+proc slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  set pins [dict create]
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+      dict set pins $pin $slew
+    }
+  }
+  if {[dict size $pins] != [sta::max_slew_violation_count]} {
+    error "The slew report lists [dict size $pins] pins, the timer counts [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+
+# Buffer the nets that the repair left over their slew limit on their global routes
+# The repair builds a net on its per-um wire model, and beside the SRAMs the routes run longer
+# than their pins' box and jog on M2 and M3: with the model's resistance raised 1.7 times, the
+# mended RTL's layout still had 12 loads in u_ingress at 320 to 527 ps on the global-route
+# estimate after the repair. On the earlier routed repair of that layout the global-route
+# estimate read the twelve slowest loads of SRAM-fed nets 6% under to 14% over their extraction,
+# and 1.011 times it on the mean over long nets (flow/slew_estimate.tcl, runs/tree-repair.rst),
+# so it stands for the routed slew here. Each signal net with a load over its limit gets a
+# buffer halfway from its driver to the centre of those loads, and the buffer takes every load
+# nearer that centre than the driver, so the driver and the buffer each drive about half of the
+# run. Returns the number of nets.
+proc buffer_slow_nets {cell prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "No cell $cell"
+  }
+  set slow [dict create]
+  dict for {pin slew} [slew_violators] {
+    set term [sta::sta_to_db_pin [get_pins $pin]]
+    if {$term eq "NULL" || $term eq ""} continue
+    set net [$term getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+    dict lappend slow [$net getName] [list $slew {*}[term_centre $term]]
+  }
+  set index 0
+  dict for {name over} $slow {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    lassign [term_centre $driver] driver_x driver_y
+    set x [expr {int([mean [lmap load $over {lindex $load 1}]])}]
+    set y [expr {int([mean [lmap load $over {lindex $load 2}]])}]
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads [list $term {*}[term_centre $term]]
+      }
+    }
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer_name ${prefix}_$index
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    odb::dbNet_create $block ${buffer_name}_net
+    connect_pin ${buffer_name}_net [get_pins $buffer_name/Y]
+    connect_pin [get_nets -of_objects [get_pins [term_name $driver]]] [get_pins $buffer_name/A]
+    set moved 0
+    foreach load $loads {
+      lassign $load term load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) < abs($load_x - $driver_x) + abs($load_y - $driver_y)} {
+        move_pin $term ${buffer_name}_net
+        incr moved
+      }
+    }
+    $buffer setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "  %s: %d loads over the limit, up to %.1f ps; %s halfway, with %d of %d loads" $name [llength $over] \
+        [tcl::mathfunc::max {*}[lmap load $over {lindex $load 0}]] $buffer_name $moved [llength $loads]]
+    incr index
+  }
+  puts "Buffered [dict size $slow] nets over their slew limit"
+  return [dict size $slow]
+}
+
 # Legalize the new and changed cells
 # The others are locked, so that they keep their place and their wires. A buffer that the
 # wire-length repair puts on a net over an SRAM can lie more than the legalizer's default reach

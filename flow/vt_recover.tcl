@@ -176,24 +176,6 @@ proc undo_worse_paths {original setup_margin hold_margin setup_ends hold_ends} {
   return $total
 }
 
-# Return the pins over their slew limit, with their slew in ps, as the timer's violator report
-# lists them
-proc slew_violators {} {
-  utl::redirectStringBegin
-  report_check_types -max_slew -violators
-  set text [utl::redirectStringEnd]
-  set pins [dict create]
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
-      dict set pins $pin $slew
-    }
-  }
-  if {[dict size $pins] != [sta::max_slew_violation_count]} {
-    error "The slew report lists [dict size $pins] pins, the timer counts [sta::max_slew_violation_count]"
-  }
-  return $pins
-}
-
 # Undo swaps near pins that the recovery took over their slew limit, or further over it
 # A raised threshold slows its cell's output edge, and the edge that its loads see. For each pin
 # over its limit that was not before, or whose slew grew by more than 0.1 ps, the swapped cell

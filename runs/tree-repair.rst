@@ -65,6 +65,12 @@ Changes tried
   beside the SRAMs is priced as the lower layers that it routes on (flow/eco_lib.tcl). The
   capacitance and the timer's estimates of routed nets are unchanged. After the incremental
   global route the stage lists the slew violations on the changed nets' global routes.
+- With that model alone, a start on commit 5a3b427 (stopped in its detailed route) still listed
+  12 loads in u_ingress at 320.2 to 527.4 ps on the changed nets' global routes. So after the
+  incremental global route, each signal net with a load over its limit on its global route gets
+  a BUFx12f halfway from its driver to the centre of those loads, taking the loads nearer that
+  centre, in up to two rounds, each legalized and routed globally again (flow/eco_lib.tcl,
+  buffer_slow_nets).
 - The threshold recovery's slew guard undoes swaps up to four cells back from a pin that it took
   over the limit, instead of two (flow/vt_recover.tcl). Not run yet.
 - Before its global route, the routed repair splits every leaf net whose flops span over 45 um:

@@ -180,7 +180,7 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean clone of co
 | `make cts` | Clock tree (activity gate at the core centre, designed trunk, leaf trees, balancing, added cells spread out of dense bins), setup repair with propagated clocks, hold repair at FF |
 | `make groute` | Global routing with the clock on M4 to M7, repair of slew, setup and hold on the routed wires, antenna repair |
 | `make route` | Detailed routing on M2 to M7, with M1 for pin access |
-| `make eco` | Repair on the routed database's extracted wires: leaf nets of the tree whose flops span over 45 um split in two, leaf gates over 25 ps later than the mean moved ahead of their delay buffers, a buffer halfway from the activity gate to each trunk branch (flow/clock_repair.tcl), then ports, slew at a 20% margin, with the repair's wire model at 1.7 times the mean resistance of M2 to M7, and wires over 150 um, setup, and hold at 20 ps with its changed nets on their Steiner trees, with the signal wires taken off, every net routed globally and the changed nets timed on their global routes; incremental global routing of the changed nets and a detailed route of every signal net from its guides (5_3_eco_route); a threshold speed-up of failing setup paths and slew drivers, a threshold step up on failing hold paths and threshold steps on clock cells that trim the spread of clk, with no wire changed (5_4_speed, flow/speed.tcl); then leakage recovery by threshold swaps on paths with slack (5_4_recover, flow/recover.tcl) |
+| `make eco` | Repair on the routed database's extracted wires: leaf nets of the tree whose flops span over 45 um split in two, leaf gates over 25 ps later than the mean moved ahead of their delay buffers, a buffer halfway from the activity gate to each trunk branch (flow/clock_repair.tcl), then ports, slew at a 20% margin, with the repair's wire model at 1.7 times the mean resistance of M2 to M7, and wires over 150 um, then up to two rounds of a buffer halfway along each net still over its slew limit on its global route, setup, and hold at 20 ps with its changed nets on their Steiner trees, with the signal wires taken off, every net routed globally and the changed nets timed on their global routes; incremental global routing of the changed nets and a detailed route of every signal net from its guides (5_3_eco_route); a threshold speed-up of failing setup paths and slew drivers, a threshold step up on failing hold paths and threshold steps on clock cells that trim the spread of clk, with no wire changed (5_4_speed, flow/speed.tcl); then leakage recovery by threshold swaps on paths with slack (5_4_recover, flow/recover.tcl) |
 | `make correlation` | Wire capacitance of sample nets on the global-route estimate against extraction of the routed database |
 | `make final` | Fill, final checks, final database, DEF and netlist |
 | `make gds` | GDS streamed by KLayout |
