@@ -386,8 +386,22 @@ if {$detail_route} {
 
 # Legalize, and route the changed nets globally again
 place_changed_cells [lindex $before 0]
-set changes [snapshot_changes $before]
 global_route -end_incremental -congestion_report_file $build/reports/7_kit_eco_congestion.rpt
+
+# Buffer halfway the nets still over their slew limit on their global routes, as the routed
+# repair does (flow/eco.tcl), in up to two rounds
+set round 0
+while {$detail_route && $round < 2} {
+  incr round
+  global_route -start_incremental
+  set buffered [buffer_slow_nets BUFx12f_ASAP7_75t_R kit_slew_half]
+  if {$buffered} {
+    place_changed_cells [lindex $before 0]
+  }
+  global_route -end_incremental -congestion_report_file $build/reports/7_kit_eco_congestion.rpt
+  if {!$buffered} break
+}
+set changes [snapshot_changes $before]
 report_far_guides [dict keys [dict get $changes nets]] 40
 
 # Fill the rows again

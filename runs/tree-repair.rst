@@ -70,7 +70,11 @@ Changes tried
   incremental global route, each signal net with a load over its limit on its global route gets
   a BUFx12f halfway from its driver to the centre of those loads, taking the loads nearer that
   centre, in up to two rounds, each legalized and routed globally again (flow/eco_lib.tcl,
-  buffer_slow_nets).
+  buffer_slow_nets). Tried first on a copy of the earlier layout's routed repair (its database,
+  every net routed globally again and its SPEF read over the estimate): it buffered 10 nets in
+  one round and left no pin over the limit on the changed nets' global routes, with setup at
+  -17.8 ps at SS and hold at -6.5 ps at FF, the figures that that stage had reported on its
+  extraction.
 - The threshold recovery's slew guard undoes swaps up to four cells back from a pin that it took
   over the limit, instead of two (flow/vt_recover.tcl). Not run yet.
 - Before its global route, the routed repair splits every leaf net whose flops span over 45 um:

@@ -185,7 +185,7 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean clone of co
 | `make final` | Fill, final checks, final database, DEF and netlist |
 | `make gds` | GDS streamed by KLayout |
 | `make kit_update` | Banned cells, layer RC and OpenRCX rules of the kit update, derived from the installed kit into build/giske_tas/kit_update |
-| `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, the leaf-net split and delay-buffer move of the routed repair, every net routed globally on the database without its signal wires, repairs on the updated wire capacitance with the changed nets on their global routes, every signal net routed again from its guides (7_kit_eco_route; ECO_SECOND_ROUTE=1 adds a second route of any violations' nets), threshold speed-up of failing paths and slew drivers, a threshold step up on failing hold paths and the trim of clk (7_kit_eco_speed), then leakage recovery (7_kit_eco) |
+| `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, the leaf-net split and delay-buffer move of the routed repair, every net routed globally on the database without its signal wires, repairs on the updated wire capacitance with the changed nets on their global routes, up to two rounds of a buffer halfway along each net still over its slew limit, every signal net routed again from its guides (7_kit_eco_route; ECO_SECOND_ROUTE=1 adds a second route of any violations' nets), threshold speed-up of failing paths and slew drivers, a threshold step up on failing hold paths and the trim of clk (7_kit_eco_speed), then leakage recovery (7_kit_eco) |
 | `make kit_fix` | Trial stages beside the post-ECO chain: a repair round on the sped-up ECO database's extraction that first splits the nets over the slew limit on their routed wires, with its own route (7_kit_fix_route), then a threshold speed-up (7_kit_fix_speed); its three runs, at commits 326f363, 08b4cef and e432bf7, were stopped in the route (runs/kit-update.rst, third to fifth forms); neither `make signoff` nor CI runs it |
 | `make kit_gds` | GDS of the post-ECO database |
 | `make views` | Hand-off views of the post-ECO database in build/giske_tas/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC |
