@@ -246,7 +246,9 @@ puts "Hold step raised the threshold of [dict size $slowed] cells"
 # side, nearest to the flops first. A step stays only if the sum of the hold misses at both
 # corners shrinks, no hold endpoint misses that did not, setup at the slow corner keeps the
 # lower of the margin and its value before the step, and no pin that the cell drives gets over
-# 55 ps of slew (the tree's target under the 60 ps limit at TT) beyond what it had.
+# 55 ps of slew (the tree's target under the 60 ps limit at TT) beyond what it had. A round
+# steps at most one cell for each miss, and the rounds stop when none steps or after 15: the
+# layout with the tree repairs still had 16 misses at FF after five rounds, down from 94.
 set faster_step {R L L SL}
 set clock_slower_step {SL L L R}
 # Clock cells from the clock pin of a pin's flop back to the clock port, the flop's nearest
@@ -357,7 +359,7 @@ proc try_clock_step {name step} {
   return 1
 }
 set clock_stepped [dict create]
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 15} {incr round} {
   set stepped 0
   lassign [hold_misses] sum ends
   dict for {key value} $ends {
