@@ -57,6 +57,8 @@ signoff (tenth)        routed, SS   +10.0      0.000       -1.4 ps  0        1  
 tree-repair            stopped      -          -           -        -        -     -
 tree-repair (second)   routed, SS   -61.1      -1.332      -39.1 ps 0        0     34,784
 tree-repair (speed-up) stopped      -          -           -        -        -     -
+tree-repair (third)    routed, SS   -9.4       -0.029      -22.4 ps 0        1     34,186
+tree-repair (final)    routed, SS   +10.0      0.000       -15.6 ps 0        1     34,186
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except
@@ -98,6 +100,9 @@ the flow of 4159afe (runs/mend-layout.rst).
 The tree-repair rows are the routed repair of that layout's detailed route with the leaf-net
 split, the gate move and wires over 100 um buffered (runs/tree-repair.rst): the first start
 stopped in legalization, the second ran through, and its threshold speed-up stopped on a fault
-of the timer, so it has no final database.
+of the timer, so it has no final database. The third adds the trunk buffers, the repair's wire
+model at 1.7 times the resistance and halfway buffers on nets over the slew limit (commit
+3bbae0a); its final row is after the speed-up and recovery of commit f5770c7, hold at FF on the
+recovery's reading of the database.
 
 Each run has a record beside this table.

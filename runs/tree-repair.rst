@@ -1,11 +1,12 @@
 Tree and long-net repairs on the routed database
 ================================================
 
-Run: ``make eco`` in build/giske_tas on commit 7aff06a, from the detailed route of the mended
-RTL's layout (runs/mend-layout.rst), every stage up to 5_2_detail_route kept by its hash. The
-routed repair (5_3) ran with the changes below and came out worse than before; the threshold
-speed-up that follows stopped on a fault of the timer. No final database was written, so
-build/giske_tas/6_final.odb is still the one of the ninth sign-off.
+Two runs from the detailed route of the mended RTL's layout (runs/mend-layout.rst), every stage
+up to 5_2_detail_route kept by its hash. The first, ``make eco`` on commit 7aff06a, came out
+worse than before in its routed repair (5_3), and its threshold speed-up stopped on a fault of
+the timer; it wrote no final database. The second, ``make gds`` on commits 3bbae0a (routed
+repair) and f5770c7 (speed-up onward), with the trunk buffers and two slew mends, wrote a final
+database that replaced the ninth sign-off's in build/giske_tas; it has not been signed off.
 
 Causes
 ------
@@ -166,12 +167,99 @@ and timed on the global-route estimate at SS (no detailed route)::
   gated flops             398.5 to 516.9 ps     327.1 to 418.6 ps
   skew, insertion         133.3 ps, 516.9 ps    94.4 ps, 418.6 ps
 
-The four buffers and the other changed cells were legalized. The routed repair has not been
-run with them.
+The four buffers and the other changed cells were legalized.
 
-Not run
--------
+Routed repair with the trunk buffers and the slew mends
+-------------------------------------------------------
 
-The recovery, final and GDS stages, and every check of this database: the run ends with no
-final database. The kit-update ECO, the views and both sign-offs of the current RTL's layout
-are still those of runs/mend-layout.rst and runs/kit-update.rst.
+Run: ``make gds`` on commit 3bbae0a, from the same detailed route, every stage up to
+5_2_detail_route kept by its hash. Two earlier starts of it were stopped by hand: one with the
+repair's wire model alone (commit 5a3b427) in its detailed route, after its slew list read 12
+u_ingress loads at 320.2 to 527.4 ps on the changed nets' global routes, and one for a comment.
+The routed repair (5_3) ran in 6,551 s at a peak of 48.9 GB:
+
+- 214 leaf nets split, 24 gates moved ahead of their delay buffers (20 of the buffers taken
+  off), four trunk buffers put in.
+- Repair on the extraction over the global-route estimate (setup -0.8 ps at SS, hold -22.2 ps
+  at FF before it): 121 slew violations and 95 long wires, 260 buffers on 210 nets and 4 cells
+  resized on the model at 41.5 ohm per um; no setup violation; 770 hold buffers.
+- After the incremental global route, 12 loads over 320 ps on 7 nets, up to 527.4 ps; one round
+  of halfway buffers took every one under the limit. 9,400 cells new or changed, 20 removed.
+  Before the detailed route: setup +10.9 ps at SS, hold +20.0 ps at FF.
+- Detailed route: 5,203 s, 79,502 violations after the first iteration, 19 after the 13th and
+  1 from the 14th to the 20th, which took 81 min alone. The one left is a short between
+  u_rebuild/_25484_ and VDD on M3 at (163.53, 109.87) um (reports/5_3_drc.rpt).
+
+On the stage's extraction at SS::
+
+  After repair: setup -9.4 ps at the slow corner, hold 7.7 ps slow and -22.4 ps fast
+  slew: 13 pins over 320 ps, worst place20932/A at 335.3 ps (a BUFx5 over 106.6 x 5.4 um)
+        and u_window/_37859_/B at 328.0 ps; 2 in u_ingress, at 322.4 ps
+  flops behind gates:  min 315.9  mean 368.0  max 421.4 ps over 18167
+  insertion 421.4 ps against 350, skew 105.6 ps against 80
+
+The stage's clock-pin list counts every CLK pin, the clock gates' too: 200 over 55 ps at SS, the
+worst on gate clock pins that the trunk taps drive, trunk_tap_13 and trunk_tap_15 with 24 and 25
+gates over boxes of 36.6 x 53.5 and 41.6 x 59.9 um, at up to 148.2 ps. The same pins read 76.0 to
+117.0 ps at SS on the earlier layout's routed repair, whose sign-off listed none of them, so the
+stage's list is no measure of the sign-off's clock-pin figure.
+
+The threshold speed-up (5_4_speed, 2,819 s) took 157 cells to SLVT for setup and slew (13 slew
+violations at SS before, none after), and its clock steps for hold ran their five rounds with
+94, 63, 36, 23 and 16 misses at FF left. The trim then took the spread of all clk sinks at SS
+from 110.8 ps (315.7 to 426.5 ps) to 79.4 ps (347.1 to 426.5 ps), stepping 218 clock cells in
+357 rounds::
+
+  After the speed-up: setup 19.1 ps at the slow corner, hold 4.3 ps slow and -7.7 ps fast
+
+The clock steps for hold now run up to 15 rounds (commit f5770c7), and ``make gds`` on that
+commit ran the speed-up, recovery, final and GDS stages again from this routed repair. The
+speed-up (3,779 s) went as before up to the fifth round; rounds 6 to 8 stepped 3, 1 and no
+clock cells and left 14 misses, hold -7.7 ps at FF, and the trim ended as before at a spread of
+79.4 ps.
+
+The recovery (5_4_recover, 403 s) read the speed-up's database and SPEF at setup +19.1 ps, hold
+-7.3 ps at SS and -15.6 ps at FF: the same database read again times hold worse than the
+speed-up's own timer did at its end. The two paths that the speed-up reported read the same
+slack on the reload (-7.73 ps to u_window/g_tas[2].occupancy[29]/SI at FF, +4.33 ps at SS), but
+the worst endpoints are others, u_window/g_calendar[18].occupancy[11]/SI at -15.64 ps at FF and
+u_ingress/stage3_month_select[9]/SI at -7.26 ps at SS, all scan inputs. So after its many
+clock-cell swaps the speed-up's timer held stale slacks for some endpoints, and its hold steps
+and guards did not see these misses; the cause inside the timer was not traced. The recovery
+traded setup down to +10.0 ps, cut cell leakage at SS by 9.3% (1.7070 to 1.5482 mW) and left
+hold as it read it. The final stage placed 728,839 fillers and found no antenna violation.
+
+Own check on the final database (``make check_clock_skew``, commit f5770c7)::
+
+  clock_skew: all sinks  18224  347.1  426.5  376.4  79.4
+  clock_skew: FAIL, skew 79.4 ps (limit 80), insertion delay 426.5 ps (limit 350), over 18224 sinks
+
+The skew meets its 80 ps; the insertion delay misses by 76.5 ps, 3.5 ps under the 430.0 ps
+listed for the 4159afe build.
+
+Second route of the short
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage that took the wires off the short's net and routed the design again in a new session
+(not committed), tried on the routed repair's database, stopped after 789 s with DRT-1231: in
+the new session the router found no access point for
+u_grid/g_stage_one[12].slice_q[12]$_DFF_P_/SE.
+The routed repair's own session, where the router keeps its pin access, is where a second route
+of the markers' nets can run (flow/route_markers.tcl); that needs the routed repair again.
+
+Trunk taps on the global-route estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two trials on the detailed route's database, every net routed globally, timed at SS on the
+estimate (no detailed route): the committed order (leaf split, gate move, trunk buffers), and
+the trunk buffers without the gate move followed by a split of every buffer-driven net of flop
+or clock-gate clock pins over 45 um::
+
+                               committed order       no gate move, split with gates
+  CLK pins over 55 ps          273                   247
+  worst gate clock pin         162.5 ps              107.6 ps
+  skew, insertion              98.1 ps, 438.9 ps     88.5 ps, 421.7 ps
+
+The second split only one trunk tap, since the others drive delay or leaf buffers as well as
+gates; its 20 slowest gate clock pins still read 92.2 to 107.6 ps.
+

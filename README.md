@@ -35,17 +35,20 @@ that `make kit_eco` built from that final database with the flow of a18dbbe (run
 ECO on the mended layout), and its own checks from `make own-checks` on the same database. A row
 that names another run says so.
 
-The flow has since gained a repair of the tree on routed wires: the routed repair splits leaf
-nets whose flops span over 45 um, moves leaf gates that come out late ahead of their delay
-buffers and puts a buffer halfway from the activity gate to each trunk branch, and the threshold
+The flow has since gained repairs of the tree and of slew on routed wires (runs/tree-repair.rst).
+The routed repair splits leaf nets whose flops span over 45 um, moves leaf gates that come out
+late ahead of their delay buffers, puts a buffer halfway from the activity gate to each trunk
+branch, builds its slew buffers on a wire model of 1.7 times the mean resistance of M2 to M7,
+and buffers halfway any net still over the slew limit on its global route; the threshold
 speed-up trims the tree's spread by threshold steps on clock cells (flow/clock_repair.tcl,
-flow/speed.tcl). Its one run, from this layout's detailed route on commit 7aff06a and without
-the trunk buffers, made no final database (runs/tree-repair.rst): the reroute gave the trunk's
-root net 35% more capacitance than before, which made the tree about 50 ps slower and uneven
-(setup -61.1 ps at SS and hold -39.1 ps at FF on the stage's extraction), and the speed-up then
-stopped on a fault of the timer, which its hold steps now avoid. The trunk buffers were added
-after it and have been tried on the global-route estimate only. The figures below are therefore
-still those of the two builds named above.
+flow/eco_lib.tcl, flow/speed.tcl). Its run from this layout's detailed route (routed repair on
+commit 3bbae0a, speed-up onward on f5770c7) wrote a new final database, which replaced the
+ninth run's in the build folder and has not been signed off. On the flow's own extraction it
+has setup +10.0 ps at SS, no slew pin over 320 ps at SS after the speed-up, and, by the own
+clock_skew check, skew 79.4 ps and insertion delay 426.5 ps over 18,224 sinks. Its misses: hold
+at -7.3 ps at SS and -15.6 ps at FF on scan inputs, which the speed-up's timer did not see at
+the end of its clock-cell steps, and one M3 short between a signal net and VDD left by the
+detailed route. The table below therefore keeps the figures of the two builds named above.
 
 | Target | Limit | Original build (a18dbbe) | Post-ECO build (781eee0) |
 |---|---|---|---|
@@ -119,7 +122,8 @@ final database, the committed stages, which take the routed repair's global rout
 with the changed nets timed on it (runs/kit-update.rst, ECO on the mended layout). None met
 setup, slew and a clean route together: the sixth left setup -5.2 ps at SS, hold -1.4 ps at FF,
 48 slew pins and one route marker on the stage's own timing. The repair of the tree on routed
-wires (runs/tree-repair.rst) has been run once and made no final database.
+wires (runs/tree-repair.rst) has been run twice: the first made no final database, and the
+second met the skew but not hold, with one route short left.
 
 Hand-off views of the post-ECO database are written by `make views` (GDS, netlist, LEF abstract,
 Liberty at SS, TT and FF, SPEF, stand-alone SDC); the abstract and the three models are
