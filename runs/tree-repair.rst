@@ -237,6 +237,22 @@ Own check on the final database (``make check_clock_skew``, commit f5770c7)::
 The skew meets its 80 ps; the insertion delay misses by 76.5 ps, 3.5 ps under the 430.0 ps
 listed for the 4159afe build.
 
+Two sign-off groups on the same database (``signoff run signoff/giske_tas.toml --only
+clocks,electrical -j 10`` on commit 0aeaf6d, its own extraction at SS, TT and FF; no other group
+was run)::
+
+  FAIL  electrical   13 of 19 items passed, 1275 s
+        fail pending/slew/<mode>/<corner>: nothing fails under the pending row ... remove the row
+                                                     (func and shift at SS, TT and FF)
+  OPEN  clocks       14 of 16 items passed, 2216 s
+        fail slew/func/TT: 60.987 ps (at most 60), u_window/g_calendar[18].occupancy[23]$_DFF_P_/CLK;
+             1 of 18301 pins over
+        fail slew/shift/TT: the same pin
+
+No pin is over the 320 ps slew limit in either mode at any corner; the electrical group failed
+only because the pending list still holds the slew rows of the ninth run's database. One clock
+pin of 18,301 is over 60 ps at TT, by 0.99 ps, against 22 up to 82.2 ps in the ninth run.
+
 Second route of the short
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

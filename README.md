@@ -44,11 +44,15 @@ speed-up trims the tree's spread by threshold steps on clock cells (flow/clock_r
 flow/eco_lib.tcl, flow/speed.tcl). Its run from this layout's detailed route (routed repair on
 commit 3bbae0a, speed-up onward on f5770c7) wrote a new final database, which replaced the
 ninth run's in the build folder and has not been signed off. On the flow's own extraction it
-has setup +10.0 ps at SS, no slew pin over 320 ps at SS after the speed-up, and, by the own
-clock_skew check, skew 79.4 ps and insertion delay 426.5 ps over 18,224 sinks. Its misses: hold
+has setup +10.0 ps at SS and, by the own clock_skew check, skew 79.4 ps and insertion delay
+426.5 ps over 18,224 sinks. A sign-off run of the clocks and electrical groups alone on it
+found no slew pin over 320 ps in either mode at any corner, and one clock pin of 18,301 over
+60 ps at TT, at 60.99 ps (runs/tree-repair.rst). Its misses: the insertion delay, that clock pin, hold
 at -7.3 ps at SS and -15.6 ps at FF on scan inputs, which the speed-up's timer did not see at
 the end of its clock-cell steps, and one M3 short between a signal net and VDD left by the
-detailed route. The table below therefore keeps the figures of the two builds named above.
+detailed route. The table below therefore keeps the figures of the two builds named above, and
+signoff/pending keeps the ninth run's rows; on the new database its slew rows have nothing under
+them.
 
 | Target | Limit | Original build (a18dbbe) | Post-ECO build (781eee0) |
 |---|---|---|---|
