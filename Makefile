@@ -99,15 +99,19 @@ route: groute
 # (flow/vt_recover.tcl) does not route the design again.
 ECO_FILES := flow/eco_lib.tcl flow/clock_repair.tcl flow/corners.tcl $(STAGE_FILES)
 RECOVER_FILES := flow/vt_recover.tcl $(ECO_FILES)
+HOLD_FILES := flow/hold_steps.tcl $(RECOVER_FILES)
 
 eco: route
-	$(call stage,5_3_eco_route,$(BUILD)/5_2_detail_route.odb flow/eco.tcl $(ECO_FILES),$(BUILD)/5_3_eco_route.odb,\
+	$(call stage,5_3_eco_route,$(BUILD)/5_2_detail_route.odb flow/eco.tcl flow/route_markers.tcl $(ECO_FILES),$(BUILD)/5_3_eco_route.odb,\
 	  $(OPENROAD) flow/eco.tcl)
-	$(call stage,5_4_speed,$(BUILD)/5_3_eco_route.odb $(BUILD)/reports/5_3_after.spef flow/speed.tcl $(RECOVER_FILES),$(BUILD)/5_4_speed.odb,\
+	$(call stage,5_4_speed,$(BUILD)/5_3_eco_route.odb $(BUILD)/reports/5_3_after.spef flow/speed.tcl $(HOLD_FILES),$(BUILD)/5_4_speed.odb,\
 	  SPEED_FROM=5_3_eco_route SPEED_SPEF=$(BUILD)/reports/5_3_after.spef SPEED_TO=5_4_speed \
 	  BANNED_CELLS=none $(OPENROAD) flow/speed.tcl)
-	$(call stage,5_4_recover,$(BUILD)/5_4_speed.odb $(BUILD)/reports/5_3_after.spef flow/recover.tcl $(RECOVER_FILES),$(BUILD)/5_4_recover.odb,\
-	  RECOVER_FROM=5_4_speed RECOVER_SPEF=$(BUILD)/reports/5_3_after.spef RECOVER_TO=5_4_recover $(OPENROAD) flow/recover.tcl)
+	$(call stage,5_4_hold,$(BUILD)/5_4_speed.odb $(BUILD)/reports/5_3_after.spef flow/hold_fix.tcl $(HOLD_FILES),$(BUILD)/5_4_hold.odb,\
+	  HOLD_FROM=5_4_speed HOLD_SPEF=$(BUILD)/reports/5_3_after.spef HOLD_TO=5_4_hold \
+	  BANNED_CELLS=none $(OPENROAD) flow/hold_fix.tcl)
+	$(call stage,5_4_recover,$(BUILD)/5_4_hold.odb $(BUILD)/reports/5_3_after.spef flow/recover.tcl $(RECOVER_FILES),$(BUILD)/5_4_recover.odb,\
+	  RECOVER_FROM=5_4_hold RECOVER_SPEF=$(BUILD)/reports/5_3_after.spef RECOVER_TO=5_4_recover $(OPENROAD) flow/recover.tcl)
 
 # Banned cells and wire capacitance of the kit update, derived from the installed kit
 kit_update:
@@ -122,11 +126,14 @@ KIT_UPDATE_FILES := $(addprefix $(BUILD)/kit_update/,dont_use.txt layer_rc.tcl r
 kit_eco: final kit_update
 	$(call stage,7_kit_eco_route,$(BUILD)/6_final.odb $(KIT_UPDATE_FILES) flow/kit_eco.tcl flow/route_markers.tcl $(ECO_FILES),$(BUILD)/7_kit_eco_route.odb,\
 	  KIT_UPDATE=$(BUILD)/kit_update $(OPENROAD) flow/kit_eco.tcl)
-	$(call stage,7_kit_eco_speed,$(BUILD)/7_kit_eco_route.odb $(BUILD)/reports/7_kit_eco_after.spef $(BUILD)/kit_update/dont_use.txt flow/speed.tcl $(RECOVER_FILES),$(BUILD)/7_kit_eco_speed.odb,\
+	$(call stage,7_kit_eco_speed,$(BUILD)/7_kit_eco_route.odb $(BUILD)/reports/7_kit_eco_after.spef $(BUILD)/kit_update/dont_use.txt flow/speed.tcl $(HOLD_FILES),$(BUILD)/7_kit_eco_speed.odb,\
 	  SPEED_FROM=7_kit_eco_route SPEED_SPEF=$(BUILD)/reports/7_kit_eco_after.spef SPEED_TO=7_kit_eco_speed \
 	  BANNED_CELLS=$(BUILD)/kit_update/dont_use.txt $(OPENROAD) flow/speed.tcl)
-	$(call stage,7_kit_eco,$(BUILD)/7_kit_eco_speed.odb $(BUILD)/reports/7_kit_eco_after.spef $(BUILD)/kit_update/dont_use.txt flow/recover.tcl $(RECOVER_FILES),$(BUILD)/7_kit_eco.odb,\
-	  RECOVER_FROM=7_kit_eco_speed RECOVER_SPEF=$(BUILD)/reports/7_kit_eco_after.spef RECOVER_TO=7_kit_eco \
+	$(call stage,7_kit_eco_hold,$(BUILD)/7_kit_eco_speed.odb $(BUILD)/reports/7_kit_eco_after.spef $(BUILD)/kit_update/dont_use.txt flow/hold_fix.tcl $(HOLD_FILES),$(BUILD)/7_kit_eco_hold.odb,\
+	  HOLD_FROM=7_kit_eco_speed HOLD_SPEF=$(BUILD)/reports/7_kit_eco_after.spef HOLD_TO=7_kit_eco_hold \
+	  BANNED_CELLS=$(BUILD)/kit_update/dont_use.txt $(OPENROAD) flow/hold_fix.tcl)
+	$(call stage,7_kit_eco,$(BUILD)/7_kit_eco_hold.odb $(BUILD)/reports/7_kit_eco_after.spef $(BUILD)/kit_update/dont_use.txt flow/recover.tcl $(RECOVER_FILES),$(BUILD)/7_kit_eco.odb,\
+	  RECOVER_FROM=7_kit_eco_hold RECOVER_SPEF=$(BUILD)/reports/7_kit_eco_after.spef RECOVER_TO=7_kit_eco \
 	  RECOVER_WRITE_VIEWS=1 BANNED_CELLS=$(BUILD)/kit_update/dont_use.txt $(OPENROAD) flow/recover.tcl)
 
 # Repair round on the first round's extraction, with its own route, and a threshold speed-up
@@ -137,7 +144,7 @@ kit_fix: kit_eco
 	$(call stage,7_kit_fix_route,$(BUILD)/7_kit_eco_speed.odb $(BUILD)/reports/7_kit_eco_after.spef $(KIT_UPDATE_FILES) flow/kit_fix.tcl flow/kit_lib.tcl flow/density.tcl $(ECO_FILES),$(BUILD)/7_kit_fix_route.odb,\
 	  FIX_FROM=7_kit_eco_speed FIX_SPEF=$(BUILD)/reports/7_kit_eco_after.spef FIX_TO=7_kit_fix_route \
 	  KIT_UPDATE=$(BUILD)/kit_update $(OPENROAD) flow/kit_fix.tcl)
-	$(call stage,7_kit_fix_speed,$(BUILD)/7_kit_fix_route.odb $(BUILD)/reports/7_kit_fix_route_after.spef $(BUILD)/kit_update/dont_use.txt flow/speed.tcl $(RECOVER_FILES),$(BUILD)/7_kit_fix_speed.odb,\
+	$(call stage,7_kit_fix_speed,$(BUILD)/7_kit_fix_route.odb $(BUILD)/reports/7_kit_fix_route_after.spef $(BUILD)/kit_update/dont_use.txt flow/speed.tcl $(HOLD_FILES),$(BUILD)/7_kit_fix_speed.odb,\
 	  SPEED_FROM=7_kit_fix_route SPEED_SPEF=$(BUILD)/reports/7_kit_fix_route_after.spef SPEED_TO=7_kit_fix_speed \
 	  BANNED_CELLS=$(BUILD)/kit_update/dont_use.txt $(OPENROAD) flow/speed.tcl)
 

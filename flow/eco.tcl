@@ -10,6 +10,7 @@ source flow/stage.tcl
 source flow/corners.tcl
 source flow/eco_lib.tcl
 source flow/clock_repair.tcl
+source flow/route_markers.tcl
 read_corners {slow fast}
 open_stage 5_2_detail_route
 set ::clock_tree_built 1
@@ -63,25 +64,24 @@ global_route -end_incremental -congestion_report_file $build/reports/5_3_congest
 puts "Slew after the incremental global route: changed nets on their global route, the others extracted"
 report_check_types -max_slew -violators
 
-# Buffer halfway the nets still over their slew limit on their global routes, in up to two rounds
-foreach round {1 2} {
-  global_route -start_incremental
-  set buffered [buffer_slow_nets BUFx12f_ASAP7_75t_R slew_half]
-  if {$buffered} {
-    place_changed_cells [lindex $before 0]
-  }
-  global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion.rpt
-  if {!$buffered} break
-  puts "Slew after round $round of halfway buffers"
-  report_check_types -max_slew -violators
-}
+# Buffer halfway the nets still over their slew limit on their global routes
+buffer_slow_rounds slew_half [lindex $before 0] $build/reports/5_3_congestion.rpt
 set changes [snapshot_changes $before]
 puts "Repair changed or added [expr {[llength [dict get $changes added]] + [llength [dict get $changes resized]] + [llength [dict get $changes moved]]}] cells and removed [llength [dict get $changes removed]]"
 report_slacks "After repair, on the extraction and the changed nets' global routes"
 
-# Route every signal net in detail from its guides
+# Route every signal net in detail from its guides, then route the nets of any violations left
+# again in the same session (flow/route_markers.tcl)
+# A second route in a new session stopped on DRT-1231: pin access on the routed die found no
+# access point for a flop's scan-enable pin, so the second route runs here, where the router
+# keeps the pin access of its first call. The first route ends after iteration 19: in the
+# tree-repair run iterations 14 to 19 left one violation, an M3 short with VDD, and iteration 20
+# spent 81 min on it and left it.
 report_far_guides [dict keys [dict get $changes nets]] 40
-reroute_from_guides 5_3
+reroute_from_guides 5_3 19
+if {[detailed_route_num_drvs] > 0} {
+  reroute_marker_nets $build/reports/5_3_drc.rpt 5_3_second
+}
 global_connect
 check_supplies
 save_stage 5_3_eco_route

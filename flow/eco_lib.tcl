@@ -236,6 +236,22 @@ proc buffer_slow_nets {cell prefix} {
   return [dict size $slow]
 }
 
+# Buffer halfway the nets still over their slew limit on their global routes, in up to two
+# rounds, each inside its own incremental global route; the slew after each round is listed
+proc buffer_slow_rounds {prefix cells_before congestion_report} {
+  foreach round {1 2} {
+    global_route -start_incremental
+    set buffered [buffer_slow_nets BUFx12f_ASAP7_75t_R $prefix]
+    if {$buffered} {
+      place_changed_cells $cells_before
+    }
+    global_route -end_incremental -congestion_report_file $congestion_report
+    if {!$buffered} break
+    puts "Slew after round $round of halfway buffers"
+    report_check_types -max_slew -violators
+  }
+}
+
 # Legalize the new and changed cells
 # The others are locked, so that they keep their place and their wires. A buffer that the
 # wire-length repair puts on a net over an SRAM can lie more than the legalizer's default reach
@@ -399,7 +415,7 @@ proc box_half_perimeter {boxes} {
 # route those of the changed nets. Supply nets keep their wires.
 # The router runs on 14 pinned threads as in the routing stage, so that a rerun repeats.
 # The reports are named after the prefix, as prefix_drc.rpt and prefix_antennas.rpt.
-proc reroute_from_guides {prefix} {
+proc reroute_from_guides {prefix {end_iteration 20}} {
   global build
   take_off_signal_wires
   set unguided {}
@@ -416,7 +432,7 @@ proc reroute_from_guides {prefix} {
   set start [clock seconds]
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $build/reports/${prefix}_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+    detailed_route -output_drc $build/reports/${prefix}_drc.rpt -drc_report_iter_step 5 -droute_end_iter $end_iteration -verbose 1
   } message]
   set text [utl::teeStringEnd]
   set seconds [expr {[clock seconds] - $start}]

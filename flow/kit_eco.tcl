@@ -389,17 +389,9 @@ place_changed_cells [lindex $before 0]
 global_route -end_incremental -congestion_report_file $build/reports/7_kit_eco_congestion.rpt
 
 # Buffer halfway the nets still over their slew limit on their global routes, as the routed
-# repair does (flow/eco.tcl), in up to two rounds
-set round 0
-while {$detail_route && $round < 2} {
-  incr round
-  global_route -start_incremental
-  set buffered [buffer_slow_nets BUFx12f_ASAP7_75t_R kit_slew_half]
-  if {$buffered} {
-    place_changed_cells [lindex $before 0]
-  }
-  global_route -end_incremental -congestion_report_file $build/reports/7_kit_eco_congestion.rpt
-  if {!$buffered} break
+# repair does (flow/eco.tcl)
+if {$detail_route} {
+  buffer_slow_rounds kit_slew_half [lindex $before 0] $build/reports/7_kit_eco_congestion.rpt
 }
 set changes [snapshot_changes $before]
 report_far_guides [dict keys [dict get $changes nets]] 40
@@ -409,14 +401,11 @@ if {[dict size $fillers]} {
   filler_placement [dict keys $fillers]
 }
 
-# Route every signal net in detail from its guides
-# A second route of the nets of any violations left, in the same session (flow/route_markers.tcl),
-# ran for 31 min on the first form of this stage and ended with the same markers
-# (runs/kit-update.rst), so the stage no longer runs it; the procedure stays for a database
-# whose violations it can clear. ECO_SECOND_ROUTE=1 runs it.
+# Route every signal net in detail from its guides, then route the nets of any violations left
+# again in the same session (flow/route_markers.tcl), as the routed repair does
 if {$detail_route} {
   reroute_from_guides 7_kit_eco
-  if {[detailed_route_num_drvs] > 0 && [info exists ::env(ECO_SECOND_ROUTE)] && $::env(ECO_SECOND_ROUTE)} {
+  if {[detailed_route_num_drvs] > 0} {
     save_stage 7_kit_eco_route_first
     reroute_marker_nets $build/reports/7_kit_eco_drc.rpt 7_kit_eco_second
   }

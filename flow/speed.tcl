@@ -8,9 +8,11 @@
 # Swaps that make a hold endpoint at either corner end below its starting slack or zero,
 # whichever is lower, are undone. Hold misses that remain then get cells on their paths raised
 # by one threshold step where setup allows, and those with no data cell to raise get a step on
-# a clock cell that only one side of the path passes. Last, threshold steps on clock cells trim
-# the spread of clk. It runs after the routed repair (5_4_speed) and after the kit-update ECO's
-# route (7_kit_eco_speed).
+# a clock cell that only one side of the path passes (flow/hold_steps.tcl). Last, threshold
+# steps on clock cells trim the spread of clk. No step touches the clock cells of the register
+# that the port budgets are read at; the budgets are read again, and hold mended on them, in the
+# next stage (flow/hold_fix.tcl). It runs after the routed repair's second route (5_4_speed) and
+# after the kit-update ECO's (7_kit_eco_speed).
 #
 # Environment: SPEED_FROM (stage read), SPEED_SPEF (its SPEF), SPEED_TO (stage written) and
 # BANNED_CELLS (masters that must not appear; "none" before the kit update, which bans none).
@@ -19,6 +21,7 @@ source flow/corners.tcl
 source flow/eco_lib.tcl
 source flow/vt_recover.tcl
 source flow/clock_repair.tcl
+source flow/hold_steps.tcl
 foreach name {SPEED_FROM SPEED_SPEF SPEED_TO BANNED_CELLS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -136,16 +139,6 @@ proc worse_path_cells {corner starts} {
   return $lists
 }
 
-proc path_point_cells {end} {
-  set cells {}
-  foreach point [get_property $end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} continue
-    lappend cells [get_full_name [get_cells -of_objects $pin]]
-  }
-  return $cells
-}
-
 # Undo the swaps on hold paths that end worse than they started
 for {set round 1} {$round <= 5} {incr round} {
   set undone 0
@@ -165,280 +158,13 @@ for {set round 1} {$round <= 5} {incr round} {
   if {!$undone} break
 }
 
-# Slow down cells on hold paths that still miss
-# A hold miss that the route leaves, such as a scan path from one flop's output to the next
-# flop's scan input, is mended by raising the threshold of a cell on its data path by one step
-# (SLVT to LVT, LVT to RVT), which keeps the footprint and the wires as the speed-up does. A cell
-# is raised only where the worst setup path through it keeps the margin afterwards, and a raise
-# that takes setup at the slow corner below the margin, or below its value before, is undone.
-set slower_step {SL L L R}
+# Hold misses left: data cells one threshold step slower, then clock cells one step
 set slowed [dict create]
-proc setup_through {name} {
-  set worst inf
-  foreach pin [get_pins -quiet $name/* -filter "direction==output"] {
-    foreach path [find_timing_paths -path_delay max -scenes slow -through $pin -group_path_count 1] {
-      set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
-    }
-  }
-  return $worst
-}
-proc slow_cell {name} {
-  global clock slower_step slowed margin
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL" || [dict exists $clock $name] || [$inst isDoNotTouch]} {
-    return 0
-  }
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] getType] ne "CORE" || [string match ICG* $master] ||
-      ![regexp {^(.+_ASAP7_75t_)(SL|L)$} $master -> base threshold]} {
-    return 0
-  }
-  set slower $base[dict get $slower_step $threshold]
-  if {[[ord::get_db] findMaster $slower] eq "NULL" || [setup_through $name] < 2.0 * $margin} {
-    return 0
-  }
-  swap_master $name $slower
-  if {[setup_through $name] < $margin} {
-    swap_master $name $master
-    return 0
-  }
-  if {![dict exists $slowed $name]} {
-    dict set slowed $name $master
-  }
-  return 1
-}
-set setup_before_hold [corner_slack max slow]
-for {set round 1} {$round <= 5} {incr round} {
-  set raised 0
-  set missed 0
-  foreach corner {fast slow} {
-    set lists [lmap end [find_timing_paths -path_delay min -scenes $corner -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1] {
-      path_point_cells $end
-    }]
-    foreach cells $lists {
-      incr missed
-      foreach name $cells {
-        if {[slow_cell $name]} {
-          incr raised
-          break
-        }
-      }
-    }
-  }
-  puts [format "Hold step round %d: %d endpoints below zero, %d cells one threshold step up; hold %.1f ps slow and %.1f ps fast, setup %.1f ps" \
-    $round $missed $raised [corner_slack min slow] [corner_slack min fast] [corner_slack max slow]]
-  if {!$raised} break
-}
-if {[corner_slack max slow] < min($margin, $setup_before_hold) - 0.01} {
-  dict for {name master} $slowed {
-    swap_master $name $master
-  }
-  puts "Setup went below [format %.1f [expr {min($margin, $setup_before_hold)}]] ps after the hold step: its [dict size $slowed] changes are undone"
-  set slowed [dict create]
-}
-puts "Hold step raised the threshold of [dict size $slowed] cells"
-
-# Threshold step on clock cells for hold misses that the data side cannot mend
-# A scan path from one flop's output straight to the next flop's scan input has no data cell to
-# slow down, and it misses hold where the capturing flop's clock arrives later than the
-# launching flop's. Such a miss is mended by a threshold step on a clock cell that only one side
-# of the path passes: one step faster on the capturing side, one step slower on the launching
-# side, nearest to the flops first. A step stays only if the sum of the hold misses at both
-# corners shrinks, no hold endpoint misses that did not, setup at the slow corner keeps the
-# lower of the margin and its value before the step, and no pin that the cell drives gets over
-# 55 ps of slew (the tree's target under the 60 ps limit at TT) beyond what it had. A round
-# steps at most one cell for each miss, and the rounds stop when none steps or after 15: the
-# layout with the tree repairs still had 16 misses at FF after five rounds, down from 94.
-set faster_step {R L L SL}
-set clock_slower_step {SL L L R}
-# Clock cells from the clock pin of a pin's flop back to the clock port, the flop's nearest
-# first; the flop is found through the timer, since the database spells names with brackets
-# without the timer's escapes
-proc clock_chain {pin} {
-  set chain {}
-  set cells [get_cells -quiet -of_objects [get_pins -quiet $pin]]
-  if {![llength $cells]} {
-    return $chain
-  }
-  set inst [sta::sta_to_db_inst $cells]
-  if {$inst eq "NULL"} {
-    return $chain
-  }
-  set term [$inst findITerm CLK]
-  if {$term eq "NULL"} {
-    set term [$inst findITerm clk]
-  }
-  if {$term eq "NULL"} {
-    return $chain
-  }
-  set net [$term getNet]
-  while {$net ne "NULL" && [llength $chain] < 40} {
-    set driver NULL
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver $term
-        break
-      }
-    }
-    if {$driver eq "NULL"} break
-    set cell [$driver getInst]
-    lappend chain [$cell getName]
-    set net NULL
-    foreach term [$cell getITerms] {
-      if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} {
-        set net [$term getNet]
-        break
-      }
-    }
-  }
-  return $chain
-}
-# The failing hold endpoints at both corners and the sum of their slacks
-proc hold_misses {} {
-  set ends [dict create]
-  set sum 0.0
-  foreach corner {fast slow} {
-    foreach end [find_timing_paths -path_delay min -scenes $corner -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1] {
-      set slack [sta::time_sta_ui [$end slack]]
-      set sum [expr {$sum + $slack}]
-      dict set ends [list $corner [get_full_name [[$end vertex] pin]]] [list $slack [get_full_name [get_property $end startpoint]]]
-    }
-  }
-  return [list $sum $ends]
-}
-proc driven_slews {name} {
-  set slews [dict create]
-  foreach output [get_pins -quiet $name/* -filter "direction==output"] {
-    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction==input"] {
-      set slew [get_property $pin slew_max]
-      if {$slew ne ""} {
-        dict set slews [get_full_name $pin] $slew
-      }
-    }
-  }
-  return $slews
-}
-proc try_clock_step {name step} {
-  global clock_stepped margin
-  set inst [[ord::get_db_block] findInst $name]
-  set master [[$inst getMaster] getName]
-  if {![regexp {^((?:BUF|INV|HB|ICG)\w+_ASAP7_75t_)(SL|L|R)$} $master -> base threshold] ||
-      ![dict exists $step $threshold]} {
-    return 0
-  }
-  set other $base[dict get $step $threshold]
-  if {[[ord::get_db] findMaster $other] eq "NULL"} {
-    return 0
-  }
-  lassign [hold_misses] sum_before ends_before
-  set setup_before [corner_slack max slow]
-  set slews_before [driven_slews $name]
-  swap_master $name $other
-  lassign [hold_misses] sum_after ends_after
-  set keep [expr {$sum_after > $sum_before + 0.01 &&
-                  [corner_slack max slow] >= min($margin, $setup_before) - 0.01}]
-  foreach key [dict keys $ends_after] {
-    if {![dict exists $ends_before $key]} {
-      set keep 0
-    }
-  }
-  dict for {pin slew} [driven_slews $name] {
-    set old [expr {[dict exists $slews_before $pin] ? [dict get $slews_before $pin] : 0.0}]
-    if {$slew > 55.0 && $slew > $old + 0.5} {
-      set keep 0
-    }
-  }
-  if {!$keep} {
-    swap_master $name $master
-    return 0
-  }
-  if {![dict exists $clock_stepped $name]} {
-    dict set clock_stepped $name $master
-  }
-  puts [format "  %s %s to %s: hold misses %.1f to %.1f ps in sum" $name $master $other $sum_before $sum_after]
-  return 1
-}
 set clock_stepped [dict create]
-for {set round 1} {$round <= 15} {incr round} {
-  set stepped 0
-  lassign [hold_misses] sum ends
-  dict for {key value} $ends {
-    lassign $key corner pin
-    lassign $value slack start
-    set capture [clock_chain $pin]
-    set launch [clock_chain $start]
-    set candidates {}
-    set count [expr {max([llength $capture], [llength $launch])}]
-    for {set i 0} {$i < $count} {incr i} {
-      set cell [lindex $capture $i]
-      if {$cell ne "" && $cell ni $launch} {
-        lappend candidates $cell $faster_step
-      }
-      set cell [lindex $launch $i]
-      if {$cell ne "" && $cell ni $capture} {
-        lappend candidates $cell $clock_slower_step
-      }
-    }
-    foreach {cell step} $candidates {
-      if {[try_clock_step $cell $step]} {
-        incr stepped
-        break
-      }
-    }
-  }
-  lassign [hold_misses] sum ends
-  puts [format "Clock step round %d: %d clock cells one threshold step, %d hold endpoints below zero, %.1f ps in sum; hold %.1f ps slow and %.1f ps fast, setup %.1f ps" \
-    $round $stepped [dict size $ends] $sum [corner_slack min slow] [corner_slack min fast] [corner_slack max slow]]
-  if {!$stepped} break
-}
-puts "Clock step changed the threshold of [dict size $clock_stepped] clock cells"
-
-# Return the flop and macro clock pins below a clock cell, by their database names
-proc cone_sinks {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  set sinks {}
-  set nets {}
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-      lappend nets [$term getNet]
-    }
-  }
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} continue
-      set master [[$term getInst] getMaster]
-      if {[$master isBlock] || [string match SDFH* [$master getName]]} {
-        lappend sinks [term_name $term]
-      } elseif {[regexp {^(BUF|INV|HB|ICG)} [$master getName]]} {
-        foreach output [[$term getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $sinks
-}
-
-proc arrival_range {arrivals} {
-  set values [dict values $arrivals]
-  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-
-proc cone_range {arrivals cone} {
-  set values {}
-  foreach sink $cone {
-    if {[dict exists $arrivals $sink]} {
-      lappend values [dict get $arrivals $sink]
-    }
-  }
-  if {![llength $values]} {
-    return {inf -inf}
-  }
-  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
+set reference_cells [reference_clock_cells]
+set arrivals [sink_arrivals]
+raise_hold_paths
+step_clock_for_hold
 
 # Trim the skew of clk by threshold steps on clock cells
 # Each route of the same tree moved the arrival of some gates by 20 to 40 ps, so the tree is
@@ -450,7 +176,11 @@ proc cone_range {arrivals cone} {
 # Where two groups share the latest arrival, the first step leaves the spread as it was and the
 # second shrinks it.
 proc try_skew_step {name step arrivals} {
-  global margin barred skew_refusal
+  global margin barred skew_refusal reference_cells
+  if {[dict exists $reference_cells $name]} {
+    set skew_refusal "$name: clock cell of a port budget's reference register"
+    return ""
+  }
   set inst [[ord::get_db_block] findInst $name]
   set master [[$inst getMaster] getName]
   if {![regexp {^((?:BUF|INV|HB|ICG)\w+_ASAP7_75t_)(SL|L|R)$} $master -> base threshold] ||
@@ -470,14 +200,7 @@ proc try_skew_step {name step arrivals} {
   set cone [cone_sinks $name]
   set cone_before [cone_range $arrivals $cone]
   swap_master $name $other
-  set trial $arrivals
-  sta::worst_slack_cmd max
-  foreach sink $cone {
-    set arrival [clock_arrival $sink]
-    if {$arrival ne ""} {
-      dict set trial $sink $arrival
-    }
-  }
+  set trial [stepped_arrivals $arrivals $cone]
   lassign [arrival_range $trial] new_low new_high
   set cone_after [cone_range $trial $cone]
   lassign [hold_misses] sum_after ends_after
