@@ -98,7 +98,7 @@ route: groute
 # Each stage names the files that it sources, so that a change to the threshold recovery
 # (flow/vt_recover.tcl) does not route the design again.
 ECO_FILES := flow/eco_lib.tcl flow/clock_repair.tcl flow/corners.tcl $(STAGE_FILES)
-RECOVER_FILES := flow/vt_recover.tcl $(ECO_FILES)
+RECOVER_FILES := flow/vt_recover.tcl flow/budgets.tcl $(ECO_FILES)
 HOLD_FILES := flow/hold_steps.tcl $(RECOVER_FILES)
 
 eco: route

@@ -2,8 +2,8 @@
 #
 # The constraints place each port's budget at the clk arrival of the register nearest the mean
 # arrival when they are read, and the speed-up's clock steps and skew trim move the mean. This
-# stage reads the speed-up's database and its route's SPEF in a new session, so the budgets are
-# those that the sign-off reads, and mends the hold misses on them with the threshold steps of
+# stage reads the speed-up's database and its route's SPEF in a new session, with the budgets
+# picked on the extracted wires as the sign-off picks them (flow/budgets.tcl), and mends the hold misses on them with the threshold steps of
 # the speed-up (flow/hold_steps.tcl): data cells one step slower where setup allows, then clock
 # cells one step where the data side has none, within the spread cap of the skew target. The
 # steps keep every footprint and wire, so the SPEF stays valid. It runs after 5_4_speed and after
@@ -17,6 +17,7 @@ source flow/eco_lib.tcl
 source flow/vt_recover.tcl
 source flow/clock_repair.tcl
 source flow/hold_steps.tcl
+source flow/budgets.tcl
 foreach name {HOLD_FROM HOLD_SPEF HOLD_TO BANNED_CELLS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -25,15 +26,9 @@ foreach name {HOLD_FROM HOLD_SPEF HOLD_TO BANNED_CELLS} {
 read_corners {slow fast}
 open_stage $::env(HOLD_FROM)
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
 set stage_start [clock seconds]
 set_thread_count 4
-if {![file exists $::env(HOLD_SPEF)]} {
-  error "No SPEF at $::env(HOLD_SPEF)"
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(HOLD_SPEF)
-}
+read_constraints_on_spef constraints/func.sdc $::env(HOLD_SPEF)
 set banned [expr {$::env(BANNED_CELLS) eq "none" ? {} : [read_banned_cells $::env(BANNED_CELLS)]}]
 set barred [dict create]
 foreach name $banned {

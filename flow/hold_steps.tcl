@@ -10,13 +10,10 @@
 
 # Port budgets and clock changes
 # The constraints place each port's budget at the clk arrival of one register, the one nearest
-# the mean arrival when they are read (at_mean_arrival of the sign-off's SDC helper). A clock
-# step on that register's clock cells moves the budget inside the session, where a new session
-# would pick the register nearest the new mean. In the tree-repair run the skew trim slowed the
-# reference register's clock by 14 ps: the speed-up's own timer read hold at +4.3 ps at SS and
-# -7.7 ps at FF where the next session read -7.3 and -15.6 ps on scan and delta inputs. So the
-# steps leave the reference registers' clock cells alone, and a new session reads the budgets
-# again after the clock steps (flow/hold_fix.tcl).
+# the mean arrival when they are read (flow/budgets.tcl). A clock step on that register's clock
+# cells moves every budget inside the session, while a new session, as the sign-off does, picks
+# the register nearest the new mean. So the steps leave the reference registers' clock cells
+# alone, and the next stage reads the budgets again and mends hold on them (flow/hold_fix.tcl).
 proc reference_clock_cells {} {
   set cells [dict create]
   foreach key [array names ::clock_arrival::chosen] {

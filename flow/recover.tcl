@@ -14,6 +14,7 @@ source flow/stage.tcl
 source flow/corners.tcl
 source flow/eco_lib.tcl
 source flow/vt_recover.tcl
+source flow/budgets.tcl
 foreach name {RECOVER_FROM RECOVER_SPEF RECOVER_TO} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -22,17 +23,10 @@ foreach name {RECOVER_FROM RECOVER_SPEF RECOVER_TO} {
 read_corners {slow fast}
 open_stage $::env(RECOVER_FROM)
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
 file mkdir $build/reports
 set stage_start [clock seconds]
 set_thread_count 4
-
-if {![file exists $::env(RECOVER_SPEF)]} {
-  error "No SPEF at $::env(RECOVER_SPEF)"
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RECOVER_SPEF)
-}
+read_constraints_on_spef constraints/func.sdc $::env(RECOVER_SPEF)
 report_slacks "Before recovery"
 recover_leakage 10 5
 report_slacks "After recovery"

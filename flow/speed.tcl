@@ -22,6 +22,7 @@ source flow/eco_lib.tcl
 source flow/vt_recover.tcl
 source flow/clock_repair.tcl
 source flow/hold_steps.tcl
+source flow/budgets.tcl
 foreach name {SPEED_FROM SPEED_SPEF SPEED_TO BANNED_CELLS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set"
@@ -30,15 +31,9 @@ foreach name {SPEED_FROM SPEED_SPEF SPEED_TO BANNED_CELLS} {
 read_corners {slow fast}
 open_stage $::env(SPEED_FROM)
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
 set stage_start [clock seconds]
 set_thread_count 4
-if {![file exists $::env(SPEED_SPEF)]} {
-  error "No SPEF at $::env(SPEED_SPEF)"
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEED_SPEF)
-}
+read_constraints_on_spef constraints/func.sdc $::env(SPEED_SPEF)
 set banned [expr {$::env(BANNED_CELLS) eq "none" ? {} : [read_banned_cells $::env(BANNED_CELLS)]}]
 set barred [dict create]
 foreach name $banned {
