@@ -131,13 +131,15 @@ proc raise_hold_paths {} {
 # launching flop's. Such a miss is mended by a threshold step on a clock cell that only one side
 # of the path passes: one step faster on the capturing side, one step slower on the launching
 # side, nearest to the flops first. A step stays only if the sum of the hold misses at both
-# corners shrinks, no hold endpoint misses that did not, setup at the slow corner keeps the
+# corners shrinks, the worst miss at neither corner grows, setup at the slow corner keeps the
 # lower of the margin and its value before the step, no pin that the cell drives gets over
 # 55 ps of slew (the tree's target under the 60 ps limit at TT) beyond what it had, and the
 # spread of the sinks' clk arrivals at SS stays within the larger of its value before and
-# 79 ps (1 ps under the skew target). A round steps at most one cell for each miss, and the
-# rounds stop when none steps or after 15: the layout with the tree repairs still had 16 misses
-# at FF after five rounds, down from 94.
+# 79 ps (1 ps under the skew target). An endpoint may start to miss where the sum shrinks: a
+# guard against any new miss left 17 misses at FF in a trial on the tree-repair run's routed
+# repair, most of whose steps were refused for a new miss of a few ps elsewhere. Each step that
+# stays shrinks the sum, so the rounds cannot cycle. A round steps at most one cell for each
+# miss, and the rounds stop when none steps or after 15.
 set faster_step {R L L SL}
 set clock_slower_step {SL L L R}
 set spread_cap 79.0
@@ -268,6 +270,17 @@ proc stepped_arrivals {arrivals cone} {
   return $arrivals
 }
 
+# The worst slack of the hold misses at a corner, 0 where none misses
+proc worst_miss {ends corner} {
+  set worst 0.0
+  dict for {key value} $ends {
+    if {[lindex $key 0] eq $corner} {
+      set worst [expr {min($worst, [lindex $value 0])}]
+    }
+  }
+  return $worst
+}
+
 # A refused step leaves its reason in clock_refusal.
 proc try_clock_step {name step} {
   global clock_stepped margin barred reference_cells arrivals spread_cap clock_refusal
@@ -303,9 +316,9 @@ proc try_clock_step {name step} {
   } elseif {$new_high - $new_low > max($high - $low, $spread_cap) + 0.01} {
     set refusal [format "spread %.1f to %.1f ps" [expr {$high - $low}] [expr {$new_high - $new_low}]]
   }
-  foreach key [dict keys $ends_after] {
-    if {$refusal eq "" && ![dict exists $ends_before $key]} {
-      set refusal "new hold miss at [lindex $key 1]"
+  foreach corner {slow fast} {
+    if {$refusal eq "" && [worst_miss $ends_after $corner] < [worst_miss $ends_before $corner] - 0.01} {
+      set refusal [format "worst hold miss at %s %.1f to %.1f ps" $corner [worst_miss $ends_before $corner] [worst_miss $ends_after $corner]]
     }
   }
   dict for {pin slew} [driven_slews $name] {

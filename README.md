@@ -188,12 +188,12 @@ constraints, macros, supplies, floorplan and scan unchanged. A clean clone of co
 | `make cts` | Clock tree (activity gate at the core centre, designed trunk, leaf trees, balancing, added cells spread out of dense bins), setup repair with propagated clocks, hold repair at FF |
 | `make groute` | Global routing with the clock on M4 to M7, repair of slew, setup and hold on the routed wires, antenna repair |
 | `make route` | Detailed routing on M2 to M7, with M1 for pin access |
-| `make eco` | Repair on the routed database's extracted wires: leaf nets of the tree whose flops span over 45 um split in two, leaf gates over 25 ps later than the mean moved ahead of their delay buffers, a buffer halfway from the activity gate to each trunk branch (flow/clock_repair.tcl), then ports, slew at a 20% margin, with the repair's wire model at 1.7 times the mean resistance of M2 to M7, and wires over 150 um, then up to two rounds of a buffer halfway along each net still over its slew limit on its global route, setup, and hold at 20 ps with its changed nets on their Steiner trees, with the signal wires taken off, every net routed globally and the changed nets timed on their global routes; incremental global routing of the changed nets and a detailed route of every signal net from its guides (5_3_eco_route); a threshold speed-up of failing setup paths and slew drivers, a threshold step up on failing hold paths and threshold steps on clock cells that trim the spread of clk, with no wire changed (5_4_speed, flow/speed.tcl); then leakage recovery by threshold swaps on paths with slack (5_4_recover, flow/recover.tcl) |
+| `make eco` | Repair on the routed database's extracted wires: leaf nets of the tree whose flops span over 45 um split in two, leaf gates over 25 ps later than the mean moved ahead of their delay buffers, a buffer halfway from the activity gate to each trunk branch (flow/clock_repair.tcl), then ports, slew at a 20% margin, with the repair's wire model at 1.7 times the mean resistance of M2 to M7, and wires over 150 um, then up to two rounds of a buffer halfway along each net still over its slew limit on its global route, setup, and hold at 20 ps with its changed nets on their Steiner trees, with the signal wires taken off, every net routed globally and the changed nets timed on their global routes; incremental global routing of the changed nets and a detailed route of every signal net from its guides to iteration 19, then a second route of the nets of any violation left, in the same session (5_3_eco_route); a threshold speed-up of failing setup paths and slew drivers, a threshold step up on failing hold paths, threshold steps on clock cells for hold and threshold steps on clock cells that trim the spread of clk, none on the clock cells of the port budgets' reference register, with no wire changed (5_4_speed, flow/speed.tcl); in a new session, with the port budgets read on the extracted wires (flow/budgets.tcl), the same hold steps on what still misses, with the spread of clk held within the larger of its value and 79 ps (5_4_hold, flow/hold_fix.tcl); then leakage recovery by threshold swaps on paths with slack (5_4_recover, flow/recover.tcl) |
 | `make correlation` | Wire capacitance of sample nets on the global-route estimate against extraction of the routed database |
 | `make final` | Fill, final checks, final database, DEF and netlist |
 | `make gds` | GDS streamed by KLayout |
 | `make kit_update` | Banned cells, layer RC and OpenRCX rules of the kit update, derived from the installed kit into build/giske_tas/kit_update |
-| `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, the leaf-net split and delay-buffer move of the routed repair, every net routed globally on the database without its signal wires, repairs on the updated wire capacitance with the changed nets on their global routes, up to two rounds of a buffer halfway along each net still over its slew limit, every signal net routed again from its guides (7_kit_eco_route; ECO_SECOND_ROUTE=1 adds a second route of any violations' nets), threshold speed-up of failing paths and slew drivers, a threshold step up on failing hold paths and the trim of clk (7_kit_eco_speed), then leakage recovery (7_kit_eco) |
+| `make kit_eco` | Kit-update ECO on the final database: banned cells swapped, the leaf-net split and delay-buffer move of the routed repair, every net routed globally on the database without its signal wires, repairs on the updated wire capacitance with the changed nets on their global routes, up to two rounds of a buffer halfway along each net still over its slew limit, every signal net routed again from its guides, with a second route of any violations' nets in the same session (7_kit_eco_route), threshold speed-up of failing paths and slew drivers, threshold steps for hold and the trim of clk (7_kit_eco_speed), the hold steps again in a new session on budgets read on the extracted wires (7_kit_eco_hold), then leakage recovery (7_kit_eco) |
 | `make kit_fix` | Trial stages beside the post-ECO chain: a repair round on the sped-up ECO database's extraction that first splits the nets over the slew limit on their routed wires, with its own route (7_kit_fix_route), then a threshold speed-up (7_kit_fix_speed); its three runs, at commits 326f363, 08b4cef and e432bf7, were stopped in the route (runs/kit-update.rst, third to fifth forms); neither `make signoff` nor CI runs it |
 | `make kit_gds` | GDS of the post-ECO database |
 | `make views` | Hand-off views of the post-ECO database in build/giske_tas/views: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC |
