@@ -1,13 +1,6 @@
-# Giske-TAS hold repair after the threshold speed-up, in a new session
-#
-# The constraints place each port's budget at the clk arrival of the register nearest the mean
-# arrival when they are read, and the speed-up's clock steps and skew trim move the mean. This
-# stage reads the speed-up's database and its route's SPEF in a new session, with the budgets
-# picked on the extracted wires as the sign-off picks them (flow/budgets.tcl), and mends the hold misses on them with the threshold steps of
-# the speed-up (flow/hold_steps.tcl): data cells one step slower where setup allows, then clock
-# cells one step where the data side has none, within the spread cap of the skew target. The
-# steps keep every footprint and wire, so the SPEF stays valid. It runs after 5_4_speed and after
-# 7_kit_eco_speed.
+# Giske-TAS hold repair after the threshold speed-up
+# A new session, so that the port budgets follow the clk arrivals that the speed-up's clock
+# steps left. Threshold steps only: every footprint and wire stays, and so does the SPEF.
 #
 # Environment: HOLD_FROM (stage read), HOLD_SPEF (its SPEF), HOLD_TO (stage written) and
 # BANNED_CELLS (masters that must not appear; "none" before the kit update, which bans none).

@@ -1,12 +1,6 @@
 # Threshold steps for hold on a routed database
-#
-# Threshold steps keep every footprint, pin and wire, so the route and its SPEF stay valid. Data
-# cells on a failing hold path go one step slower; where the data side has no cell to slow, a
-# clock cell that only one side of the path passes takes a step. The threshold speed-up
-# (flow/speed.tcl) and the hold repair that follows it in a new session (flow/hold_fix.tcl) use
-# these procedures. The caller sets the globals: margin (setup margin in ps at the slow corner),
-# clock (the clock cells), barred (masters that must not appear), slowed and clock_stepped
-# (changed cells and their first masters), and arrivals (clk arrival of each sink at SS).
+# The caller sets margin, clock, barred, slowed, clock_stepped and arrivals (clk arrival of each
+# sink at SS) as globals.
 
 # Port budgets and clock changes
 # The constraints place each port's budget at the clk arrival of one register, the one nearest

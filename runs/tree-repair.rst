@@ -187,7 +187,7 @@ The routed repair (5_3) ran in 6,551 s at a peak of 48.9 GB:
   of halfway buffers took every one under the limit. 9,400 cells new or changed, 20 removed.
   Before the detailed route: setup +10.9 ps at SS, hold +20.0 ps at FF.
 - Detailed route: 5,203 s, 79,502 violations after the first iteration, 19 after the 13th and
-  1 from the 14th to the 20th, which took 81 min alone. The one left is a short between
+  1 from the 14th to the 20th. The one left is a short between
   u_rebuild/_25484_ and VDD on M3 at (163.53, 109.87) um (reports/5_3_drc.rpt).
 
 On the stage's extraction at SS::
