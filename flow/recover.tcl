@@ -15,18 +15,9 @@ source flow/corners.tcl
 source flow/eco_lib.tcl
 source flow/vt_recover.tcl
 source flow/budgets.tcl
-foreach name {RECOVER_FROM RECOVER_SPEF RECOVER_TO} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-}
-read_corners {slow fast}
-open_stage $::env(RECOVER_FROM)
-set ::clock_tree_built 1
-file mkdir $build/reports
 set stage_start [clock seconds]
-set_thread_count 4
-read_constraints_on_spef constraints/func.sdc $::env(RECOVER_SPEF)
+open_routed_stage RECOVER
+file mkdir $build/reports
 report_slacks "Before recovery"
 recover_leakage 10 5
 report_slacks "After recovery"

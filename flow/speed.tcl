@@ -23,22 +23,9 @@ source flow/vt_recover.tcl
 source flow/clock_repair.tcl
 source flow/hold_steps.tcl
 source flow/budgets.tcl
-foreach name {SPEED_FROM SPEED_SPEF SPEED_TO BANNED_CELLS} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-}
-read_corners {slow fast}
-open_stage $::env(SPEED_FROM)
-set ::clock_tree_built 1
 set stage_start [clock seconds]
-set_thread_count 4
-read_constraints_on_spef constraints/func.sdc $::env(SPEED_SPEF)
-set banned [expr {$::env(BANNED_CELLS) eq "none" ? {} : [read_banned_cells $::env(BANNED_CELLS)]}]
-set barred [dict create]
-foreach name $banned {
-  dict set barred $name 1
-}
+open_routed_stage SPEED
+lassign [banned_masters] banned barred
 report_slacks "Before the speed-up"
 
 # Setup margin, as in the threshold recovery that follows
