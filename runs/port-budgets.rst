@@ -72,6 +72,22 @@ its first route after iteration 19 and, with violations left, takes the wires of
 routes again in its own session (flow/eco.tcl, flow/route_markers.tcl). The kit-update ECO runs
 the same second route whenever violations are left; it needed ECO_SECOND_ROUTE=1 before.
 
+Run: ``make gds`` on commit 3195d83 for the routed repair (5_3), from the tree-repair run's
+detailed route, every stage up to 5_2_detail_route kept by its hash. The repair and the first
+route repeated the tree-repair run's exactly (79,502 violations after iteration 0, 27,113 after
+the first, one from the 14th on) and took 6,528 s for the route beside the trials above, which
+pushed it into swap. The second route took the wires off u_rebuild/_25484_ and ran ten
+iterations in 1,920 s at a peak of 48.2 GB: 7 violations after the first, 2 after the second and
+one from the fifth on, the same short at the same place (reports/5_3_second_drc.rpt). The stage
+took 9,979 s.
+
+The short sits at a load pin. u_rebuild/_25484_ runs from u_rebuild/_53924_/Y to
+u_rebuild/_53927_/A, an AND3x1 placed with its left edge at x = 163.566 um, and pin A lies beside
+a VDD via stack from the M2 rail up to the stripes, whose M3 pad spans 163.527 to 163.617 um by
+109.873 to 109.907 um. Each route reaches the pin with an M3 end that overlaps the pad by 3 nm.
+Routing again cannot clear it; the cell or the via stack has to move, which after the route means
+a placement change and a route of the cell's nets.
+
 The tree-repair record had the 20th iteration of the first route at 81 min. That figure is the
 router's total, which the stage's iteration table takes from the router's closing line for the
 last iteration; the 20th iteration itself took under a second. The comment in flow/eco.tcl that

@@ -17,42 +17,21 @@ the die's edge.
 
 ## Targets and results
 
-The RTL and the shift-mode constraints changed after the build of commit 4159afe. An update now
-names the delta whose level it shows when a level change lands at a rebuild's capture edge
-(commit 4242add), a reference estimate is applied at c+3 so that a change in the fourth task it
-marks reaches the output within 22 cycles (8995d67, 1ff765e), and the switching of scan_en is
-timed in the shift mode (abdd982).
+The table gives the last full sign-off of each build. The original build is the final database
+of the current RTL's layout, signed off by `signoff run signoff/giske_tas.toml -j 12 --record`
+on commit a18dbbe (runs/signoff.rst, ninth run), with its own checks from `make own-checks` on
+the same database. The post-ECO build is the database that `make kit_eco` built from it, signed
+off by `signoff run signoff/giske_tas_eco.toml -j 12 --record` on the files of commit 781eee0
+(tenth run), with its own checks on the same database. A row that names another run says so.
 
-The current RTL was laid out from an empty build folder (runs/mend-layout.rst) with the flow of
-4159afe and one stage added on the routed database by commit a18dbbe: a threshold speed-up of
-the paths and slew drivers that the routed repair leaves failing, with a threshold step on clock
-cells for scan hold misses that have no data cell to slow. The original build's figures come
-from `signoff run signoff/giske_tas.toml -j 12 --record` on commit a18dbbe, on that layout's
-final database (runs/signoff.rst, ninth run), and its own checks from `make own-checks` on the
-same database. The post-ECO figures come from `signoff run signoff/giske_tas_eco.toml -j 12
---record` on the files of commit 781eee0 (runs/signoff.rst, tenth run), on the post-ECO database
-that `make kit_eco` built from that final database with the flow of a18dbbe (runs/kit-update.rst,
-ECO on the mended layout), and its own checks from `make own-checks` on the same database. A row
-that names another run says so.
-
-The flow has since gained repairs of the tree and of slew on routed wires (runs/tree-repair.rst).
-The routed repair splits leaf nets whose flops span over 45 um, moves leaf gates that come out
-late ahead of their delay buffers, puts a buffer halfway from the activity gate to each trunk
-branch, builds its slew buffers on a wire model of 1.7 times the mean resistance of M2 to M7,
-and buffers halfway any net still over the slew limit on its global route; the threshold
-speed-up trims the tree's spread by threshold steps on clock cells (flow/clock_repair.tcl,
-flow/eco_lib.tcl, flow/speed.tcl). Its run from this layout's detailed route (routed repair on
-commit 3bbae0a, speed-up onward on f5770c7) wrote a new final database, which replaced the
-ninth run's in the build folder and has not been signed off. On the flow's own extraction it
-has setup +10.0 ps at SS and, by the own clock_skew check, skew 79.4 ps and insertion delay
-426.5 ps over 18,224 sinks. A sign-off run of the clocks and electrical groups alone on it
-found no slew pin over 320 ps in either mode at any corner, and one clock pin of 18,301 over
-60 ps at TT, at 60.99 ps (runs/tree-repair.rst). Its misses: the insertion delay, that clock pin, hold
-at -7.3 ps at SS and -15.6 ps at FF on scan inputs, which the speed-up's timer did not see at
-the end of its clock-cell steps, and one M3 short between a signal net and VDD left by the
-detailed route. The table below therefore keeps the figures of the two builds named above, and
-signoff/pending keeps the ninth run's rows; on the new database its slew rows have nothing under
-them.
+Neither database is in the build folder now. The flow has since changed from the routed repair
+on. The repair splits long leaf nets, moves late leaf gates ahead of their delay buffers,
+buffers the trunk root, and buffers slow nets on a wire model of 1.7 times the mean resistance
+and again halfway where their global route is still over the slew limit (runs/tree-repair.rst).
+The nets of any route violation are routed again in the repair's own session. The speed-up trims
+the clk spread by threshold steps on clock cells, the stages after the repair pick the port
+budgets on the extracted wires, and a hold repair runs in a new session after the speed-up
+(runs/port-budgets.rst). RESULT_PARAGRAPH
 
 | Target | Limit | Original build (a18dbbe) | Post-ECO build (781eee0) |
 |---|---|---|---|
@@ -87,35 +66,13 @@ in SIGNOFF OPEN (ninth run: 25 passed; open: clocks, electrical, constrained), w
 under its row in signoff/pending: 10 to 12 pins in u_ingress up to 67.6 ps over the slew limit,
 one of them put over by the threshold recovery; 22 clock pins up to 22.2 ps over 60 ps at TT; the
 'tool:' row of the shift mode's scan-enable crossings; and, in the own checks, the tree's skew
-and insertion.The post-ECO build's sign-off (tenth run) ended in SIGNOFF FAIL
+and insertion. The post-ECO build's sign-off (tenth run) ended in SIGNOFF FAIL
 (25 passed; failed: slack, constrained; open: routing, clocks, electrical): it failed on two rows
 that the pending list lacked or held wrongly (hold at FF in func, where setup had the row; the
 'tool:' crossing row of the kit-update build), which the list now has; a slack-only run on the
 corrected list ended open. Its misses: hold -1.4 ps at FF on 2 scan inputs, 45 to 48 slew pins,
 24 clock pins up to 90.2 ps at TT, one route marker, and, in the own checks, the skew and
 insertion.
-
-This build comes from three changes made after the gated-route build. The tree stage spreads
-the cells that it adds out of 8 um bins over 70% of their room (flow/density.tcl,
-runs/spread-tree.rst), which cleared the dense box of clock gates in u_window where the
-kit-update ECO's repair rounds stalled. The routed repair takes the signal wires off and routes
-every net globally before it repairs (runs/routed-repair.rst): the global router takes a routed
-database's wires for blockages, so its incremental route had sent changed nets round the
-SRAMs, up to six times their length. And the routed repair now repairs hold at a 20 ps margin
-with the nets that it changes timed on their Steiner trees, slew at a 20% margin, and wires over
-150 um by their length (commit 4159afe, runs/routed-repair.rst, margins run): hold at FF went
-from -5.5 to +4.9 ps and the route ended clean, but the wire-length repair put a buffer part way
-along a long scan-enable net and left 98 loads on it, which held 18 of that build's slew misses. A trial that
-runs the wire-length repair with the scan enable held (commit de0ef32, taken back by the next
-commit) split that net as before but left 26 u_window clock-gate enable pins up to 326.1 ps and
-two M3 markers, one a short, in its route (runs/routed-repair.rst, scan-enable trial).
-
-On the current RTL's layout the routed repair left setup -17.8 ps at SS, hold -6.5 ps at FF on
-11 scan inputs and 39 slew pins. The threshold speed-up (5_4_speed) took them to +21.7 ps, +0.2 ps
-and 19 pins with 115 cells to SLVT and 15 threshold steps on 10 clock cells, and the threshold
-recovery then traded setup down to +10.1 ps for 8.8% less cell leakage at SS and left 12 slew
-pins, one of which it made (runs/mend-layout.rst). The figures above are those of the recovered
-database.
 
 Where the three-attempt rule stands: the tree's skew and insertion missed on three recorded
 trunk variants and on the routed designs built from them (runs/activity-gate-tree.rst,
@@ -126,8 +83,8 @@ final database, the committed stages, which take the routed repair's global rout
 with the changed nets timed on it (runs/kit-update.rst, ECO on the mended layout). None met
 setup, slew and a clean route together: the sixth left setup -5.2 ps at SS, hold -1.4 ps at FF,
 48 slew pins and one route marker on the stage's own timing. The repair of the tree on routed
-wires (runs/tree-repair.rst) has been run twice: the first made no final database, and the
-second met the skew but not hold, with one route short left.
+wires has been run three times (runs/tree-repair.rst, runs/port-budgets.rst): the first made no
+final database, and the second and third met the skew but not hold, and left one route short.
 
 Hand-off views of the post-ECO database are written by `make views` (GDS, netlist, LEF abstract,
 Liberty at SS, TT and FF, SPEF, stand-alone SDC); the abstract and the three models are
