@@ -59,6 +59,8 @@ tree-repair (second)   routed, SS   -61.1      -1.332      -39.1 ps 0        0  
 tree-repair (speed-up) stopped      -          -           -        -        -     -
 tree-repair (third)    routed, SS   -9.4       -0.029      -22.4 ps 0        1     34,186
 tree-repair (final)    routed, SS   +10.0      0.000       -15.6 ps 0        1     34,186
+port-budgets           routed, SS   -9.4       -0.029      -22.4 ps 0        1     34,186
+port-budgets (final)   routed, SS   +10.0      0.000       -5.2 ps  0        1     34,186
 ====================== ============ ========== =========== ======== ======== ===== ===========
 
 Hold is at SS with ideal clocks before the clock tree, and the worse of SS and FF after it, except
@@ -104,5 +106,11 @@ of the timer, so it has no final database. The third adds the trunk buffers, the
 model at 1.7 times the resistance and halfway buffers on nets over the slew limit (commit
 3bbae0a); its final row is after the speed-up and recovery of commit f5770c7, hold at FF on the
 recovery's reading of the database.
+
+The port-budgets rows are the same layout's routed repair run again with a second route of the
+short's net in its own session, then the speed-up, a hold repair in a new session and the
+recovery, each timed with the port budgets picked on the extracted wires (runs/port-budgets.rst).
+The first row's hold is the routed repair's own reading, with the budgets picked before any
+wires; the final row's is the recovery's.
 
 Each run has a record beside this table.

@@ -88,6 +88,39 @@ a VDD via stack from the M2 rail up to the stripes, whose M3 pad spans 163.527 t
 Routing again cannot clear it; the cell or the via stack has to move, which after the route means
 a placement change and a route of the cell's nets.
 
+Speed-up, hold repair and recovery
+----------------------------------
+
+The same ``make gds`` went on from the new routed repair on commit baf939c (5_4_speed onward),
+each stage alone on the machine, timed on the routed repair's SPEF with the budgets picked on
+the wires. The budget register was u_window/g_outright[23].occupancy[45] in the speed-up and
+u_window/g_calendar[19].occupancy[20] in the hold stage::
+
+  speed-up (3,760 s)   157 cells to SLVT, slew misses at SS 13 to 0, setup -9.4 to +16.0 ps
+                       hold steps on 11 data cells; 245 clock cells stepped for hold in 7 rounds,
+                       misses at FF 240 to 21, -50.9 ps in sum
+                       skew trim: 266 clock cells, stopped at its limit of 400 rounds, spread
+                       102.2 to 70.9 ps, sinks 346.6 to 417.5 ps at SS
+                       hold +0.2 ps at SS, -6.6 ps at FF in its own session
+  hold stage (750 s)   read +4.6 / -5.2 ps, 18 misses, -44.1 ps in sum; 5 clock cells stepped,
+                       14 misses left, -29.4 ps in sum, worst -5.1 ps at FF
+                       (u_window/g_calendar[18].occupancy[11]/SI from scan_in[2]); spread
+                       70.9 to 75.4 ps, sinks up to 422.0 ps
+  recovery (836 s)     setup +16.0 to +10.0 ps at SS, hold +4.5 / -5.2 ps as it read it;
+                       cell leakage at SS 1.6950 to 1.5368 mW (9.3% less); 93.9% RVT, 3.1% LVT,
+                       3.0% SLVT
+
+The final stage placed 728,839 fillers. Own check on the final database
+(``make check_clock_skew FINAL_DB=build/giske_tas/6_final.odb``, commit baf939c)::
+
+  clock_skew: FAIL, skew 75.4 ps (limit 80), insertion delay 422.0 ps (limit 350), over 18224 sinks
+
+No sign-off group was run on this database.
+
+Of the 14 misses, 5 are scan inputs from scan_in ports and 9 direct Q-to-SI scan paths. Every
+clock cell on their capturing side is SLVT already, and their launching side is RVT or a step
+there grows another miss or the spread.
+
 The tree-repair record had the 20th iteration of the first route at 81 min. That figure is the
 router's total, which the stage's iteration table takes from the router's closing line for the
 last iteration; the 20th iteration itself took under a second. The comment in flow/eco.tcl that

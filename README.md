@@ -9,11 +9,11 @@ each changed level to the trigger block. It is one flat ASAP7 block, `giske_tas`
 
 ![Routed design](runs/routed.png)
 
-The picture is the final database of the current RTL's layout, the one signed off in the ninth
-run (runs/mend-layout.rst; stages up to the routed repair on commit 880b617, the threshold
-speed-up onward on commit a18dbbe); drawn by `make picture` with flow/layout_picture.py: standard cells in grey
-from their M1 shapes, the ten SRAMs outlined and named, and each signal pin as a red mark on
-the die's edge.
+The picture is the final database of the current flow's run on the current RTL's layout, which
+has not been signed off (runs/port-budgets.rst; routed repair on commit 3195d83, speed-up onward
+on baf939c), drawn by `make picture` with flow/layout_picture.py: standard cells in grey from
+their M1 shapes, the ten SRAMs outlined and named, and each signal pin as a red mark on the die's
+edge.
 
 ## Targets and results
 
@@ -31,7 +31,14 @@ and again halfway where their global route is still over the slew limit (runs/tr
 The nets of any route violation are routed again in the repair's own session. The speed-up trims
 the clk spread by threshold steps on clock cells, the stages after the repair pick the port
 budgets on the extracted wires, and a hold repair runs in a new session after the speed-up
-(runs/port-budgets.rst). RESULT_PARAGRAPH
+(runs/port-budgets.rst). The run of that flow from the current layout's detailed route (routed repair on
+commit 3195d83, speed-up onward on baf939c) wrote the final database that the build folder now
+holds. On the flow's own extraction it has setup +10.0 ps at SS and hold +4.5 ps at SS and
+-5.2 ps at FF, with 14 scan inputs missing hold at FF, and the own clock_skew check reads skew
+75.4 ps and insertion delay 422.0 ps over 18,224 sinks. Its route keeps one M3 short between
+u_rebuild/_25484_ and a VDD via stack beside the net's load pin, which the second route left
+in place. It has not been signed off, and the kit-update ECO has not been run on it, so the
+table and signoff/pending keep the ninth and tenth runs' figures.
 
 | Target | Limit | Original build (a18dbbe) | Post-ECO build (781eee0) |
 |---|---|---|---|
@@ -135,7 +142,7 @@ flow from synthesis through detailed placement with its floorplan and scan check
 enable check in the shift mode, and then
 `signoff run --early` on the placed database. `.ci/run` calls it. In this run global placement is
 not timing-driven (GPL_TIMING_DRIVEN=0), which saves about 35 minutes and leaves the checks of
-constraints, macros, supplies, floorplan and scan unchanged. A clean clone of commit e5ce8c0, run by `.ci/run` with an empty HOME beside a four-thread OpenROAD session, passed in 18 min 12 s.
+constraints, macros, supplies, floorplan and scan unchanged. A clean clone of commit 190b4fe, run by `.ci/run` with an empty HOME beside the flow's hold repair and recovery stages, passed in 18 min 50 s.
 
 | Command | What it does |
 |---|---|
