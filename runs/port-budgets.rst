@@ -115,7 +115,8 @@ The final stage placed 728,839 fillers. Own check on the final database
 
   clock_skew: FAIL, skew 75.4 ps (limit 80), insertion delay 422.0 ps (limit 350), over 18224 sinks
 
-No sign-off group was run on this database.
+A slack-only sign-off run on this database (``signoff run signoff/giske_tas.toml --only slack
+-j 8``) was stopped unfinished after 28 min, before the shift mode at FF, and gave no verdict.
 
 Of the 14 misses, 5 are scan inputs from scan_in ports and 9 direct Q-to-SI scan paths. Every
 clock cell on their capturing side is SLVT already, and their launching side is RVT or a step
